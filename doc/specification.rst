@@ -1,0 +1,503 @@
+Balkhash-CE specification
+=========================
+
+Balkhash-CE estimates the interference-plus-noise covariance and thresholds
+the channel taps of one TD-SCDMA carrier, from the 128-chip midambles of eight
+antennas, once per uplink timeslot. The chip carries three of these blocks,
+one per carrier, stacked between the antenna front end and the joint
+detector, so the block is a long thin slice that abuts its siblings along
+both long edges. It is built in IHP SG13G2 with the kit's standard cells and
+fifteen single-port SRAM macros, and runs at 134.4 MHz (7.440 ns, 105 times
+the 1.28 Mcps chip rate).
+
+What the ports and registers show, and the arithmetic of every output bit,
+is in the interface document (``doc/interface.rst``). This document covers
+how the block produces it: units, memories, the slot schedule, clocking,
+resets, floorplan and timing.
+
+The block is flat: one level, ``balkhash_ce``, which is both the top module
+and the sign-off configuration.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Ingress
+     - ``ingress``
+     - Takes 1,024 beats a slot, framed by ``s_smp_tlast``, sign-extends
+       them and writes them into the slot's half of the eight midamble SRAMs
+       through a write buffer beside each macro. It accepts a beat only
+       against a credit for that buffer.
+   * - Residual slices (4)
+     - ``residual_slice``
+     - One per antenna pair k, placed between midamble SRAMs 2k and 2k+1 and
+       reconstruction SRAM k. Owns the three SRAMs' port arbiters, forms
+       ``e = sat13(r - y)`` and streams it to the correlator (passes 1 and
+       2) or to the covariance latch.
+   * - Correlator bank
+     - ``correlator_bank``, ``correlator_lane``
+     - ``LANES`` complex accumulator lanes, 20 bits a part. Lane ``l`` of
+       group ``g`` owns tap ``g LANES + l``.
+   * - Threshold unit
+     - ``threshold_unit``
+     - Tap power, window sums, the censored pass-1 estimate (with a
+       divider), the final estimate, two threshold banks by antenna parity,
+       and the compare-and-zero stage used whenever taps are read. Owns the
+       two taps SRAMs.
+   * - Reconstruction bank
+     - ``reconstruction_bank``, ``reconstruction_lane``
+     - ``LANES`` lanes, 24 bits a part, that convolve the kept taps with the
+       code. Lane ``l`` of group ``g`` owns chip ``g LANES + l``.
+   * - Covariance unit
+     - ``covariance_unit``
+     - The eight-residual latch, one complex multiply-accumulate in two
+       multiply stages, eight row accumulators (2 x 32 bits each) and the
+       covariance SRAM. Drives the covariance read commands.
+   * - Egress
+     - ``egress``
+     - The 16-entry result FIFO, its credits and the stream port.
+   * - Registers
+     - ``axi_registers``
+     - AXI4-Lite slave on ``axi_clk`` and the register file.
+   * - Sequencer
+     - ``sequencer``
+     - Starts slots, runs the passes, copies the configuration at each slot
+       start, and holds every interlock between units.
+
+``LANES`` is the sizing parameter, a multiple of 8 from 24 to 48, set to 32.
+A pass takes ``G = ceil(128 / LANES)`` groups of 128 chip cycles per antenna.
+Lanes past tap 127 in the last group (24, 40 and 48 lanes) are masked.
+
+Memories
+--------
+
+Each macro stands behind a wrapper (``sram_256x32``, ``sram_256x64``,
+``sram_64x64``) that ties the BIST pins low and ``A_DLY`` high, registers the
+request (enable, write, address, data, bit mask) at its inputs, and captures
+the read data in a register at the macro's pin edge with no logic in front of
+it. A request presented in cycle ``t`` is registered at the end of ``t``,
+sampled by the macro at the end of ``t + 1``, and its read data is in the
+capture register from ``t + 3``. The read data is 5.15 ns after the macro's
+clock at the slow corner, so nothing else fits in that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Organisation
+   * - 8, midamble ``rx0`` to ``rx7``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - One antenna each. Address ``{half, chip[6:0]}``, word ``{Q, I}``
+   * - 4, reconstruction ``recon0`` to ``recon3``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - Antennas 2k and 2k+1. Address ``{half, chip}``, word ``{antenna 2k+1,
+       antenna 2k}``, each ``{Q, I}``, written a half word at a time with the
+       bit mask
+   * - 2, taps ``taps0``, ``taps1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - Antennas 0 to 3 and 4 to 7. Address ``{antenna[1:0], tap[6:1]}``,
+       word ``{tap 2j+1, tap 2j}``
+   * - 1, covariance ``cov``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - Entries 0 to 35 in row order, word ``{im, re}``
+
+``half`` is the slot's half of the midamble and reconstruction memories. The
+ingress fills one half while the sequencer processes the other.
+
+Slot schedule
+-------------
+
+A slot starts when ``CTRL.ENABLE`` is 1, a complete slot is stored, the
+previous slot's last result beat is in the result FIFO, and no slot is in
+progress. At the start the sequencer copies ``KSEL`` and ``ALPHA`` into
+core-domain shadow registers and loads both code rings from ``CODE0`` to
+``CODE7``. The rings are the code's shadow copy for the slot.
+
+The passes for antenna ``a``:
+
+1. Pass 1, P1(a). The correlator takes ``r_a`` from slice ``a / 2``,
+   ``G`` times over. Each group's taps go to the threshold unit, which writes
+   them to the taps SRAM and adds their powers into the window sums. P1 runs
+   for antennas 0 to 7 back to back.
+2. Censor, C(a), after P1(a). One read of antenna ``a``'s 64 tap words gives
+   the censored sums, a radix-4 divider gives ``v1`` for each window, and
+   the pass-1 thresholds go into bank ``a mod 2``.
+3. Reconstruction, R(a), after C(a). The threshold unit reads antenna
+   ``a``'s taps ``G`` times, zeroes them against ``T1``, and the
+   reconstruction bank convolves them and writes ``y_a`` into its half of
+   reconstruction SRAM ``a / 2``.
+4. Pass 2, P2(a), from the end of P1(7) and after R of both antennas of
+   column ``a / 2``. The correlator takes ``e_a``. The window sums of the
+   residual taps give ``v2`` and ``T2``, which go into bank ``a mod 2``.
+5. Final, F(a), after P2(a). The threshold unit sends the ``K/2`` noise
+   beats of antenna ``a``, then reads its taps once, zeroes them against
+   ``T2`` and sends them.
+6. Covariance, V, from the end of R(7). For row ``a`` (0 to 7) and chip
+   ``n`` (0 to 127), one read of all twelve residual SRAMs at ``n`` fills
+   the latch, then ``8 - a`` multiply-accumulates follow, one a cycle. Each
+   row ends with ``8 - a`` writes of its accumulators to ``cov``.
+7. The egress sends the header at the slot start, then F(0) to F(7), then
+   the 36 covariance entries read from ``cov``.
+
+Port priority on the midamble and reconstruction SRAMs is V's read first,
+then P1 or P2, then ingress writes. A P read that loses its port is retried
+in the next cycle, and the correlator sees a cycle without a valid sample.
+R writes the reconstruction SRAMs only while no pass reads them, which the
+interlocks guarantee, and an RTL assertion checks it. The taps SRAMs are
+shared in time: even cycles serve P1's writes and C's reads (writes first),
+odd cycles R's and F's reads (R first). Every datum carries a valid bit and
+no pipeline is frozen. Only the two streams are held, and only by credits.
+
+Interlocks held by the sequencer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Rule
+   * - Threshold bank ``a mod 2``
+     - C(a) starts after R(a - 2) is done. P2(a) starts after F(a - 2) is
+       done, and after R(6) and R(7) when ``a`` is 0 or 1
+   * - Window sum store ``a mod 2``
+     - P1(a) starts after C(a - 2) is done. The pass-2 sums of antenna ``a``
+       are kept there until F(a) is done
+   * - Taps SRAMs
+     - Written only by P1. F(a) is the last reader of antenna ``a``, and
+       slots do not overlap
+   * - Reconstruction SRAM k
+     - P2(2k) and P2(2k+1) start after R(2k) and R(2k+1) are done. V starts
+       after R(7) is done
+   * - ``cov``
+     - Its entries are sent only after V is done, and the next slot starts
+       only after they are all in the result FIFO
+   * - Slot halves
+     - A half is released to the ingress when P2(7) and V are done with it
+   * - Result FIFO
+     - A producer issues a read only while the egress grants a credit
+
+Cycle budget. With ``P = 1,024 G`` cycles for each pass, R(7) ends about
+``P + L`` after the slot start, where the lag ``L`` from P1(a) to R(a) is
+the last group's unload and C(a), up to about 600 cycles at K = 16. V then
+takes 4,608 multiply-accumulate cycles plus 36 writes and a few cycles of
+pipeline a row, about 4,700. P2 overlaps V, and loses one cycle for each of
+V's 1,024 reads. The slot takes about ``P + max(P + 1,024, L + 4,700) +
+150``, where the last term is F(7), the covariance sends and the start-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles per slot
+     - LANES = 24 (G = 6)
+     - 32 (G = 4)
+     - 48 (G = 3)
+   * - P1
+     - 6,144
+     - 4,096
+     - 3,072
+   * - P2 with V's bubbles, or the end of V if later
+     - 7,168
+     - 5,300
+     - 5,300
+   * - Tail
+     - about 150
+     - about 150
+     - about 150
+   * - Estimate
+     - about 13,500
+     - about 9,550
+     - about 8,500
+   * - Limit, ``8,000 + 192,000 / LANES``
+     - 16,000
+     - 14,000
+     - 12,000
+
+The sustained workload measures the slot period and prints ``FIGURE
+slot_cycles N`` and ``FIGURE lanes N``.
+
+Numbers
+-------
+
+The interface document defines every output bit. The widths follow from the
+inputs:
+
+* Samples are 12-bit, so a 128-chip correlation reaches ``128 x 2,048 =
+  2^18`` and fits the 20-bit lane accumulators. Taps are the sums shifted
+  right by 4 and fit 16 bits.
+* Residuals saturate to 13 bits, so in pass 2 the sums reach ``2^19`` and
+  still fit 20 bits.
+* Powers are at most ``2 x 2^30``, unsigned 32 bits. A window sum of up to
+  64 powers needs 38 bits.
+* A reconstruction sums 128 taps of up to ``2^15``, so 24 bits hold it
+  before the shift by 3 and the saturation to 16.
+* A covariance product is at most ``2^24``, a real or imaginary part of one
+  term ``2^25``, and 128 terms reach ``2^32``, so a full-scale residual can
+  wrap the 32-bit entries. The base revision wraps.
+* The censored estimate is an exact floor division of a 38-bit sum by a count
+  of 1 to 64. The divider retires two quotient bits a cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - ``core_clk``
+     - 7.440 ns
+     - 40 ns
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 14.880 ns, 0 to 0.25 ns after the coincident ``core_clk`` edge
+     - 40 ns, in phase
+
+The two clocks are synchronous, so every path between them is timed in one
+``core_clk`` period and no synchronizer is used between them. Both mode SDCs
+model the phase window as source latency on ``axi_clk`` (0 to 0.25 ns), and
+the ``axi_clk`` tree is balanced to the insertion delay of ``core_clk``.
+
+Core-side phase. A one-cycle strobe from ``axi_clk`` is high at two
+``core_clk`` edges. The register domain toggles a flop on every ``axi_clk``
+edge, and the core samples it, so that the core knows which of its edges
+coincides with an ``axi_clk`` edge. Write strobes for core-domain bits
+(``FRAME_ERR``) act only at that edge, and set wins over clear there. Core
+events that the register domain must see are levels, never one-cycle pulses.
+
+Resets. ``core_rst_n`` and ``axi_rst_n`` each reach only a two-flop
+synchronizer in their own domain (``reset_sync``). ``test_mode`` selects the
+raw pin in place of the synchronizer output. Every control flop is reset
+through its data input (synchronous reset) from the synchronized reset, and
+the clock gates stay open while reset is asserted, so a reset of one domain
+is a timed event everywhere. Datapath registers that are always written
+before they are read have no reset. A reset is held at least 16 ``core_clk``
+cycles, which covers the two synchronizer stages, the longest credit loop (8
+cycles) and the clock ratio.
+
+Modes. ``func`` has ``test_mode`` = 0 and ``scan_en`` = 0. ``shift`` has
+``test_mode`` = 1 and ``scan_en`` = 1, with both clocks from the tester at
+25 MHz. Scan is full and muxed-D: 15 ``core_clk`` chains and one ``axi_clk``
+chain, stitched by placement, none crossing a clock and none ending on a
+synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind the
+``clock_gate`` wrapper, with ``scan_en`` on the test enable: one for each
+cluster of eight lanes in both banks, one for each unit, and one for each
+register bank.
+
+Fixed-latency residual path
+---------------------------
+
+The sequencer's pass turnaround counts on a fixed latency, at most 8 cycles,
+from the reconstruction read address to the energy accumulator. The energy
+accumulator is the covariance accumulator, whose diagonal entries are the
+antennas' residual energies. The path takes 6 cycles, edge by edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - The address register beside the reconstruction SRAM loads the chip
+       from the covariance unit's command, issued one cycle before
+   * - 1
+     - The SRAM samples it
+   * - 2
+     - The read data is captured at the macro's pin edge
+   * - 3
+     - Subtract, saturate and transport into the residual latch
+   * - 4
+     - Select the operands and the first multiply stage
+   * - 5
+     - Second multiply stage
+   * - 6
+     - Accumulate
+
+Each column's address register has its own chip counter, so the fan-out of
+the command along the long axis lies outside the counted path. An assertion
+in the RTL checks the 6 cycles.
+
+Unit interfaces
+---------------
+
+Streams between units carry a valid bit and no ready. A stream's sender
+keeps to the rate stated, and the receiver always takes the beat.
+
+Correlator bank (``correlator_bank #(LANES)``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``code[255:0]``, ``code_load``
+     - in
+     - Load the ring from the code registers (slot start)
+   * - ``in_valid``, ``in_antenna[2:0]``, ``in_pass``, ``in_i[12:0]``,
+       ``in_q[12:0]``
+     - in
+     - Chip sequence of a pass: exactly ``128 G`` valid chips per antenna,
+       chips 0 to 127 repeated ``G`` times, at most one a cycle
+   * - ``tap_valid``, ``tap_antenna[2:0]``, ``tap_pass``, ``tap_index[6:0]``,
+       ``tap_i[15:0]``, ``tap_q[15:0]``
+     - out
+     - One tap a cycle while a group unloads, in rising index, ending with
+       127 for each antenna
+
+Reconstruction bank (``reconstruction_bank #(LANES)``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``code[255:0]``, ``code_load``
+     - in
+     - Load the ring
+   * - ``in_valid``, ``in_antenna[2:0]``, ``in_i[15:0]``, ``in_q[15:0]``
+     - in
+     - Kept taps 0 to 127, ``G`` times per antenna, at most one a cycle
+   * - ``out_valid``, ``out_antenna[2:0]``, ``out_index[6:0]``,
+       ``out_i[15:0]``, ``out_q[15:0]``
+     - out
+     - ``y[n]`` one a cycle while a group unloads, ending with 127
+
+Threshold unit (``threshold_unit #(LANES)``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``ksel[1:0]``, ``alpha[7:0]``
+     - in
+     - The slot's shadow configuration
+   * - ``tap_*``
+     - in
+     - The correlator's tap stream
+   * - ``p1_done``, ``p1_antenna``
+     - out
+     - Pulse: antenna's pass-1 taps written and its window sums complete
+   * - ``c_start``, ``c_antenna``; ``c_done``
+     - in; out
+     - Censor pass for an antenna, and its end
+   * - ``r_start``, ``r_antenna``; ``r_valid``, ``r_antenna_out``, ``r_i``,
+       ``r_q``; ``r_done``
+     - in; out; out
+     - Kept taps for the reconstruction bank, ``G`` times 128, and the last
+   * - ``p2_done``, ``p2_antenna``
+     - out
+     - Pulse: antenna's final estimates and thresholds are in its bank
+   * - ``f_start``, ``f_antenna``; ``f_done``
+     - in; out
+     - Noise and tap beats of an antenna to the egress, and the last
+   * - ``result_credit``; ``result_issue``; ``result_valid``,
+       ``result_data[63:0]``, ``result_user[1:0]``
+     - in; out; out
+     - Egress credit handshake, below
+
+Covariance unit (``covariance_unit``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``v_start``; ``v_done``
+     - in; out
+     - Run V for the slot, and its end
+   * - ``v_command``, ``v_chip[6:0]``
+     - out
+     - Read command to all four slices, one cycle ahead of their address
+       registers
+   * - ``v_residual_i[7:0][12:0]``, ``v_residual_q[7:0][12:0]``
+     - in
+     - The slices' residuals, valid at the latch in the third cycle after
+       the command's address registers load
+   * - ``send_start``; ``send_done``
+     - in; out
+     - Read the 36 entries to the egress, with the credit handshake
+
+Egress credit handshake. ``result_credit`` is high while the FIFO has room
+for one more beat beyond every beat already issued. A producer may raise
+``result_issue`` for one beat in a cycle with ``result_credit`` high, and
+pushes the beat with ``result_valid`` some cycles later. Beats arrive in the
+order issued. The egress sets ``m_res_tlast`` on the covariance unit's last
+beat.
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle whose core is sized so that the standard
+cells of the scan-mapped netlist and the macros fill 47% of it. The macros
+take 1.005 mm2 (8 x 49,490 um2, 6 x 93,181 um2 and 50,490 um2). With about
+0.69 mm2 of cells the core is about 3.80 x 0.95 mm. Pins stand only on the
+short edges, on Metal3 and Metal5: samples, AXI4-Lite, test and clocks on
+the west, results on the east.
+
+::
+
+    north edge  | rx0 rx1 | rx2 rx3 | rx4 rx5 | rx6 rx7 |      R0, pins face south
+                |  north channel: ingress, residual slices, covariance, reconstruction bank
+    centre row  | recon0  | recon1  | recon2  | recon3  |      MX, pins face north
+                |  south channel: registers, sequencer, correlator bank, threshold, egress
+    south edge  |                   taps0 | taps1 | cov   |    MX, pins face north
+                west (samples, AXI, test)              east (results)
+
+Each antenna pair forms a column: rx 2k and rx 2k+1 on the north edge face
+recon k across the north channel, so the subtract is local to the column.
+The residual latch sits with the covariance unit near the middle of the
+north channel, at most about 1.8 mm from any column, so subtract and
+transport share one cycle. The centre row sits below the middle (north
+channel about 330 um, south channel about 260 um) because the north channel
+carries more logic. Its gaps, about 90 um, are the channels for the residual
+stream south and the kept-tap stream north. The correlator bank sits at the
+west of the south channel, where no south-edge macro narrows it. Macros get
+10 um halos, and placement is kept out of macro gaps narrower than 30 um.
+
+Timing plan
+-----------
+
+* The accumulate loop (code select, 20-bit add, register) stays inside one
+  lane.
+* Samples and code reach the lanes through a two-level register tree (root,
+  then one register per cluster of eight lanes), so no broadcast net spans
+  more than one cluster.
+* A wire over about 1 mm crosses a register stage.
+* Multipliers take two stages. The compare-and-zero has a stage of its own
+  and keeps at least 0.5 ns of slack, for the tap-floor change.
+* SRAM clock pins are tapped about 0.3 to 0.5 ns ahead of the register
+  leaves at the slow corner, which helps the 5.15 ns read path and the SRAM
+  input hold.
+* The SDC has 5% derates early and late on cells and nets, uncertainty
+  0.22 ns for setup and 0.05 ns for hold, and is read again after the clock
+  tree, with port delays at the mean clock arrival.
+* The slow corner with maximum RC judges setup, the fast corner with minimum
+  RC judges hold.
+
+Clock tree and power grid
+-------------------------
+
+Each clock's tree starts at its west pin and runs a trunk east along both
+channels, with leaf clusters of at most eight sinks (the kit's fanout
+limit). Leaves over the register banks, the shadow registers, the
+compare-and-zero stage and the covariance accumulators take at most six
+sinks, so that later flops can join them without a new buffer. The register
+skew target is 150 ps per clock at the slow corner.
+
+The grid has Metal1 rails, Metal5 straps that cross the SRAMs' Metal4 supply
+pins, and TopMetal1 straps that carry the block's supply pins. TopMetal2
+stays empty because it belongs to the chip. Static IR drop is at most 3% per
+rail, fed where the chip's TopMetal2 straps cross the block's TopMetal1
+straps.
