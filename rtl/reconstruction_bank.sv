@@ -1,0 +1,238 @@
+// Reconstruction bank. Each antenna's 128 kept taps pass G times, and in group
+// g lane l accumulates chip g*LANES + l while the code ring turns one place per
+// tap. Taps and symbols reach the lanes through a root stage and one register
+// stage per cluster of eight lanes. At the end of a group the lanes' sums move
+// to shadow registers and leave one chip a cycle in rising index, saturated to
+// 16 bits on the way out.
+module reconstruction_bank #(
+    parameter int LANES = 32
+) (
+    input  logic clk,
+    input  logic rst,
+    input  logic scan_en,
+    input  logic [255:0] code,
+    input  logic code_load,
+    input  logic in_valid,
+    input  logic [2:0] in_antenna,
+    input  logic signed [15:0] in_i,
+    input  logic signed [15:0] in_q,
+    output logic out_valid,
+    output logic [2:0] out_antenna,
+    output logic [6:0] out_index,
+    output logic [15:0] out_i,
+    output logic [15:0] out_q
+);
+
+    localparam int GROUPS = (128 + LANES - 1) / LANES;
+    localparam int CLUSTERS = LANES / 8;
+    localparam int LAST_CLUSTERS = (128 - (GROUPS - 1) * LANES) / 8;
+    localparam int GROUP_BITS = $clog2(GROUPS);
+    localparam int LANE_BITS = $clog2(LANES);
+
+    // Ring place read by a lane in a group. The lane that owns chip n needs
+    // m[(n - k) mod 128] while the ring holds m[(i - k) mod 128] for tap k,
+    // so it reads place n.
+    // A masked lane repeats the previous group's place to shrink its select.
+    function automatic int ring_place(input int group_number, input int lane);
+        int chip_number;
+        chip_number = group_number * LANES + lane;
+        if (chip_number >= 128) begin
+            chip_number = chip_number - LANES;
+        end
+        return chip_number;
+    endfunction
+
+    // sat16 of a 21-bit value
+    function automatic logic [15:0] saturate(input logic [20:0] value);
+        if (value[20:15] == 6'b000000 || value[20:15] == 6'b111111) begin
+            return value[15:0];
+        end
+        return {value[20], {15{~value[20]}}};
+    endfunction
+
+    logic root_valid;
+    logic [2:0] root_antenna;
+    logic [15:0] root_i;
+    logic [15:0] root_q;
+    logic [6:0] tap;
+    logic [GROUP_BITS-1:0] group;
+    logic [255:0] ring;
+    logic group_end;
+
+    logic cluster_valid [CLUSTERS];
+    logic cluster_first [CLUSTERS];
+    logic cluster_last [CLUSTERS];
+    logic cluster_store [CLUSTERS];
+    logic [15:0] cluster_i [CLUSTERS];
+    logic [15:0] cluster_q [CLUSTERS];
+    logic [1:0] symbol [LANES];
+    logic [20:0] shadow_i [LANES];
+    logic [20:0] shadow_q [LANES];
+
+    logic unloading;
+    logic [LANE_BITS-1:0] unload_lane;
+
+    // Root stage
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            root_valid <= 1'b0;
+        end else begin
+            root_valid <= in_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        root_antenna <= in_antenna;
+        root_i <= in_i;
+        root_q <= in_q;
+    end
+
+    // Tap and group of the beat in the root stage
+    assign group_end = root_valid && (tap == 7'd127);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            tap <= 7'd0;
+            group <= '0;
+        end else if (root_valid) begin
+            tap <= tap + 7'd1;
+            if (tap == 7'd127) begin
+                if (group == GROUP_BITS'(GROUPS - 1)) begin
+                    group <= '0;
+                end else begin
+                    group <= group + 1'b1;
+                end
+            end
+        end
+    end
+
+    // The ring may load only between passes. The beat in the root stage may
+    // end a pass in the load cycle, because its symbols are taken before the load.
+    always_ff @(posedge clk) begin
+        if (!rst && code_load) begin
+            if (root_valid) begin
+                assert (tap == 7'd127 && group == GROUP_BITS'(GROUPS - 1))
+                else $error("code ring loaded in the middle of a pass");
+            end else begin
+                assert (tap == 7'd0 && group == '0)
+                else $error("code ring loaded in the middle of a pass");
+            end
+        end
+    end
+
+    code_ring #(
+        .STEP(-1)
+    ) u_ring (
+        .clk(clk),
+        .rst(rst),
+        .scan_en(scan_en),
+        .code(code),
+        .load(code_load),
+        .advance(root_valid),
+        .ring(ring)
+    );
+
+    // Antenna of the group that ends, held while it unloads
+    always_ff @(posedge clk) begin
+        if (group_end) begin
+            out_antenna <= root_antenna;
+        end
+    end
+
+    // Symbol select, registered per lane in the cluster stage
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_symbol
+        logic [1:0] choice [GROUPS];
+
+        for (genvar g = 0; g < GROUPS; g++) begin : g_group
+            assign choice[g] = ring[2 * ring_place(g, lane) +: 2];
+        end
+
+        always_ff @(posedge clk) begin
+            symbol[lane] <= choice[group];
+        end
+    end
+
+    for (genvar c = 0; c < CLUSTERS; c++) begin : g_cluster
+        logic lane_clk;
+        logic shadow_clk;
+
+        // Cluster stage. Clusters past chip 127 sit out the last group.
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                cluster_valid[c] <= 1'b0;
+                cluster_store[c] <= 1'b0;
+            end else begin
+                cluster_valid[c] <= root_valid && (c < LAST_CLUSTERS || group != GROUP_BITS'(GROUPS - 1));
+                cluster_store[c] <= cluster_valid[c] && cluster_last[c];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            cluster_first[c] <= (tap == 7'd0);
+            cluster_last[c] <= (tap == 7'd127);
+            cluster_i[c] <= root_i;
+            cluster_q[c] <= root_q;
+        end
+
+        clock_gate u_lane_gate (
+            .clk(clk),
+            .enable(cluster_valid[c] | rst),
+            .test_enable(scan_en),
+            .gated_clk(lane_clk)
+        );
+
+        clock_gate u_shadow_gate (
+            .clk(clk),
+            .enable(cluster_store[c] | rst),
+            .test_enable(scan_en),
+            .gated_clk(shadow_clk)
+        );
+
+        for (genvar j = 0; j < 8; j++) begin : g_lane
+            reconstruction_lane u_lane (
+                .lane_clk(lane_clk),
+                .shadow_clk(shadow_clk),
+                .first(cluster_first[c]),
+                .symbol(symbol[8 * c + j]),
+                .tap_i(cluster_i[c]),
+                .tap_q(cluster_q[c]),
+                .complement_i(~cluster_i[c]),
+                .complement_q(~cluster_q[c]),
+                .chip_i(shadow_i[8 * c + j]),
+                .chip_q(shadow_q[8 * c + j])
+            );
+        end
+    end
+
+    // Unload. The shadows load in the cycle after a group's last tap leaves
+    // the cluster stage, and unloading starts the cycle after that.
+    // out_index holds the last index sent, so it resets to 127 and the first
+    // chip after reset is 0. The last group stops at index 127.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            unloading <= 1'b0;
+            unload_lane <= '0;
+            out_valid <= 1'b0;
+            out_index <= 7'd127;
+        end else begin
+            out_valid <= unloading;
+            if (unloading) begin
+                out_index <= out_index + 7'd1;
+                if (unload_lane == LANE_BITS'(LANES - 1) || out_index == 7'd126) begin
+                    unloading <= 1'b0;
+                    unload_lane <= '0;
+                end else begin
+                    unload_lane <= unload_lane + 1'b1;
+                end
+            end else if (cluster_store[0]) begin
+                unloading <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        out_i <= saturate(shadow_i[unload_lane]);
+        out_q <= saturate(shadow_q[unload_lane]);
+    end
+
+endmodule
