@@ -1,0 +1,49 @@
+# Tool commands for the project's Makefile: synthesis, place and route, equivalence
+
+SYNTH_TOOL := gatesyn
+PNR_EXE := $(shell command -v laypnr)
+EQUIV_TOOL := eqcheck
+
+export OPENROAD_EXE := $(PNR_EXE)
+
+# Synthesis
+$(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(NUM_CORES) \
+	SYNTH_LIBS="$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" \
+	SYNTH_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" \
+	RTL_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SDC_FILE=$(FUNC_SDC) SDC_HELPER_DIR=$(SIGNOFF_HOME) \
+	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Warning|Note): \[(FLOW-04[0-6]|OUT-012)\]' $(SYNTH_DIR)/synth.log || true
+
+# Constraints that match nothing
+# The timer warns and goes on, so the stage logs are searched. Only grep's
+# "no match" passes: a missing log fails too.
+UNMATCHED_PATTERN := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+
+define check_unmatched_constraints
+	grep -E '$(UNMATCHED_PATTERN)' $(LOGS)/1_synth.log $(LOGS)/2_*.log $(LOGS)/3_*.log; test $$? -eq 1
+endef
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level down. Scan outputs
+# are off both sides and scan_en is held low.
+EQUIV_DIR = $(realpath $(BUILD_DIR))/equiv
+comma := ,
+EQUIV_LIBS = $(subst ' ','$(comma) ',$(foreach lib,$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS),'$(lib)'))
+
+define run_equivalence
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
+	$(SYNTH_TOOL) ref --top $(DESIGN) --lib $(STDCELL_SLOW_LIB) $(foreach lib,$(MACRO_SLOW_LIBS),--lib $(lib)) \
+	  --remove-port scan_out -o $(EQUIV_DIR)/ref/ref.v --findings $(EQUIV_DIR)/ref/findings.txt \
+	  $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	cp $(1) $(EQUIV_DIR)/net/net.v
+	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@DESIGN@|$(DESIGN)|' -e 's|@THREADS@|$(NUM_CORES)|' \
+	  tools/equiv.yaml.in > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  tail -5 equiv.log; test $$status -eq 0
+endef
