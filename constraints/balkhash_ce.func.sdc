@@ -25,7 +25,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
 set clock_ports [get_ports {core_clk axi_clk}]
-set data_inputs [get_ports {s_smp_* m_res_tready s_axi_*valid s_axi_*ready s_axi_awaddr* s_axi_awprot* s_axi_wdata* s_axi_wstrb* s_axi_araddr* s_axi_arprot* scan_in* core_rst_n axi_rst_n}]
+set data_inputs [get_ports {s_smp_tdata* s_smp_tvalid s_smp_tlast m_res_tready s_axi_awaddr* s_axi_awprot* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arprot* s_axi_arvalid s_axi_rready scan_in* test_mode scan_en core_rst_n axi_rst_n}]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
 set_load 0.020 [all_outputs]

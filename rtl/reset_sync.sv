@@ -8,6 +8,7 @@ module reset_sync (
 
     logic stage1;
     logic stage2;
+    logic pin_reset;
 
     // Asserts and releases on clock edges, so the domain reset is a timed signal
     always_ff @(posedge clk) begin
@@ -15,6 +16,15 @@ module reset_sync (
         stage2 <= stage1;
     end
 
-    assign reset = test_mode ? ~reset_n_pin : stage2;
+    assign pin_reset = ~reset_n_pin;
+
+    // A kit mux, so that case analysis on test_mode cuts the pin's path to the
+    // domain in functional mode; synthesis would otherwise merge it into gates
+    sg13g2_mux2_1 u_bypass (
+        .A0(stage2),
+        .A1(pin_reset),
+        .S(test_mode),
+        .X(reset)
+    );
 
 endmodule

@@ -1,0 +1,67 @@
+# Layout settings for balkhash_ce
+
+export DESIGN_NAME = balkhash_ce
+export DESIGN_NICKNAME = balkhash_ce
+export PLATFORM = ihp-sg13g2
+
+FLOW_SCRIPTS := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+PROJECT_ROOT := $(patsubst %/,%,$(dir $(FLOW_SCRIPTS)))
+
+# Inputs
+# The project's Makefile copies the synthesized netlist and these constraints
+# into the results folder. FLOW_SDC is read again after the clock tree.
+export SDC_FILE = $(FLOW_SCRIPTS)/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/balkhash_ce.func.sdc
+
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist \
+               RM_IHPSG13_1P_256x64_c2_bm_bist \
+               RM_IHPSG13_1P_64x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(m)_typ_1p20V_25C.lib)
+
+export CORNERS = slow fast
+
+# Floorplan
+# The die comes from the synthesized netlist, at 47% utilization and 4:1.
+include $(WORK_HOME)/outline.mk
+
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_insert.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Placement
+# Chains are stitched after global placement. With scan flops in the netlist,
+# global placement on this kit is left to wire length and routability.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Clock tree
+# The tree is timed with propagated clocks and the port delays at the mean
+# clock arrival, so the constraints are read again before repair.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Stage inputs that the stock rules do not list
+$(RESULTS_DIR)/1_synth.odb: $(SYNTH_NETLIST_FILES) $(DESIGN_CONFIG) $(SDC_FILE) $(FUNC_SDC) $(WORK_HOME)/outline.mk
+$(RESULTS_DIR)/2_1_floorplan.odb: $(MAKE_TRACKS) $(FASTROUTE_TCL) $(POST_FLOORPLAN_TCL)
+$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
+$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(RESULTS_DIR)/4_1_cts.odb: $(POST_CTS_TCL)
