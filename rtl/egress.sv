@@ -1,0 +1,195 @@
+// Result egress with the 16-entry FIFO, its credits and the result stream port.
+// A producer claims a place with a one-cycle issue while result_credit is high and pushes the
+// beat some cycles later, so the FIFO never overflows while the receiver stalls. The sequencer
+// runs one producer at a time, and beats leave in the order they were pushed.
+module egress #(
+    parameter int LANES = 32
+) (
+    input  logic clk,
+    input  logic rst,
+    input  logic scan_en,
+
+    input  logic header_request,
+    input  logic [15:0] header_slot,
+    input  logic [1:0] header_ksel,
+    input  logic [7:0] header_alpha,
+    input  logic header_frame_err,
+    output logic header_done,
+    input  logic threshold_issue,
+    input  logic threshold_valid,
+    input  logic [63:0] threshold_data,
+    input  logic [1:0] threshold_user,
+    input  logic covariance_issue,
+    input  logic covariance_valid,
+    input  logic [63:0] covariance_data,
+    input  logic [1:0] covariance_user,
+    input  logic covariance_last,
+
+    output logic result_credit,
+    output logic result_idle,
+
+    output logic [63:0] m_res_tdata,
+    output logic [1:0] m_res_tuser,
+    output logic m_res_tvalid,
+    output logic m_res_tlast,
+    input  logic m_res_tready
+);
+
+    localparam int DEPTH = 16;
+
+    logic header_pending;
+    logic [15:0] beat_slot;
+    logic [1:0] beat_ksel;
+    logic [7:0] beat_alpha;
+    logic beat_frame_err;
+    logic [63:0] header_beat;
+    logic header_push;
+    logic issue;
+    logic push;
+    logic [66:0] push_beat;
+    logic [66:0] head;
+    logic [4:0] entries;
+    logic [4:0] pending;
+    logic [4:0] pending_next;
+    logic [4:0] entries_next;
+    logic [5:0] claimed_next;
+    logic pop;
+    logic tvalid_q;
+    logic credit_q;
+    logic data_clk;
+
+    logic holding;
+    logic [66:0] held_beat;
+
+    // Header of a new slot. The sequencer sits at the far end of the die, so its request and
+    // fields arrive through a register here and the header takes a free place directly.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            header_pending <= 1'b0;
+            header_done <= 1'b0;
+        end else begin
+            header_pending <= header_request | (header_pending & ~header_push);
+            header_done <= header_push;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (header_request) begin
+            beat_slot <= header_slot;
+            beat_ksel <= header_ksel;
+            beat_alpha <= header_alpha;
+            beat_frame_err <= header_frame_err;
+        end
+    end
+
+    assign header_beat = {23'h0, beat_frame_err, 8'(LANES), beat_alpha, 6'h0, beat_ksel, beat_slot};
+
+    assign header_push = header_pending & credit_q;
+
+    assign issue = threshold_issue | covariance_issue;
+    assign push = header_push | threshold_valid | covariance_valid;
+
+    always_comb begin
+        push_beat = {header_beat, 2'd0, 1'b0};
+        if (threshold_valid) begin
+            push_beat = {threshold_data, threshold_user, 1'b0};
+        end
+        if (covariance_valid) begin
+            push_beat = {covariance_data, covariance_user, covariance_last};
+        end
+    end
+
+    assign pop = (entries != 5'd0) & (~tvalid_q | m_res_tready);
+
+    // FIFO storage and output data only clock when a beat moves
+    clock_gate u_gate (
+        .clk(clk),
+        .enable(push | pop | rst),
+        .test_enable(scan_en),
+        .gated_clk(data_clk)
+    );
+
+    result_fifo #(
+        .WIDTH(67),
+        .DEPTH(DEPTH)
+    ) u_fifo (
+        .clk(clk),
+        .storage_clk(data_clk),
+        .rst(rst),
+        .push(push),
+        .push_data(push_beat),
+        .pop(pop),
+        .head(head),
+        .count(entries)
+    );
+
+    // Credits
+    assign pending_next = pending + {4'd0, issue} - {4'd0, push & ~header_push};
+    assign entries_next = entries + {4'd0, push} - {4'd0, pop};
+    assign claimed_next = {1'b0, pending_next} + {1'b0, entries_next};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pending <= 5'd0;
+            credit_q <= 1'b0;
+        end else begin
+            pending <= pending_next;
+            credit_q <= claimed_next < 6'(DEPTH);
+        end
+    end
+
+    assign result_credit = credit_q;
+    assign result_idle = (pending == 5'd0);
+
+    // Stream port
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            tvalid_q <= 1'b0;
+        end else begin
+            tvalid_q <= pop | (tvalid_q & ~m_res_tready);
+        end
+    end
+
+    always_ff @(posedge data_clk) begin
+        if (rst) begin
+            m_res_tdata <= 64'h0;
+            m_res_tuser <= 2'd0;
+            m_res_tlast <= 1'b0;
+        end else if (pop) begin
+            m_res_tdata <= head[66:3];
+            m_res_tuser <= head[2:1];
+            m_res_tlast <= head[0];
+        end
+    end
+
+    // The valid is dropped from the first cycle of a core reset
+    assign m_res_tvalid = tvalid_q & ~rst;
+
+    // Checks
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            holding <= 1'b0;
+        end else begin
+            holding <= tvalid_q & ~m_res_tready;
+        end
+        held_beat <= {m_res_tdata, m_res_tuser, m_res_tlast};
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            assert (!(threshold_issue && covariance_issue))
+            else $error("egress: two producers issued in one cycle");
+            assert (!(header_pending && (issue || pending != 5'd0)))
+            else $error("egress: a producer runs while the header waits");
+            assert (2'(header_push) + 2'(threshold_valid) + 2'(covariance_valid) <= 2'd1)
+            else $error("egress: two producers pushed in one cycle");
+            assert (!(push && entries == 5'(DEPTH) && !pop))
+            else $error("egress: push into a full FIFO");
+            assert (!((threshold_valid || covariance_valid) && pending == 5'd0 && !issue))
+            else $error("egress: push without an issue");
+            assert (!(holding && tvalid_q && {m_res_tdata, m_res_tuser, m_res_tlast} != held_beat))
+            else $error("egress: beat changed while the receiver held it");
+        end
+    end
+
+endmodule
