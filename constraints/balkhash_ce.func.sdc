@@ -69,6 +69,8 @@ set_output_delay {*}$axi_outside -min 0.0 [get_ports {scan_out[15]}]
 # Reset pins
 # Each pin feeds only the first stage of its two-flop synchronizer, so it is an asynchronous input:
 # bound the wire to one core period and drop the hold check, which the synchronizer makes moot.
+# The bound names the first stages, because the bypass mux's pin path is cut by case analysis only.
 set reset_ports [get_ports {core_rst_n axi_rst_n}]
-set_max_delay 7.440 -ignore_clock_latency -from $reset_ports
+set first_stages [get_cells {u_core_reset.stage1* u_axi_reset.stage1*}]
+set_max_delay 7.440 -ignore_clock_latency -from $reset_ports -to $first_stages
 set_false_path -hold -from $reset_ports

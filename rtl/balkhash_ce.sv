@@ -1,6 +1,6 @@
 // Top level of Balkhash-CE, the midamble noise-plus-interference estimator of one carrier
 module balkhash_ce #(
-    parameter int LANES = 32
+    parameter int LANES = 24
 ) (
     input  logic core_clk,
     input  logic axi_clk,

@@ -133,7 +133,7 @@ module residual_slice #(
     logic [7:0] p_address;
     logic [7:0] recon_write_address;
     logic [63:0] recon_write_word;
-    logic [63:0] recon_write_mask;
+    logic [1:0] recon_write_halves;
 
     logic [12:0] e_i;
     logic [12:0] e_q;
@@ -376,7 +376,7 @@ module residual_slice #(
     // Reconstruction SRAM, written a half word at a time
     assign recon_write_address = {slot_half_q, recon_index_out};
     assign recon_write_word = {recon_q_out, recon_i_out, recon_q_out, recon_i_out};
-    assign recon_write_mask = recon_antenna_out[0] ? {{32{1'b1}}, 32'h0} : {32'h0, {32{1'b1}}};
+    assign recon_write_halves = recon_antenna_out[0] ? 2'b10 : 2'b01;
 
     sram_port_arbiter u_recon_port (
         .v_request(v_command_q),
@@ -398,7 +398,7 @@ module residual_slice #(
         .write(recon_write),
         .address(recon_address),
         .write_data(recon_write_word),
-        .write_mask(recon_write_mask),
+        .write_halves(recon_write_halves),
         .read_data(recon_read)
     );
 

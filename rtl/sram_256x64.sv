@@ -1,4 +1,5 @@
-// Single-port SRAM wrapper: registered request, capture register at the macro's output pins
+// Single-port SRAM wrapper: registered request, capture register at the macro's output pins.
+// Writes cover either 32-bit half of the word or both.
 module sram_256x64 (
     input  logic clk,
     input  logic rst,
@@ -6,7 +7,7 @@ module sram_256x64 (
     input  logic write,
     input  logic [7:0] address,
     input  logic [63:0] write_data,
-    input  logic [63:0] write_mask,
+    input  logic [1:0] write_halves,
     output logic [63:0] read_data
 );
 
@@ -14,7 +15,7 @@ module sram_256x64 (
     logic write_q;
     logic [7:0] address_q;
     logic [63:0] write_data_q;
-    logic [63:0] write_mask_q;
+    logic [1:0] write_halves_q;
     logic [63:0] macro_dout;
 
     // Request registers beside the macro
@@ -31,7 +32,7 @@ module sram_256x64 (
     always_ff @(posedge clk) begin
         address_q <= address;
         write_data_q <= write_data;
-        write_mask_q <= write_mask;
+        write_halves_q <= write_halves;
     end
 
     // BIST port unused; A_DLY tied high as the datasheet asks
@@ -44,7 +45,7 @@ module sram_256x64 (
         .A_DIN(write_data_q),
         .A_DLY(1'b1),
         .A_DOUT(macro_dout),
-        .A_BM(write_mask_q),
+        .A_BM({{32{write_halves_q[1]}}, {32{write_halves_q[0]}}}),
         .A_BIST_CLK(1'b0),
         .A_BIST_EN(1'b0),
         .A_BIST_MEN(1'b0),

@@ -346,7 +346,7 @@ module threshold_unit #(
         .write(write_go),
         .address(taps_address),
         .write_data(word_data),
-        .write_mask({64{1'b1}}),
+        .write_halves(2'b11),
         .read_data(taps0_read_data)
     );
 
@@ -357,7 +357,7 @@ module threshold_unit #(
         .write(write_go),
         .address(taps_address),
         .write_data(word_data),
-        .write_mask({64{1'b1}}),
+        .write_halves(2'b11),
         .read_data(taps1_read_data)
     );
 

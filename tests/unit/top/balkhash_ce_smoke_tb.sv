@@ -5,7 +5,7 @@ module balkhash_ce_smoke_tb;
     localparam int MAX_BEATS = 1 << 14;
     localparam int MAX_RESULTS = 1 << 13;
     localparam int WATCHDOG = 200000;
-    localparam int SLOT_LIMIT = 14000;
+    int slot_limit = 16000;
 
     logic core_clk = 1'b0;
     logic axi_clk = 1'b0;
@@ -64,9 +64,7 @@ module balkhash_ce_smoke_tb;
     bit sink_on = 1'b0;
     bit cut_allowed = 1'b0;
 
-    balkhash_ce #(
-        .LANES(32)
-    ) dut (
+    balkhash_ce dut (
         .core_clk(core_clk),
         .axi_clk(axi_clk),
         .core_rst_n(core_rst_n),
@@ -293,6 +291,7 @@ module balkhash_ce_smoke_tb;
             $display("ERROR ID %h", value);
         end
         $display("FIGURE lanes %0d", value[7:0]);
+        slot_limit = 8000 + 192000 / value[7:0];
 
         configure(config_words[0][1:0], config_words[1][7:0]);
         released = segment_length[0];
@@ -359,9 +358,9 @@ module balkhash_ce_smoke_tb;
                 end
             end
             $display("FIGURE slot_cycles %0d", worst_period);
-            if (worst_period > SLOT_LIMIT) begin
+            if (worst_period > slot_limit) begin
                 errors++;
-                $display("ERROR slot period %0d over %0d", worst_period, SLOT_LIMIT);
+                $display("ERROR slot period %0d over %0d", worst_period, slot_limit);
             end
         end
 

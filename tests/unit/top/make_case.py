@@ -75,7 +75,7 @@ def main():
     parser.add_argument("--slots", type=int, default=3)
     parser.add_argument("--ksel", type=int, default=3)
     parser.add_argument("--alpha", type=int, default=0x20)
-    parser.add_argument("--lanes", type=int, default=32)
+    parser.add_argument("--lanes", type=int, default=24)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
