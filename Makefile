@@ -22,6 +22,18 @@ STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS := $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lef/$(m).lef)
 STDCELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_SLOW_LIBS := $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(m)_slow_1p08V_125C.lib)
+LAYOUT_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)
+
+# Corners: standard cells and SRAMs, and the parasitics that sign-off extracts
+LIBS_slow := $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
+LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(m)_typ_1p20V_25C.lib)
+LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(m)_fast_1p32V_m55C.lib)
+SIGNOFF_DIR := build/signoff/$(DESIGN)
+SPEF_slow := $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+SPEF_typ := $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
+SPEF_fast := $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 
 # Build folders
 SYNTH_DIR := $(BUILD_DIR)/synth
@@ -33,6 +45,7 @@ REPORTS := $(FLOW_WORK)/reports
 PICTURE ?= doc/images/$(DESIGN)_placed.png
 
 include tools/flow.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := place
 
@@ -47,7 +60,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_INPUTS := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOW_WORK)/outline.mk
 
-.PHONY: synth place ci-flow picture clean
+.PHONY: synth place cts route final views clock-report check-final signoff ci-flow picture layout-picture clean
 
 synth: $(NETLIST) $(FLOW_WORK)/outline.mk
 
@@ -95,9 +108,89 @@ $(RESULTS)/3_3_place_gp.equiv.v: $(RESULTS)/3_3_place_gp.odb
 	STAGE_ODB=$< STAGE_NETLIST=$@ $(PNR_EXE) -exit -no_init flow/write_netlist.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 
+# Back end
+# The stock stages after placement: clock tree, routes, fill cells, the
+# final DEF, netlist and SPEF, and the GDS that KLayout merges.
+FINAL_DEF := $(RESULTS)/6_final.def
+FINAL_GDS := $(RESULTS)/6_final.gds
+VIEWS := $(BUILD_DIR)/views
+
+cts route: $(FLOW_INPUTS)
+	$(ORFS) $@
+
+final: $(FLOW_INPUTS)
+	$(ORFS) finish
+
+# Hand-off views
+# Each corner's Liberty comes from a session of its own, on the constraints
+# without their set_driving_cell lines, which would add the slow driver to
+# every arc.
+views: final
+	test -f $(SPEF_slow) -a -f $(SPEF_typ) -a -f $(SPEF_fast) || { echo "views: no sign-off parasitics in $(SIGNOFF_DIR)"; exit 1; }
+	mkdir -p $(VIEWS)
+	cp $(FINAL_GDS) $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc $(VIEWS)/
+	grep -v '^set_driving_cell' constraints/$(DESIGN).func.sdc > $(VIEWS)/model.sdc
+	$(foreach corner,slow typ fast,cp $(SPEF_$(corner)) $(VIEWS)/$(DESIGN)_$(corner).spef &&) true
+	$(foreach corner,slow typ fast,$(call write_view,$(corner),$(if $(filter slow,$(corner)),$(VIEWS)/$(DESIGN).lef)) &&) true
+	rm $(VIEWS)/model.sdc
+	ls -l $(VIEWS)
+
+define write_view
+	DESIGN_NAME=$(DESIGN) VIEW_LEFS="$(LAYOUT_LEFS)" VIEW_LIBS="$(LIBS_$(1))" VIEW_DEF=$(FINAL_DEF) \
+	  VIEW_SPEF=$(SPEF_$(1)) VIEW_SDC=$(VIEWS)/model.sdc VIEW_LIBRARY=$(DESIGN)_$(1) \
+	  VIEW_LIB=$(VIEWS)/$(DESIGN)_$(1).lib VIEW_LEF=$(2) \
+	  $(PNR_EXE) -exit -no_init flow/views.tcl > $(VIEWS)/$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS)/$(1).log; exit 1; }
+endef
+
+# Own checks on the final layout
+# The clock report reads sign-off's parasitics, once for each mode and corner.
+CLOCK_SESSIONS := func_slow func_typ func_fast shift_slow shift_typ shift_fast
+
+clock-report:
+	@status=0; rm -f $(REPORTS)/clock_*.txt; \
+	for session in $(CLOCK_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  case $$corner in \
+	    slow) libs="$(LIBS_slow)"; spef=$(SPEF_slow);; \
+	    typ) libs="$(LIBS_typ)"; spef=$(SPEF_typ);; \
+	    fast) libs="$(LIBS_fast)"; spef=$(SPEF_fast);; \
+	  esac; \
+	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_LEFS="$(LAYOUT_LEFS)" CLOCK_LIBS="$$libs" \
+	    CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$$spef CLOCK_SDC=constraints/$(DESIGN).$$mode.sdc \
+	    CLOCK_REPORT=$(REPORTS)/clock_$$session.txt \
+	    $(PNR_EXE) -exit -no_init scripts/clock_report.tcl > $(LOGS)/clock_$$session.log 2>&1 || status=1; \
+	  test -s $(REPORTS)/clock_$$session.txt || { echo "clock-report: $$session wrote nothing"; tail -5 $(LOGS)/clock_$$session.log; }; \
+	done; \
+	cat $(REPORTS)/clock_*.txt > $(REPORTS)/clock_report.txt; \
+	grep -E '^(FAIL|leaves)|skew' $(REPORTS)/clock_report.txt; \
+	exit $$status
+
+check-final:
+	$(PYTHON) scripts/check_topmetal2.py --gds $(FINAL_GDS) --top $(DESIGN)
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk \
+	  --lef $(LAYOUT_LEFS) --outline $(FLOW_WORK)/outline.mk
+
+# Sign-off
+# Every stage is rebuilt where its inputs changed, then the whole sign-off
+# run and the own checks, which all run even when one fails.
+signoff: final
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	exit $$status
+
+layout-picture: $(FINAL_DEF)
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$< PICTURE=doc/images/$(DESIGN).png \
+	  openroad -exit -no_splash flow/final_picture.tcl
+
 picture: $(RESULTS)/3_place.def
 	mkdir -p $(dir $(PICTURE))
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" \
 	  PICTURE_DEF=$< PICTURE=$(PICTURE) openroad -exit -no_splash flow/picture.tcl
 
 clean:
