@@ -69,7 +69,11 @@ Units
      - Starts slots, runs the passes, copies the configuration at each slot
        start, and holds every interlock between units.
 
-``LANES`` is the sizing parameter, a multiple of 8 from 24 to 48, set to 32.
+``LANES`` is the sizing parameter, a multiple of 8 from 24 to 48. The plan
+set it to 32 for about 31,000 cells, but the first synthesis counted 60,397
+logic cells at 24 lanes and 67,639 at 32 (``runs/lanes_choice.rst``), so it
+is set to 24, the count nearest the plan, and the planned size is corrected
+to about 61,000 logic cells.
 A pass takes ``G = ceil(128 / LANES)`` groups of 128 chip cycles per antenna.
 Lanes past tap 127 in the last group (24, 40 and 48 lanes) are masked.
 
@@ -182,8 +186,10 @@ Interlocks held by the sequencer:
      - A producer issues a read only while the egress grants a credit
 
 Cycle budget. With ``P = 1,024 G`` cycles for each pass, R(7) ends about
-``P + L`` after the slot start, where the lag ``L`` from P1(a) to R(a) is
-the last group's unload and C(a), up to about 600 cycles at K = 16. V then
+``P + L`` after the slot start, where the lag ``L`` is the last group's
+unload, C(7) (about 380 cycles at K = 16, since the divider takes about 20
+cycles a window) and R(7) itself (``128 G`` cycles plus its pipeline), about
+950 cycles at 32 lanes. V then
 takes 4,608 multiply-accumulate cycles plus 36 writes and a few cycles of
 pipeline a row, about 4,700. P2 overlaps V, and loses one cycle for each of
 V's 1,024 reads. The slot takes about ``P + max(P + 1,024, L + 4,700) +
@@ -212,6 +218,10 @@ V's 1,024 reads. The slot takes about ``P + max(P + 1,024, L + 4,700) +
      - about 13,500
      - about 9,550
      - about 8,500
+   * - Measured (smoke runs, K = 16)
+     - 14,862
+     - 10,594
+     - not run
    * - Limit, ``8,000 + 192,000 / LANES``
      - 16,000
      - 14,000
@@ -289,7 +299,8 @@ chain, stitched by placement, none crossing a clock and none ending on a
 synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind the
 ``clock_gate`` wrapper, with ``scan_en`` on the test enable: one for each
 cluster of eight lanes in both banks, one for each unit, and one for each
-register bank.
+register bank. The threshold unit's window sums and thresholds have a gate
+for each entry, which saves a hold multiplexer on each of their 2,240 bits.
 
 Fixed-latency residual path
 ---------------------------
@@ -441,8 +452,11 @@ Floorplan
 
 The outline is a 4:1 rectangle whose core is sized so that the standard
 cells of the scan-mapped netlist and the macros fill 47% of it. The macros
-take 1.005 mm2 (8 x 49,490 um2, 6 x 93,181 um2 and 50,490 um2). With about
-0.69 mm2 of cells the core is about 3.80 x 0.95 mm. Pins stand only on the
+take 1.005 mm2 (8 x 49,490 um2, 6 x 93,181 um2 and 50,490 um2). The plan
+assumed about 0.69 mm2 of cells and a core of about 3.80 x 0.95 mm. At 24
+lanes the scan-mapped cells take about 1.41 mm2, so the core grows to about
+4.55 x 1.13 mm (2.42 mm2 over 0.47 is 5.14 mm2, at 4:1). The channels grow
+with it, and the macro rows keep their order. Pins stand only on the
 short edges, on Metal3 and Metal5: samples, AXI4-Lite, test and clocks on
 the west, results on the east.
 
