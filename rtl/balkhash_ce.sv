@@ -46,6 +46,7 @@ module balkhash_ce #(
     localparam int BUFFER_DEPTH = 4;
 
     logic core_rst;
+    logic core_port_rst;
     logic axi_rst;
 
     // Register domain
@@ -158,18 +159,22 @@ module balkhash_ce #(
     logic covariance_last;
 
     // Resets
-    reset_sync u_core_reset (
+    reset_sync #(
+        .PORT_COPY(1'b1)
+    ) u_core_reset (
         .clk(core_clk),
         .reset_n_pin(core_rst_n),
         .test_mode(test_mode),
-        .reset(core_rst)
+        .reset(core_rst),
+        .port_reset(core_port_rst)
     );
 
     reset_sync u_axi_reset (
         .clk(axi_clk),
         .reset_n_pin(axi_rst_n),
         .test_mode(test_mode),
-        .reset(axi_rst)
+        .reset(axi_rst),
+        .port_reset()
     );
 
     // Registers
@@ -268,6 +273,7 @@ module balkhash_ce #(
     ) u_ingress (
         .clk(core_clk),
         .rst(core_rst),
+        .port_rst(core_port_rst),
         .scan_en(scan_en),
         .s_smp_tdata(s_smp_tdata),
         .s_smp_tvalid(s_smp_tvalid),
@@ -637,6 +643,7 @@ module balkhash_ce #(
     ) u_egress (
         .clk(core_clk),
         .rst(core_rst),
+        .port_rst(core_port_rst),
         .scan_en(scan_en),
         .header_request(header_request),
         .header_slot(header_slot),

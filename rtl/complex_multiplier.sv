@@ -1,55 +1,108 @@
-// e_a conj(e_b) for 13-bit residuals in two stages: partial products on the split b operand, then the sums
+// e_a conj(e_b) for 13-bit residuals in two stages: sub-products of the split operands, then their sums.
+// Both operands split as x = 128 h + l, h signed and l unsigned, so the first stage holds only 7 x 7 products.
+// Each part of the product leaves as a high and a low sum, p = 65536 high + low, which the accumulator adds
+// in halves, so no adder here spans all 27 bits.
 module complex_multiplier (
     input  logic clk,
     input  logic [12:0] a_i,
     input  logic [12:0] a_q,
     input  logic [12:0] b_i,
     input  logic [12:0] b_q,
-    output logic [26:0] product_re,
-    output logic [26:0] product_im
+    output logic signed [12:0] product_re_high,
+    output logic [18:0] product_re_low,
+    output logic signed [12:0] product_im_high,
+    output logic [18:0] product_im_low
 );
 
-    logic signed [12:0] a_i_signed;
-    logic signed [12:0] a_q_signed;
-    logic signed [5:0] b_i_high;
-    logic signed [5:0] b_q_high;
-    logic signed [7:0] b_i_low;
-    logic signed [7:0] b_q_low;
+    // Sub-products of x y = 16384 hh + 128 (hl + lh) + ll, for the four products aI bI, aQ bQ, aQ bI and aI bQ
+    typedef struct packed {
+        logic signed [11:0] hh;
+        logic signed [12:0] hl;
+        logic signed [12:0] lh;
+        logic [13:0] ll;
+    } parts_t;
 
-    assign a_i_signed = a_i;
-    assign a_q_signed = a_q;
-    assign b_i_high = b_i[12:7];
-    assign b_q_high = b_q[12:7];
-    assign b_i_low = {1'b0, b_i[6:0]};
-    assign b_q_low = {1'b0, b_q[6:0]};
+    function automatic parts_t split_product(input logic [12:0] x, input logic [12:0] y);
+        logic signed [5:0] x_high;
+        logic signed [5:0] y_high;
+        logic signed [7:0] x_low;
+        logic signed [7:0] y_low;
+        parts_t parts;
+        x_high = x[12:7];
+        y_high = y[12:7];
+        x_low = {1'b0, x[6:0]};
+        y_low = {1'b0, y[6:0]};
+        parts.hh = 12'(x_high * y_high);
+        parts.hl = 13'(x_high * y_low);
+        parts.lh = 13'(x_low * y_high);
+        parts.ll = 14'(x_low * y_low);
+        return parts;
+    endfunction
 
-    // Partial products
-    // b = 128 b_high + b_low, with b_high signed and b_low unsigned.
-    logic signed [18:0] ii_high;
-    logic signed [18:0] qq_high;
-    logic signed [18:0] qi_high;
-    logic signed [18:0] iq_high;
-    logic signed [19:0] ii_low;
-    logic signed [19:0] qq_low;
-    logic signed [19:0] qi_low;
-    logic signed [19:0] iq_low;
+    parts_t ii;
+    parts_t qq;
+    parts_t qi;
+    parts_t iq;
 
     always_ff @(posedge clk) begin
-        ii_high <= 19'(a_i_signed * b_i_high);
-        qq_high <= 19'(a_q_signed * b_q_high);
-        qi_high <= 19'(a_q_signed * b_i_high);
-        iq_high <= 19'(a_i_signed * b_q_high);
-        ii_low <= 20'(a_i_signed * b_i_low);
-        qq_low <= 20'(a_q_signed * b_q_low);
-        qi_low <= 20'(a_q_signed * b_i_low);
-        iq_low <= 20'(a_i_signed * b_q_low);
+        ii <= split_product(a_i, b_i);
+        qq <= split_product(a_q, b_q);
+        qi <= split_product(a_q, b_i);
+        iq <= split_product(a_i, b_q);
     end
 
-    // Sums
-    // re = aI bI + aQ bQ, im = aQ bI - aI bQ
+    // Terms in 27 bits
+    // re = aI bI + aQ bQ, im = aQ bI - aI bQ. A subtracted term is inverted here, and its +1 goes into the
+    // low sum.
+    logic [26:0] re_term [0:7];
+    logic [26:0] im_term [0:7];
+
+    function automatic void place_terms(input parts_t parts, input logic invert, output logic [26:0] hh_term,
+                                        output logic [26:0] hl_term, output logic [26:0] lh_term,
+                                        output logic [26:0] ll_term);
+        hh_term = 27'(parts.hh) << 14;
+        hl_term = 27'(parts.hl) << 7;
+        lh_term = 27'(parts.lh) << 7;
+        ll_term = 27'(parts.ll);
+        if (invert) begin
+            hh_term = ~hh_term;
+            hl_term = ~hl_term;
+            lh_term = ~lh_term;
+            ll_term = ~ll_term;
+        end
+    endfunction
+
+    always_comb begin
+        place_terms(ii, 1'b0, re_term[0], re_term[1], re_term[2], re_term[3]);
+        place_terms(qq, 1'b0, re_term[4], re_term[5], re_term[6], re_term[7]);
+        place_terms(qi, 1'b0, im_term[0], im_term[1], im_term[2], im_term[3]);
+        place_terms(iq, 1'b1, im_term[4], im_term[5], im_term[6], im_term[7]);
+    end
+
+    // Sums of the low 16 bits and of the signed high 11 bits of the terms
+    logic [18:0] re_low_sum;
+    logic [18:0] im_low_sum;
+    logic signed [13:0] re_high_sum;
+    logic signed [13:0] im_high_sum;
+
+    always_comb begin
+        re_low_sum = 19'd0;
+        im_low_sum = 19'd4;
+        re_high_sum = 14'sd0;
+        im_high_sum = 14'sd0;
+        for (int term = 0; term < 8; term++) begin
+            re_low_sum = re_low_sum + 19'(re_term[term][15:0]);
+            im_low_sum = im_low_sum + 19'(im_term[term][15:0]);
+            re_high_sum = re_high_sum + 14'(signed'(re_term[term][26:16]));
+            im_high_sum = im_high_sum + 14'(signed'(im_term[term][26:16]));
+        end
+    end
+
     always_ff @(posedge clk) begin
-        product_re <= (27'(ii_high) <<< 7) + 27'(ii_low) + (27'(qq_high) <<< 7) + 27'(qq_low);
-        product_im <= (27'(qi_high) <<< 7) + 27'(qi_low) - (27'(iq_high) <<< 7) - 27'(iq_low);
+        product_re_low <= re_low_sum;
+        product_im_low <= im_low_sum;
+        product_re_high <= 13'(re_high_sum);
+        product_im_high <= 13'(im_high_sum);
     end
 
 endmodule

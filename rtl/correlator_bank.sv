@@ -2,7 +2,8 @@
 // accumulates tap g*LANES + l while the code ring turns one place per chip.
 // Chips and symbols reach the lanes through a root stage and one register stage
 // per cluster of eight lanes. At the end of a group the lanes' sums move to
-// shadow registers and leave one tap a cycle in rising index.
+// shadow registers, which then shift one tap a cycle towards lane 0 and leave
+// in rising index.
 module correlator_bank #(
     parameter int LANES = 32
 ) (
@@ -60,8 +61,8 @@ module correlator_bank #(
     logic [12:0] cluster_i [CLUSTERS];
     logic [12:0] cluster_q [CLUSTERS];
     logic [1:0] symbol [LANES];
-    logic [15:0] shadow_i [LANES];
-    logic [15:0] shadow_q [LANES];
+    logic [16:0] shadow_i [LANES];
+    logic [16:0] shadow_q [LANES];
 
     logic unloading;
     logic [LANE_BITS-1:0] unload_lane;
@@ -179,7 +180,7 @@ module correlator_bank #(
 
         clock_gate u_shadow_gate (
             .clk(clk),
-            .enable(cluster_store[c] | rst),
+            .enable(cluster_store[c] | unloading | rst),
             .test_enable(scan_en),
             .gated_clk(shadow_clk)
         );
@@ -189,11 +190,14 @@ module correlator_bank #(
                 .lane_clk(lane_clk),
                 .shadow_clk(shadow_clk),
                 .first(cluster_first[c]),
+                .store(cluster_store[c]),
                 .symbol(symbol[8 * c + j]),
                 .sample_i(cluster_i[c]),
                 .sample_q(cluster_q[c]),
                 .complement_i(~cluster_i[c]),
                 .complement_q(~cluster_q[c]),
+                .next_i(shadow_i[(8 * c + j + 1) % LANES]),
+                .next_q(shadow_q[(8 * c + j + 1) % LANES]),
                 .tap_i(shadow_i[8 * c + j]),
                 .tap_q(shadow_q[8 * c + j])
             );
@@ -201,7 +205,8 @@ module correlator_bank #(
     end
 
     // Unload. The shadows load in the cycle after a group's last chip leaves
-    // the cluster stage, and unloading starts the cycle after that.
+    // the cluster stage, and unloading starts the cycle after that. Lane 0
+    // holds the next tap to send.
     // tap_index holds the last index sent, so it resets to 127 and the first
     // tap after reset is 0. The last group stops at index 127.
     always_ff @(posedge clk) begin
@@ -226,9 +231,10 @@ module correlator_bank #(
         end
     end
 
+    // Lane 0's last carry goes into its high half here, giving sum >>> 4
     always_ff @(posedge clk) begin
-        tap_i <= shadow_i[unload_lane];
-        tap_q <= shadow_q[unload_lane];
+        tap_i <= {shadow_i[0][15:6] + {9'd0, shadow_i[0][16]}, shadow_i[0][5:0]};
+        tap_q <= {shadow_q[0][15:6] + {9'd0, shadow_q[0][16]}, shadow_q[0][5:0]};
     end
 
 endmodule

@@ -1,9 +1,9 @@
 // The covariance unit accumulates the 36 entries R[a][b] = sum e_a conj(e_b), a <= b, row by row. For each
 // chip of row a it sends one read command to the slices, latches the eight residuals three edges after their
-// address registers load, and runs 8 - a multiply-accumulates into the row accumulators, one a cycle. Commands
-// of row a are 8 - a cycles apart, so a single latch is reloaded exactly as the last select of the previous
-// chip takes it. At the end of each row the accumulators are written to the covariance SRAM, from which the
-// send pass reads the entries out.
+// address registers load, and runs 8 - a multiply-accumulates, one a cycle, for columns a to 7. Commands of
+// row a are 8 - a cycles apart, so a single latch is reloaded exactly as the last select of the previous chip
+// takes it. The row sums circulate through a head register and a shift register, and at the end of the row
+// they are written to the covariance SRAM, from which the send pass reads the entries out.
 module covariance_unit (
     input  logic clk,
     input  logic rst,
@@ -25,31 +25,41 @@ module covariance_unit (
     output logic result_last
 );
 
-    localparam logic [1:0] STATE_IDLE = 2'd0;
-    localparam logic [1:0] STATE_ISSUE = 2'd1;
-    localparam logic [1:0] STATE_DRAIN = 2'd2;
-    localparam logic [1:0] STATE_WRITE = 2'd3;
+    localparam logic [2:0] STATE_IDLE = 3'd0;
+    localparam logic [2:0] STATE_CLEAR = 3'd1;
+    localparam logic [2:0] STATE_ISSUE = 3'd2;
+    localparam logic [2:0] STATE_DRAIN = 3'd3;
+    localparam logic [2:0] STATE_WRITE = 3'd4;
 
-    logic [1:0] state;
+    logic [2:0] state;
     logic [2:0] row;
     logic [6:0] chip;
     logic [2:0] gap;
+    logic [2:0] clear_count;
     logic [2:0] write_column;
-    logic [5:0] write_entry;
+    logic [2:0] write_step;
+    logic [5:0] row_base;
+    logic [5:0] write_address;
     logic row_end;
     logic write_go;
+    logic clear_go;
 
     assign write_go = state == STATE_WRITE;
+    assign clear_go = state == STATE_CLEAR;
+    assign write_address = row_base + {3'd0, write_column - row};
 
     // Row sequence
+    // V starts by clearing the row sums, and each row's writes clear them again for the next row.
     always_ff @(posedge clk) begin
         if (rst) begin
             state <= STATE_IDLE;
             row <= 3'd0;
             chip <= 7'd0;
             gap <= 3'd0;
+            clear_count <= 3'd0;
             write_column <= 3'd0;
-            write_entry <= 6'd0;
+            write_step <= 3'd0;
+            row_base <= 6'd0;
             v_command <= 1'b0;
             v_chip <= 7'd0;
             v_done <= 1'b0;
@@ -59,11 +69,18 @@ module covariance_unit (
             case (state)
                 STATE_IDLE: begin
                     if (v_start) begin
-                        state <= STATE_ISSUE;
+                        state <= STATE_CLEAR;
                         row <= 3'd0;
                         chip <= 7'd0;
                         gap <= 3'd0;
-                        write_entry <= 6'd0;
+                        clear_count <= 3'd0;
+                        row_base <= 6'd0;
+                    end
+                end
+                STATE_CLEAR: begin
+                    clear_count <= clear_count + 3'd1;
+                    if (clear_count == 3'd7) begin
+                        state <= STATE_ISSUE;
                     end
                 end
                 STATE_ISSUE: begin
@@ -83,12 +100,14 @@ module covariance_unit (
                     if (row_end) begin
                         state <= STATE_WRITE;
                         write_column <= row;
+                        write_step <= 3'd0;
                     end
                 end
                 default: begin
+                    write_step <= write_step + 3'd1;
                     write_column <= write_column + 3'd1;
-                    write_entry <= write_entry + 6'd1;
-                    if (write_column == 3'd7) begin
+                    if (write_step == 3'd7 - row) begin
+                        row_base <= row_base + {2'd0, 4'd8 - {1'b0, row}};
                         if (row == 3'd7) begin
                             state <= STATE_IDLE;
                             v_done <= 1'b1;
@@ -108,7 +127,6 @@ module covariance_unit (
     // The slices register the command at the end of its cycle and load their address registers one edge
     // later (edge 0), so the residuals are at the latch on the fourth edge after the command cycle.
     logic [3:0] command_delay;
-    logic [3:0] command_first;
     logic [3:0] command_last;
     logic latch_load;
 
@@ -121,17 +139,29 @@ module covariance_unit (
     end
 
     always_ff @(posedge clk) begin
-        command_first <= {command_first[2:0], v_chip == 7'd0};
         command_last <= {command_last[2:0], v_chip == 7'd127};
     end
 
     assign latch_load = command_delay[3];
 
     // Residual latch
-    // The gate alone enables the latch, so it also loads during reset, when its contents do not matter.
+    // The latch loads the residuals straight from the transport, so edge 3 ends in no logic. The
+    // operands are picked at edge 4 by one-hot selects that come from registers: a by the row, which
+    // only changes between rows, and b by a column select that moves up one antenna per cycle. The
+    // gate alone enables the latch, so it also loads during reset, when its contents do not matter.
     logic latch_clk;
     logic [12:0] latch_i [0:7];
     logic [12:0] latch_q [0:7];
+    logic [7:0] row_one_hot;
+    logic [7:0] column_one_hot;
+    logic [12:0] operand_a_i;
+    logic [12:0] operand_a_q;
+    logic [12:0] operand_b_i;
+    logic [12:0] operand_b_q;
+    logic select_valid;
+    logic [2:0] select_count;
+    logic select_final;
+    logic select_last;
 
     clock_gate u_latch_gate (
         .clk(clk),
@@ -147,50 +177,69 @@ module covariance_unit (
         end
     end
 
-    // Operand select
-    logic select_valid;
-    logic [2:0] select_column;
-    logic select_first;
-    logic select_last;
+    always_ff @(posedge clk) begin
+        row_one_hot <= 8'd1 << row;
+    end
 
+    always_comb begin
+        operand_a_i = 13'd0;
+        operand_a_q = 13'd0;
+        operand_b_i = 13'd0;
+        operand_b_q = 13'd0;
+        for (int antenna = 0; antenna < 8; antenna++) begin
+            operand_a_i = operand_a_i | (latch_i[antenna] & {13{row_one_hot[antenna]}});
+            operand_a_q = operand_a_q | (latch_q[antenna] & {13{row_one_hot[antenna]}});
+            operand_b_i = operand_b_i | (latch_i[antenna] & {13{column_one_hot[antenna]}});
+            operand_b_q = operand_b_q | (latch_q[antenna] & {13{column_one_hot[antenna]}});
+        end
+    end
+
+    // Column count
     always_ff @(posedge clk) begin
         if (rst) begin
             select_valid <= 1'b0;
-            select_column <= 3'd0;
+            select_count <= 3'd0;
+            column_one_hot <= 8'd0;
         end else if (latch_load) begin
             select_valid <= 1'b1;
-            select_column <= row;
+            select_count <= 3'd0;
+            column_one_hot <= 8'd1 << row;
         end else if (select_valid) begin
-            select_column <= select_column + 3'd1;
-            if (select_column == 3'd7) begin
+            select_count <= select_count + 3'd1;
+            column_one_hot <= column_one_hot << 1;
+            if (select_final) begin
                 select_valid <= 1'b0;
             end
         end
     end
 
+    assign select_final = select_count == 3'd7 - row;
+
     always_ff @(posedge clk) begin
         if (latch_load) begin
-            select_first <= command_first[3];
             select_last <= command_last[3];
         end
     end
 
     // Multiplier
-    logic [26:0] product_re;
-    logic [26:0] product_im;
+    logic signed [12:0] product_re_high;
+    logic [18:0] product_re_low;
+    logic signed [12:0] product_im_high;
+    logic [18:0] product_im_low;
     logic [1:0] product_valid;
-    logic [2:0] product_column [0:1];
-    logic [1:0] product_first;
+    logic [1:0] product_final;
     logic [1:0] product_last;
 
     complex_multiplier u_multiplier (
         .clk(clk),
-        .a_i(latch_i[row]),
-        .a_q(latch_q[row]),
-        .b_i(latch_i[select_column]),
-        .b_q(latch_q[select_column]),
-        .product_re(product_re),
-        .product_im(product_im)
+        .a_i(operand_a_i),
+        .a_q(operand_a_q),
+        .b_i(operand_b_i),
+        .b_q(operand_b_q),
+        .product_re_high(product_re_high),
+        .product_re_low(product_re_low),
+        .product_im_high(product_im_high),
+        .product_im_low(product_im_low)
     );
 
     always_ff @(posedge clk) begin
@@ -202,39 +251,94 @@ module covariance_unit (
     end
 
     always_ff @(posedge clk) begin
-        product_column[0] <= select_column;
-        product_column[1] <= product_column[0];
-        product_first <= {product_first[0], select_first};
+        product_final <= {product_final[0], select_final};
         product_last <= {product_last[0], select_last};
     end
 
     assign v_accumulate = product_valid[1];
-    assign row_end = product_valid[1] && product_last[1] && product_column[1] == 3'd7;
+    assign row_end = product_valid[1] && product_last[1] && product_final[1];
 
-    // Row accumulators
-    // The first chip of a row overwrites its accumulator, which clears the previous row's sum.
+    // Row sums
+    // The adder writes a head register, and the head moves into a shift register of seven entries at
+    // entry 6 - a. The head and entries 0 to 6 - a then hold row a's 8 - a sums in column order, with
+    // the coming column at entry 0, and the writes take them in that order. Row 7 has one column, whose
+    // sum stays in the head. The writes and the clear put zeros in. A sum is {carry, high half, low
+    // half}, and the carry out of the low half (0 to 8) goes into the high half with the next
+    // accumulate of that sum, and with the write. The low half's upper bits are formed for both
+    // carries out of its lower nine.
     logic accumulator_clk;
-    logic [31:0] accumulator_re [0:7];
-    logic [31:0] accumulator_im [0:7];
+    logic [35:0] accumulator_head_re;
+    logic [35:0] accumulator_head_im;
+    logic [35:0] accumulator_re [0:6];
+    logic [35:0] accumulator_im [0:6];
+    logic [6:0] insert_at;
+    logic last_row;
+    logic [35:0] base_re;
+    logic [35:0] base_im;
+    logic [19:0] low_re;
+    logic [19:0] low_im;
+    logic [15:0] high_re;
+    logic [15:0] high_im;
+    logic [31:0] entry_re;
+    logic [31:0] entry_im;
+
+    // Low half of a sum, with carry select at bit 9
+    function automatic logic [19:0] low_sum(input logic [15:0] base, input logic [18:0] addend);
+        logic [9:0] lower;
+        logic [10:0] upper;
+        logic [10:0] upper_carry;
+        lower = {1'b0, base[8:0]} + {1'b0, addend[8:0]};
+        upper = {4'd0, base[15:9]} + {1'b0, addend[18:9]};
+        upper_carry = {4'd0, base[15:9]} + {1'b0, addend[18:9]} + 11'd1;
+        return {lower[9] ? upper_carry : upper, lower[8:0]};
+    endfunction
 
     clock_gate u_accumulator_gate (
         .clk(clk),
-        .enable(product_valid[1] || rst),
+        .enable(product_valid[1] || write_go || clear_go || rst),
         .test_enable(scan_en),
         .gated_clk(accumulator_clk)
     );
 
-    always_ff @(posedge accumulator_clk) begin
-        if (product_valid[1]) begin
-            if (product_first[1]) begin
-                accumulator_re[product_column[1]] <= 32'(signed'(product_re));
-                accumulator_im[product_column[1]] <= 32'(signed'(product_im));
-            end else begin
-                accumulator_re[product_column[1]] <= accumulator_re[product_column[1]] + 32'(signed'(product_re));
-                accumulator_im[product_column[1]] <= accumulator_im[product_column[1]] + 32'(signed'(product_im));
-            end
+    // Entry k takes the head for k >= 6 - a, and the entry above it otherwise
+    always_ff @(posedge clk) begin
+        last_row <= (row == 3'd7);
+        for (int entry = 0; entry < 7; entry++) begin
+            insert_at[entry] <= (3'(entry) >= 3'd6 - row);
         end
     end
+
+    assign base_re = last_row ? accumulator_head_re : accumulator_re[0];
+    assign base_im = last_row ? accumulator_head_im : accumulator_im[0];
+    assign low_re = low_sum(base_re[15:0], product_re_low);
+    assign low_im = low_sum(base_im[15:0], product_im_low);
+    assign high_re = base_re[31:16] + 16'(product_re_high) + {12'd0, base_re[35:32]};
+    assign high_im = base_im[31:16] + 16'(product_im_high) + {12'd0, base_im[35:32]};
+
+    always_ff @(posedge accumulator_clk) begin
+        if (write_go || clear_go) begin
+            accumulator_head_re <= 36'd0;
+            accumulator_head_im <= 36'd0;
+        end else begin
+            accumulator_head_re <= {low_re[19:16], high_re, low_re[15:0]};
+            accumulator_head_im <= {low_im[19:16], high_im, low_im[15:0]};
+        end
+        for (int entry = 0; entry < 6; entry++) begin
+            if (insert_at[entry]) begin
+                accumulator_re[entry] <= accumulator_head_re;
+                accumulator_im[entry] <= accumulator_head_im;
+            end else begin
+                accumulator_re[entry] <= accumulator_re[entry + 1];
+                accumulator_im[entry] <= accumulator_im[entry + 1];
+            end
+        end
+        accumulator_re[6] <= accumulator_head_re;
+        accumulator_im[6] <= accumulator_head_im;
+    end
+
+    // The sum being written, with its last carry in
+    assign entry_re = {base_re[31:16] + {12'd0, base_re[35:32]}, base_re[15:0]};
+    assign entry_im = {base_im[31:16] + {12'd0, base_im[35:32]}, base_im[15:0]};
 
     // Send sequence
     logic send_issuing;
@@ -281,8 +385,8 @@ module covariance_unit (
         .rst(rst),
         .enable(write_go || send_go),
         .write(write_go),
-        .address(write_go ? write_entry : send_entry),
-        .write_data({accumulator_im[write_column], accumulator_re[write_column]}),
+        .address(write_go ? write_address : send_entry),
+        .write_data({entry_im, entry_re}),
         .read_data(result_data)
     );
 
@@ -290,7 +394,7 @@ module covariance_unit (
     always_ff @(posedge clk) begin
         if (!rst) begin
             if (latch_load) begin
-                assert (!select_valid || select_column == 3'd7)
+                assert (!select_valid || select_final)
                 else $error("covariance_unit: latch reloaded before the last select of the previous chip");
             end
             if (v_start) begin

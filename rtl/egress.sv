@@ -1,12 +1,15 @@
 // Result egress with the 16-entry FIFO, its credits and the result stream port.
 // A producer claims a place with a one-cycle issue while result_credit is high and pushes the
 // beat some cycles later, so the FIFO never overflows while the receiver stalls. The sequencer
-// runs one producer at a time, and beats leave in the order they were pushed.
+// runs one producer at a time, and beats leave in the order they were pushed. The port registers
+// load from the FIFO's head register, so m_res_tready only reaches clock gate enables and a few
+// control flops.
 module egress #(
     parameter int LANES = 32
 ) (
     input  logic clk,
     input  logic rst,
+    input  logic port_rst,
     input  logic scan_en,
 
     input  logic header_request,
@@ -45,18 +48,23 @@ module egress #(
     logic [63:0] header_beat;
     logic header_push;
     logic issue;
+    logic issue_q;
     logic push;
     logic [66:0] push_beat;
     logic [66:0] head;
+    logic head_valid;
     logic [4:0] entries;
     logic [4:0] pending;
     logic [4:0] pending_next;
-    logic [4:0] entries_next;
     logic [5:0] claimed_next;
-    logic pop;
+    logic advance;
+    logic take;
+    logic fetch;
     logic tvalid_q;
     logic credit_q;
-    logic data_clk;
+    logic storage_clk;
+    logic head_clk;
+    logic port_clk;
 
     logic holding;
     logic [66:0] held_beat;
@@ -99,14 +107,29 @@ module egress #(
         end
     end
 
-    assign pop = (entries != 5'd0) & (~tvalid_q | m_res_tready);
+    // The port registers load whenever they are empty or being taken
+    assign advance = ~tvalid_q | m_res_tready;
+    assign take = head_valid & advance;
 
-    // FIFO storage and output data only clock when a beat moves
-    clock_gate u_gate (
+    clock_gate u_storage_gate (
         .clk(clk),
-        .enable(push | pop | rst),
+        .enable(push | rst),
         .test_enable(scan_en),
-        .gated_clk(data_clk)
+        .gated_clk(storage_clk)
+    );
+
+    clock_gate u_head_gate (
+        .clk(clk),
+        .enable(fetch | rst),
+        .test_enable(scan_en),
+        .gated_clk(head_clk)
+    );
+
+    clock_gate u_port_gate (
+        .clk(clk),
+        .enable(advance | rst),
+        .test_enable(scan_en),
+        .gated_clk(port_clk)
     );
 
     result_fifo #(
@@ -114,48 +137,55 @@ module egress #(
         .DEPTH(DEPTH)
     ) u_fifo (
         .clk(clk),
-        .storage_clk(data_clk),
+        .storage_clk(storage_clk),
+        .head_clk(head_clk),
         .rst(rst),
         .push(push),
         .push_data(push_beat),
-        .pop(pop),
+        .take(take),
+        .fetch(fetch),
         .head(head),
+        .head_valid(head_valid),
         .count(entries)
     );
 
     // Credits
-    assign pending_next = pending + {4'd0, issue} - {4'd0, push & ~header_push};
-    assign entries_next = entries + {4'd0, push} - {4'd0, pop};
-    assign claimed_next = {1'b0, pending_next} + {1'b0, entries_next};
+    // The producers' issue is registered here, so it is counted a cycle late, and one place is kept
+    // back for an issue that the count has not seen yet. The FIFO's fetch is left out of the count,
+    // which can hold a credit back for one cycle but keeps m_res_tready out of this path.
+    assign pending_next = pending + {4'd0, issue_q} - {4'd0, push & ~header_push};
+    assign claimed_next = {1'b0, pending_next} + {1'b0, entries} + {5'd0, push};
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            issue_q <= 1'b0;
             pending <= 5'd0;
             credit_q <= 1'b0;
         end else begin
+            issue_q <= issue;
             pending <= pending_next;
-            credit_q <= claimed_next < 6'(DEPTH);
+            credit_q <= claimed_next < 6'(DEPTH - 1);
         end
     end
 
     assign result_credit = credit_q;
-    assign result_idle = (pending == 5'd0);
+    assign result_idle = (pending == 5'd0) & ~issue_q;
 
     // Stream port
     always_ff @(posedge clk) begin
         if (rst) begin
             tvalid_q <= 1'b0;
-        end else begin
-            tvalid_q <= pop | (tvalid_q & ~m_res_tready);
+        end else if (advance) begin
+            tvalid_q <= head_valid;
         end
     end
 
-    always_ff @(posedge data_clk) begin
+    always_ff @(posedge port_clk) begin
         if (rst) begin
             m_res_tdata <= 64'h0;
             m_res_tuser <= 2'd0;
             m_res_tlast <= 1'b0;
-        end else if (pop) begin
+        end else begin
             m_res_tdata <= head[66:3];
             m_res_tuser <= head[2:1];
             m_res_tlast <= head[0];
@@ -163,7 +193,7 @@ module egress #(
     end
 
     // The valid is dropped from the first cycle of a core reset
-    assign m_res_tvalid = tvalid_q & ~rst;
+    assign m_res_tvalid = tvalid_q & ~port_rst;
 
     // Checks
     always_ff @(posedge clk) begin
@@ -183,9 +213,9 @@ module egress #(
             else $error("egress: a producer runs while the header waits");
             assert (2'(header_push) + 2'(threshold_valid) + 2'(covariance_valid) <= 2'd1)
             else $error("egress: two producers pushed in one cycle");
-            assert (!(push && entries == 5'(DEPTH) && !pop))
+            assert (!(push && entries == 5'(DEPTH) && !fetch))
             else $error("egress: push into a full FIFO");
-            assert (!((threshold_valid || covariance_valid) && pending == 5'd0 && !issue))
+            assert (!((threshold_valid || covariance_valid) && pending == 5'd0 && !issue_q))
             else $error("egress: push without an issue");
             assert (!(holding && tvalid_q && {m_res_tdata, m_res_tuser, m_res_tlast} != held_beat))
             else $error("egress: beat changed while the receiver held it");

@@ -2,12 +2,15 @@
 // Beats are counted from each s_smp_tlast, and a packet is stored only if it starts aligned with
 // ENABLE high and a half of the midamble memories is free. Each stored beat goes east to the write
 // buffer beside its macro against a credit for that buffer. We offer a completed half to the
-// sequencer once every credit has come back, which means that all its writes have landed.
+// sequencer once every credit has come back, which means that all its writes have landed. The port
+// itself is a two-entry buffer beside the pins with a registered ready, because the inputs arrive
+// 3.7 ns into the cycle and the framing logic sits far to the east.
 module ingress #(
     parameter int BUFFER_DEPTH = 4
 ) (
     input  logic clk,
     input  logic rst,
+    input  logic port_rst,
     input  logic scan_en,
 
     input  logic [23:0] s_smp_tdata,
@@ -70,6 +73,18 @@ module ingress #(
     logic take;
     logic target_half;
     logic data_clk;
+
+    logic port_ready;
+    logic port_take;
+    logic [1:0] port_count;
+    logic [1:0] port_count_next;
+    logic [24:0] port_entry [2];
+    logic port_write;
+    logic port_read;
+    logic [24:0] port_head;
+    logic port_valid;
+    logic port_last;
+    logic [23:0] port_data;
 
     // State after the next edge, for one guess of the beat on the port
     function automatic step_t advance(input logic beat_taken, input logic beat_last);
@@ -157,10 +172,12 @@ module ingress #(
                     end
                 end
                 HALF_FULL: begin
-                    if (!enable) begin
-                        next.half_state[h] = HALF_FREE;
-                    end else if (slot_start && ready_half == 1'(h)) begin
+                    // The sequencer's start arrives a cycle after its decision, which it took
+                    // while ENABLE was still set, so it wins over a clear of ENABLE here.
+                    if (slot_start && ready_half == 1'(h)) begin
                         next.half_state[h] = HALF_BUSY;
+                    end else if (!enable) begin
+                        next.half_state[h] = HALF_FREE;
                     end
                 end
                 default: begin
@@ -194,15 +211,47 @@ module ingress #(
         return next;
     endfunction
 
-    // The port inputs arrive late, so they only choose among the three outcomes
+    // Port buffer
+    // Two entries written and read in turn, so the port inputs only reach the write enables
+    assign port_take = s_smp_tvalid & port_ready;
+    assign port_count_next = port_count + {1'b0, port_take} - {1'b0, take};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            port_count <= 2'd0;
+            port_ready <= 1'b1;
+            port_write <= 1'b0;
+            port_read <= 1'b0;
+        end else begin
+            port_count <= port_count_next;
+            port_ready <= (port_count_next != 2'd2);
+            port_write <= port_write ^ port_take;
+            port_read <= port_read ^ take;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int entry = 0; entry < 2; entry++) begin
+            if (port_take && port_write == 1'(entry)) begin
+                port_entry[entry] <= {s_smp_tlast, s_smp_tdata};
+            end
+        end
+    end
+
+    assign port_head = port_entry[port_read];
+    assign port_valid = (port_count != 2'd0);
+    assign port_last = port_head[24];
+    assign port_data = port_head[23:0];
+
+    // The beat at the port buffer's head only chooses among the three outcomes
     always_comb begin
         idle_step = advance(1'b0, 1'b0);
         body_step = advance(1'b1, 1'b0);
         last_step = advance(1'b1, 1'b1);
     end
 
-    assign take = s_smp_tvalid & tready_q;
-    assign step = !take ? idle_step : (s_smp_tlast ? last_step : body_step);
+    assign take = port_valid & tready_q;
+    assign step = !take ? idle_step : (port_last ? last_step : body_step);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -246,14 +295,14 @@ module ingress #(
         beat_antenna <= beat[9:7];
         beat_chip <= beat[6:0];
         beat_half <= target_half;
-        beat_data <= s_smp_tdata;
+        beat_data <= port_data;
     end
 
     assign slot_ready = (half_state[0] == HALF_FULL) | (half_state[1] == HALF_FULL);
     assign slot_ready_half = ready_half;
 
     // Ready is dropped from the first cycle of a core reset and rises as it ends
-    assign s_smp_tready = tready_q & ~rst;
+    assign s_smp_tready = port_ready & ~port_rst;
 
     always_ff @(posedge clk) begin
         if (!rst) begin

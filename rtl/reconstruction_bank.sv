@@ -1,9 +1,9 @@
 // Reconstruction bank. Each antenna's 128 kept taps pass G times, and in group
 // g lane l accumulates chip g*LANES + l while the code ring turns one place per
-// tap. Taps and symbols reach the lanes through a root stage and one register
-// stage per cluster of eight lanes. At the end of a group the lanes' sums move
-// to shadow registers and leave one chip a cycle in rising index, saturated to
-// 16 bits on the way out.
+// tap. Taps and symbols reach the lanes through a root stage, a feed stage and
+// one register stage per cluster of eight lanes. At the end of a group the
+// lanes' sums move to shadow registers, which then shift one chip a cycle
+// towards lane 0 and leave in rising index, saturated to 16 bits on the way out.
 module reconstruction_bank #(
     parameter int LANES = 32
 ) (
@@ -59,15 +59,25 @@ module reconstruction_bank #(
     logic [255:0] ring;
     logic group_end;
 
+    logic feed_valid;
+    logic feed_tail;
+    logic feed_first;
+    logic feed_last;
+    logic [15:0] feed_i;
+    logic [15:0] feed_q;
+    logic [1:0] feed_symbol [LANES];
+
     logic cluster_valid [CLUSTERS];
     logic cluster_first [CLUSTERS];
     logic cluster_last [CLUSTERS];
     logic cluster_store [CLUSTERS];
     logic [15:0] cluster_i [CLUSTERS];
     logic [15:0] cluster_q [CLUSTERS];
-    logic [1:0] symbol [LANES];
-    logic [20:0] shadow_i [LANES];
-    logic [20:0] shadow_q [LANES];
+    logic [3:0] lane_select [LANES];
+    logic lane_negate_i [LANES];
+    logic lane_negate_q [LANES];
+    logic [21:0] shadow_i [LANES];
+    logic [21:0] shadow_q [LANES];
 
     logic unloading;
     logic [LANE_BITS-1:0] unload_lane;
@@ -139,7 +149,28 @@ module reconstruction_bank #(
         end
     end
 
-    // Symbol select, registered per lane in the cluster stage
+    // Feed stage
+    // The ring sits with the code registers, about a millimetre from the lanes,
+    // so taps and symbols take one more register stage on the way.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            feed_valid <= 1'b0;
+        end else begin
+            feed_valid <= root_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        feed_tail <= (group == GROUP_BITS'(GROUPS - 1));
+        feed_first <= (tap == 7'd0);
+        feed_last <= (tap == 7'd127);
+        feed_i <= root_i;
+        feed_q <= root_q;
+    end
+
+    // Symbol select, registered in the feed stage and again per lane in the cluster stage, where it
+    // becomes the lane's one-hot operand select and negate bits: j^s negates I for s = 1, 2 and Q for
+    // s = 2, 3.
     for (genvar lane = 0; lane < LANES; lane++) begin : g_symbol
         logic [1:0] choice [GROUPS];
 
@@ -148,7 +179,10 @@ module reconstruction_bank #(
         end
 
         always_ff @(posedge clk) begin
-            symbol[lane] <= choice[group];
+            feed_symbol[lane] <= choice[group];
+            lane_select[lane] <= 4'd1 << feed_symbol[lane];
+            lane_negate_i[lane] <= feed_symbol[lane][1] ^ feed_symbol[lane][0];
+            lane_negate_q[lane] <= feed_symbol[lane][1];
         end
     end
 
@@ -162,16 +196,16 @@ module reconstruction_bank #(
                 cluster_valid[c] <= 1'b0;
                 cluster_store[c] <= 1'b0;
             end else begin
-                cluster_valid[c] <= root_valid && (c < LAST_CLUSTERS || group != GROUP_BITS'(GROUPS - 1));
+                cluster_valid[c] <= feed_valid && (c < LAST_CLUSTERS || !feed_tail);
                 cluster_store[c] <= cluster_valid[c] && cluster_last[c];
             end
         end
 
         always_ff @(posedge clk) begin
-            cluster_first[c] <= (tap == 7'd0);
-            cluster_last[c] <= (tap == 7'd127);
-            cluster_i[c] <= root_i;
-            cluster_q[c] <= root_q;
+            cluster_first[c] <= feed_first;
+            cluster_last[c] <= feed_last;
+            cluster_i[c] <= feed_i;
+            cluster_q[c] <= feed_q;
         end
 
         clock_gate u_lane_gate (
@@ -183,7 +217,7 @@ module reconstruction_bank #(
 
         clock_gate u_shadow_gate (
             .clk(clk),
-            .enable(cluster_store[c] | rst),
+            .enable(cluster_store[c] | unloading | rst),
             .test_enable(scan_en),
             .gated_clk(shadow_clk)
         );
@@ -193,11 +227,16 @@ module reconstruction_bank #(
                 .lane_clk(lane_clk),
                 .shadow_clk(shadow_clk),
                 .first(cluster_first[c]),
-                .symbol(symbol[8 * c + j]),
+                .store(cluster_store[c]),
+                .select(lane_select[8 * c + j]),
+                .negate_i(lane_negate_i[8 * c + j]),
+                .negate_q(lane_negate_q[8 * c + j]),
                 .tap_i(cluster_i[c]),
                 .tap_q(cluster_q[c]),
                 .complement_i(~cluster_i[c]),
                 .complement_q(~cluster_q[c]),
+                .next_i(shadow_i[(8 * c + j + 1) % LANES]),
+                .next_q(shadow_q[(8 * c + j + 1) % LANES]),
                 .chip_i(shadow_i[8 * c + j]),
                 .chip_q(shadow_q[8 * c + j])
             );
@@ -205,7 +244,8 @@ module reconstruction_bank #(
     end
 
     // Unload. The shadows load in the cycle after a group's last tap leaves
-    // the cluster stage, and unloading starts the cycle after that.
+    // the cluster stage, and unloading starts the cycle after that. Lane 0
+    // holds the next chip to send.
     // out_index holds the last index sent, so it resets to 127 and the first
     // chip after reset is 0. The last group stops at index 127.
     always_ff @(posedge clk) begin
@@ -230,9 +270,10 @@ module reconstruction_bank #(
         end
     end
 
+    // Lane 0's last carry goes into its high half here, giving sum >>> 3 in 21 bits
     always_ff @(posedge clk) begin
-        out_i <= saturate(shadow_i[unload_lane]);
-        out_q <= saturate(shadow_q[unload_lane]);
+        out_i <= saturate({shadow_i[0][20:9] + {11'd0, shadow_i[0][21]}, shadow_i[0][8:0]});
+        out_q <= saturate({shadow_q[0][20:9] + {11'd0, shadow_q[0][21]}, shadow_q[0][8:0]});
     end
 
 endmodule

@@ -2,7 +2,9 @@
 // The slice owns the three SRAM ports. A covariance read takes all three at once, a pass read
 // takes what is left, and the ingress writes its buffered beats when a port is free. The pass
 // stream (chips 0 to 127, G times over) leaves westward as e = sat13(r - y) with y = 0 in pass 1,
-// and a covariance read returns both antennas' residuals combinationally at the latch edge.
+// and a covariance read returns both antennas' residuals combinationally at the latch edge. The pass
+// stream registers its operands first and subtracts a cycle later, so that only the covariance path
+// goes from the capture registers through a subtractor in one cycle.
 module residual_slice #(
     parameter int INDEX = 0,
     parameter int LANES = 32,
@@ -94,9 +96,13 @@ module residual_slice #(
     logic [6:0] p_chip;
     logic [2:0] p_group;
     logic p_grant;
-    logic [4:1] p_stage_valid;
-    logic [4:1] p_stage_parity;
-    logic [4:1] p_stage_second;
+    logic [5:1] p_stage_valid;
+    logic [5:1] p_stage_parity;
+    logic [5:1] p_stage_second;
+    logic [13:0] p_sample_i;
+    logic [13:0] p_sample_q;
+    logic [15:0] p_recon_i;
+    logic [15:0] p_recon_q;
     logic [12:0] p_residual_i;
     logic [12:0] p_residual_q;
 
@@ -140,14 +146,42 @@ module residual_slice #(
 
     // sat13(r - y) for a 12-bit sample r. A reconstruction beyond 6143 or below -6144 always
     // saturates, and any other one leaves a difference that fits 14 bits, so we subtract in
-    // 14 bits to keep the carry chain of the covariance path short.
+    // 14 bits. The covariance path also carries the transport to the latch in this cycle, so the
+    // subtract is written as a parallel-prefix carry network (r + ~y + 1), four levels deep instead
+    // of a chain of fourteen.
     function automatic logic [12:0] residual(input logic [15:0] r, input logic [15:0] y);
         logic y_above;
         logic y_below;
+        logic [13:0] generate_bits;
+        logic [13:0] propagate_bits;
+        logic [13:0] group_generate;
+        logic [13:0] group_propagate;
+        logic [13:0] next_generate;
+        logic [13:0] next_propagate;
+        logic [13:0] carry;
         logic [13:0] difference;
         y_above = ~y[15] & (y[14] | y[13] | (y[12] & y[11]));
         y_below = y[15] & ~(y[14] & y[13] & (y[12] | y[11]));
-        difference = r[13:0] - y[13:0];
+        generate_bits = r[13:0] & ~y[13:0];
+        propagate_bits = r[13:0] ^ ~y[13:0];
+        group_generate = generate_bits;
+        group_propagate = propagate_bits;
+        for (int span = 1; span < 14; span = span * 2) begin
+            next_generate = group_generate;
+            next_propagate = group_propagate;
+            for (int bit_index = span; bit_index < 14; bit_index++) begin
+                next_generate[bit_index] = group_generate[bit_index]
+                                         | (group_propagate[bit_index] & group_generate[bit_index - span]);
+                next_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index - span];
+            end
+            group_generate = next_generate;
+            group_propagate = next_propagate;
+        end
+        carry[0] = 1'b1;
+        for (int bit_index = 0; bit_index < 13; bit_index++) begin
+            carry[bit_index + 1] = group_generate[bit_index] | group_propagate[bit_index];
+        end
+        difference = propagate_bits ^ carry;
         if (y_above) begin
             return 13'h1000;
         end
@@ -162,7 +196,7 @@ module residual_slice #(
 
     // Slice clock runs while anything moves through the slice
     assign slice_active = command_valid_in | command_valid_q | beat_valid_in | recon_valid_in | p_valid_in
-                        | (|p_stage_valid[4:3]) | v_command | v_command_q | p_active
+                        | (|p_stage_valid[5:3]) | v_command | v_command_q | p_active
                         | even_buffer_valid | odd_buffer_valid | recon_valid_q
                         | (|access_trail);
 
@@ -187,7 +221,7 @@ module residual_slice #(
             slot_half_q <= slot_half_in;
             beat_valid_q <= beat_valid_in;
             recon_valid_q <= recon_valid_in;
-            p_valid_q <= p_stage_valid[4] | p_valid_in;
+            p_valid_q <= p_stage_valid[5] | p_valid_in;
             v_command_q <= v_command;
         end
     end
@@ -205,9 +239,9 @@ module residual_slice #(
         recon_i_out <= recon_i_in;
         recon_q_out <= recon_q_in;
         v_chip_q <= v_chip;
-        if (p_stage_valid[4]) begin
-            p_antenna_out <= {PAIR, p_stage_parity[4]};
-            p_pass_out <= p_stage_second[4];
+        if (p_stage_valid[5]) begin
+            p_antenna_out <= {PAIR, p_stage_parity[5]};
+            p_pass_out <= p_stage_second[5];
             p_i_out <= p_residual_i;
             p_q_out <= p_residual_q;
         end else begin
@@ -261,7 +295,7 @@ module residual_slice #(
             p_active <= 1'b0;
             p_chip <= 7'd0;
             p_group <= 3'd0;
-            p_stage_valid <= 4'b0000;
+            p_stage_valid <= 5'b00000;
         end else begin
             if (command_mine) begin
                 p_active <= 1'b1;
@@ -276,7 +310,7 @@ module residual_slice #(
                     p_group <= p_group + 3'd1;
                 end
             end
-            p_stage_valid <= {p_stage_valid[3:1], p_grant};
+            p_stage_valid <= {p_stage_valid[4:1], p_grant};
         end
     end
 
@@ -285,8 +319,8 @@ module residual_slice #(
             p_parity <= command_antenna_q[0];
             p_second <= command_pass_q;
         end
-        p_stage_parity <= {p_stage_parity[3:1], p_parity};
-        p_stage_second <= {p_stage_second[3:1], p_second};
+        p_stage_parity <= {p_stage_parity[4:1], p_parity};
+        p_stage_second <= {p_stage_second[4:1], p_second};
         p_residual_i <= e_i;
         p_residual_q <= e_q;
     end
@@ -418,15 +452,30 @@ module residual_slice #(
     assign v_odd_q = residual(rx_odd_read[31:16], recon_read[63:48]);
     assign v_read_issue = v_command_q;
 
-    // Pass residual, registered before it joins the westward stream. Pass 2 shares the covariance
-    // subtractors, and in pass 1 the sample itself is the residual, since 12 bits never saturate.
-    always_comb begin
-        if (p_stage_second[3]) begin
-            e_i = p_stage_parity[3] ? v_odd_i : v_even_i;
-            e_q = p_stage_parity[3] ? v_odd_q : v_even_q;
+    // Pass operands, taken from the capture registers of the antenna in the pass
+    always_ff @(posedge slice_clk) begin
+        if (p_stage_parity[3]) begin
+            p_sample_i <= rx_odd_read[13:0];
+            p_sample_q <= rx_odd_read[29:16];
+            p_recon_i <= recon_read[47:32];
+            p_recon_q <= recon_read[63:48];
         end else begin
-            e_i = p_stage_parity[3] ? rx_odd_read[12:0] : rx_even_read[12:0];
-            e_q = p_stage_parity[3] ? rx_odd_read[28:16] : rx_even_read[28:16];
+            p_sample_i <= rx_even_read[13:0];
+            p_sample_q <= rx_even_read[29:16];
+            p_recon_i <= recon_read[15:0];
+            p_recon_q <= recon_read[31:16];
+        end
+    end
+
+    // Pass residual, registered before it joins the westward stream. In pass 1 the sample itself is
+    // the residual, since 12 bits never saturate.
+    always_comb begin
+        if (p_stage_second[4]) begin
+            e_i = residual({2'b00, p_sample_i}, p_recon_i);
+            e_q = residual({2'b00, p_sample_q}, p_recon_q);
+        end else begin
+            e_i = p_sample_i[12:0];
+            e_q = p_sample_q[12:0];
         end
     end
 
@@ -434,7 +483,7 @@ module residual_slice #(
         if (!rst) begin
             assert (!(recon_mine && (v_command_q || (p_active && p_second))))
             else $error("residual_slice %0d: reconstruction write met a read", INDEX);
-            assert (!(p_stage_valid[4] && p_valid_in))
+            assert (!(p_stage_valid[5] && p_valid_in))
             else $error("residual_slice %0d: two pass streams at once", INDEX);
             assert (!(command_mine && p_active))
             else $error("residual_slice %0d: pass command while a pass runs", INDEX);

@@ -73,6 +73,7 @@ module sequencer #(
 
     logic axi_edge;
     logic start_now;
+    logic start_q;
 
     logic [15:0] slot_number;
     logic header_sent;
@@ -150,32 +151,44 @@ module sequencer #(
         end
     end
 
-    // Start only on a core edge between two axi_clk edges, so that the code registers cannot
-    // change between the shadow copy here and the rings' load one edge later
-    assign start_now = enable & slot_ready & ~busy & ~axi_edge;
-    assign slot_start = start_now;
+    // Slot start
+    // The shadow copy of KSEL and ALPHA and the rings' load of the code registers happen at the same
+    // edge, one after the start, so a register write or reset is wholly before or wholly after all of
+    // them. Only busy, the ring load and start_q take the start itself. The pass state, the ingress
+    // and the header follow start_q, which is safe because every pass and the header wait on state
+    // that the previous slot left finished.
+    assign start_now = enable & slot_ready & ~busy;
+    assign slot_start = start_q;
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            start_q <= 1'b0;
             busy <= 1'b0;
-            slot_half <= 1'b0;
-            ksel <= 2'd3;
-            alpha <= 8'h20;
             code_load <= 1'b0;
             slot_count <= 16'd0;
-            header_frame_err <= 1'b0;
         end else begin
+            start_q <= start_now;
             code_load <= start_now;
             if (start_now) begin
                 busy <= 1'b1;
-                slot_half <= slot_ready_half;
-                ksel <= ksel_config;
-                alpha <= alpha_config;
-                header_frame_err <= frame_err;
             end else if (busy && end_seen) begin
                 busy <= 1'b0;
                 slot_count <= slot_count + 16'd1;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            slot_half <= 1'b0;
+            ksel <= 2'd3;
+            alpha <= 8'h20;
+            header_frame_err <= 1'b0;
+        end else if (start_q) begin
+            slot_half <= slot_ready_half;
+            ksel <= ksel_config;
+            alpha <= alpha_config;
+            header_frame_err <= frame_err;
         end
     end
 
@@ -188,8 +201,8 @@ module sequencer #(
             header_sent <= 1'b0;
             slot_number <= 16'd0;
         end else begin
-            header_request <= start_now;
-            if (start_now) begin
+            header_request <= start_q;
+            if (start_q) begin
                 header_sent <= 1'b0;
             end else if (header_done) begin
                 header_sent <= 1'b1;
@@ -225,7 +238,7 @@ module sequencer #(
             p_pass <= 1'b0;
         end else begin
             p_command <= 1'b0;
-            if (start_now) begin
+            if (start_q) begin
                 p_index <= 5'd0;
                 p_busy <= 1'b0;
             end else if (busy && !p_busy && !p_index[4] && p_allowed) begin
@@ -273,7 +286,7 @@ module sequencer #(
             c_start <= c_allowed;
             r_start <= r_allowed;
             f_start <= f_allowed;
-            if (start_now) begin
+            if (start_q) begin
                 p1_seen <= 8'h00;
                 p2_seen <= 8'h00;
                 c_seen <= 8'h00;
@@ -331,7 +344,7 @@ module sequencer #(
         end else begin
             recon_last <= recon_valid & (recon_index == 7'd127);
             recon_last_antenna <= recon_antenna;
-            if (start_now) begin
+            if (start_q) begin
                 write_lag <= 4'd0;
                 written <= 8'h00;
             end else if (recon_last) begin
@@ -350,7 +363,6 @@ module sequencer #(
     assign v_allowed = busy & ~v_started & (&written);
     assign send_allowed = busy & ~send_started & v_finished & f_seen[7] & ~f_busy & result_drained;
     assign release_allowed = busy & ~released & v_finished & p_index[4];
-    assign half_release = release_allowed;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -360,10 +372,12 @@ module sequencer #(
             released <= 1'b0;
             v_start <= 1'b0;
             send_start <= 1'b0;
+            half_release <= 1'b0;
         end else begin
             v_start <= v_allowed;
             send_start <= send_allowed;
-            if (start_now) begin
+            half_release <= release_allowed;
+            if (start_q) begin
                 v_started <= 1'b0;
                 v_finished <= 1'b0;
                 send_started <= 1'b0;

@@ -8,6 +8,9 @@ module tap_power (
 
     logic [30:0] square_i;
     logic [30:0] square_q;
+    logic [16:0] low;
+    logic [15:0] high;
+    logic [15:0] high_carry;
 
     // Squares
     always_ff @(posedge clk) begin
@@ -15,9 +18,13 @@ module tap_power (
         square_q <= 31'(signed'(tap_q) * signed'(tap_q));
     end
 
-    // Sum
+    // Sum, with the upper half formed for both carries out of the lower half
+    assign low = {1'b0, square_i[15:0]} + {1'b0, square_q[15:0]};
+    assign high = {1'b0, square_i[30:16]} + {1'b0, square_q[30:16]};
+    assign high_carry = {1'b0, square_i[30:16]} + {1'b0, square_q[30:16]} + 16'd1;
+
     always_ff @(posedge clk) begin
-        power <= {1'b0, square_i} + {1'b0, square_q};
+        power <= {low[16] ? high_carry : high, low[15:0]};
     end
 
 endmodule

@@ -69,22 +69,30 @@ module threshold_unit #(
         endcase
     endfunction
 
-    function automatic logic [37:0] over_width(input logic [37:0] value, input logic [1:0] select);
-        case (select)
-            2'd0: return value >> 6;
-            2'd1: return value >> 5;
-            2'd2: return value >> 4;
-            default: return value >> 3;
-        endcase
+    // value >> log2(W), with the shift given one-hot by ksel
+    function automatic logic [37:0] over_width(input logic [37:0] value, input logic [3:0] shift);
+        return ({38{shift[0]}} & (value >> 6)) | ({38{shift[1]}} & (value >> 5))
+             | ({38{shift[2]}} & (value >> 4)) | ({38{shift[3]}} & (value >> 3));
     endfunction
 
+    // Slot configuration
+    // KSEL changes only at a slot start, while the unit is idle, so we work from a copy one cycle late
+    // and from its decodes. No path then starts at the sequencer's shadow register.
+    logic [1:0] window_select;
+    logic [3:0] mean_shift;
+    logic [3:0] reference_shift;
     logic [5:0] last_offset;
     logic [3:0] last_window;
     logic [2:0] last_noise_beat;
 
-    assign last_offset = 6'd63 >> ksel;
-    assign last_window = 4'((2 << ksel) - 1);
-    assign last_noise_beat = 3'((1 << ksel) - 1);
+    always_ff @(posedge clk) begin
+        window_select <= ksel;
+        mean_shift <= 4'd1 << ksel;
+        reference_shift <= 4'd1 << ksel;
+        last_offset <= 6'd63 >> ksel;
+        last_window <= 4'((2 << ksel) - 1);
+        last_noise_beat <= 3'((1 << ksel) - 1);
+    end
 
     // Port parity
     logic odd_cycle;
@@ -155,34 +163,47 @@ module threshold_unit #(
     end
 
     // Intake power
+    // The power takes its own copy of the tap, so that its squares start beside it.
+    logic [15:0] power_tap_i;
+    logic [15:0] power_tap_q;
     logic [31:0] intake_power;
-    logic [1:0] power_valid;
-    logic [2:0] power_antenna [0:1];
-    logic power_pass [0:1];
-    logic [6:0] power_index [0:1];
+    logic [31:0] window_power;
+    logic [2:0] power_valid;
+    logic [2:0] power_antenna [0:2];
+    logic power_pass [0:2];
+    logic [6:0] power_index [0:2];
+
+    always_ff @(posedge clk) begin
+        power_tap_i <= tap_i;
+        power_tap_q <= tap_q;
+    end
 
     tap_power u_intake_power (
         .clk(clk),
-        .tap_i(intake_i),
-        .tap_q(intake_q),
+        .tap_i(power_tap_i),
+        .tap_q(power_tap_q),
         .power(intake_power)
     );
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            power_valid <= 2'b00;
+            power_valid <= 3'b000;
         end else begin
-            power_valid <= {power_valid[0], intake_valid};
+            power_valid <= {power_valid[1:0], intake_valid};
         end
     end
 
+    // The power takes one more register on its way to the window sums, which sit apart
     always_ff @(posedge clk) begin
+        window_power <= intake_power;
         power_antenna[0] <= intake_antenna;
         power_pass[0] <= intake_pass;
         power_index[0] <= intake_index;
-        power_antenna[1] <= power_antenna[0];
-        power_pass[1] <= power_pass[0];
-        power_index[1] <= power_index[0];
+        for (int stage = 1; stage < 3; stage++) begin
+            power_antenna[stage] <= power_antenna[stage-1];
+            power_pass[stage] <= power_pass[stage-1];
+            power_index[stage] <= power_index[stage-1];
+        end
     end
 
     // Window sums
@@ -196,20 +217,20 @@ module threshold_unit #(
     logic intake_first;
     logic intake_last;
 
-    assign intake_first = tap_offset(power_index[1], ksel) == 6'd0;
-    assign intake_last = tap_offset(power_index[1], ksel) == last_offset;
+    assign intake_first = tap_offset(power_index[2], window_select) == 6'd0;
+    assign intake_last = tap_offset(power_index[2], window_select) == last_offset;
 
     always_ff @(posedge clk) begin
-        if (power_valid[1]) begin
+        if (power_valid[2]) begin
             if (intake_first) begin
-                window_sum <= {6'd0, intake_power};
+                window_sum <= {6'd0, window_power};
             end else begin
-                window_sum <= window_sum + {6'd0, intake_power};
+                window_sum <= window_sum + {6'd0, window_power};
             end
-            window_index <= tap_window(power_index[1], ksel);
-            window_antenna <= power_antenna[1];
-            window_pass <= power_pass[1];
-            window_end <= power_index[1] == 7'd127;
+            window_index <= tap_window(power_index[2], window_select);
+            window_antenna <= power_antenna[2];
+            window_pass <= power_pass[2];
+            window_end <= power_index[2] == 7'd127;
         end
     end
 
@@ -217,11 +238,11 @@ module threshold_unit #(
         if (rst) begin
             window_ready <= 1'b0;
         end else begin
-            window_ready <= power_valid[1] && intake_last;
+            window_ready <= power_valid[2] && intake_last;
         end
     end
 
-    assign window_mean = over_width(window_sum, ksel);
+    assign window_mean = over_width(window_sum, mean_shift);
 
     // Pass-1 end
     always_ff @(posedge clk) begin
@@ -271,10 +292,12 @@ module threshold_unit #(
     logic [2:0] c_antenna_held;
     logic [5:0] c_word;
     logic [4:0] c_accepted;
+    logic c_ready;
     logic c_go;
 
     // Reads of window w wait until the divider has taken window w - 1, so one sum register is enough.
-    assign c_go = c_issuing && !odd_cycle && !word_valid && {1'b0, tap_window({c_word, 1'b0}, ksel)} <= c_accepted;
+    // c_ready holds that test for the coming cycle, so the egress credit path does not go through it.
+    assign c_go = c_issuing && !odd_cycle && !word_valid && c_ready;
 
     // Reconstruction pass control
     logic r_issuing;
@@ -367,6 +390,7 @@ module threshold_unit #(
     logic flight_macro [0:2];
     logic flight_bank [0:2];
     logic [5:0] flight_word [0:2];
+    logic [3:0] flight_entry [0:2];
     logic flight_last [0:2];
 
     always_ff @(posedge clk) begin
@@ -382,97 +406,128 @@ module threshold_unit #(
         flight_macro[0] <= issue_antenna[2];
         flight_bank[0] <= issue_antenna[0];
         flight_word[0] <= issue_word;
+        flight_entry[0] <= (issue_kind == KIND_NOISE) ? {issue_word[2:0], 1'b0} : tap_window({issue_word, 1'b0}, window_select);
         flight_last[0] <= issue_last;
         for (int stage = 1; stage < 3; stage++) begin
             flight_kind[stage] <= flight_kind[stage-1];
             flight_macro[stage] <= flight_macro[stage-1];
             flight_bank[stage] <= flight_bank[stage-1];
             flight_word[stage] <= flight_word[stage-1];
+            flight_entry[stage] <= flight_entry[stage-1];
             flight_last[stage] <= flight_last[stage-1];
         end
     end
 
-    // Read word and powers
+    // Read word
+    // The two macros' capture registers sit at opposite ends of the taps row, so the selected word
+    // is registered before it is squared.
     logic [63:0] read_word;
-    logic [31:0] read_power0;
-    logic [31:0] read_power1;
 
     assign read_word = flight_macro[2] ? taps1_read_data : taps0_read_data;
 
-    tap_power u_read_power0 (
-        .clk(clk),
-        .tap_i(read_word[15:0]),
-        .tap_q(read_word[31:16]),
-        .power(read_power0)
-    );
-
-    tap_power u_read_power1 (
-        .clk(clk),
-        .tap_i(read_word[47:32]),
-        .tap_q(read_word[63:48]),
-        .power(read_power1)
-    );
-
-    // Power stages
+    // Read stages
+    // Square (S): the read word, in one copy for the powers and one for the compare, and the store
+    // entries. Product (S + 1): the squares and the reference. Powered (S + 2): powers and reference,
+    // ready for the compare.
     logic square_valid;
     logic [1:0] square_kind;
-    logic square_bank;
     logic [5:0] square_word;
     logic square_last;
     logic [63:0] square_taps;
+    logic [63:0] power_word;
+    logic product_valid;
+    logic [1:0] product_kind;
+    logic [5:0] product_word;
+    logic product_last;
+    logic [63:0] product_taps;
+    logic [31:0] product_reference;
     logic powered_valid;
     logic [1:0] powered_kind;
     logic [5:0] powered_word;
     logic powered_last;
     logic [63:0] powered_taps;
     logic [31:0] reference;
-    logic [3:0] square_window;
-    logic [2:0] store_pair;
-    logic [75:0] store_row;
-    logic [37:0] window_total;
+    logic [31:0] read_power0;
+    logic [31:0] read_power1;
     logic [31:0] threshold_entry [0:1][0:15];
-
-    assign square_window = tap_window({square_word, 1'b0}, ksel);
 
     always_ff @(posedge clk) begin
         if (rst) begin
             square_valid <= 1'b0;
+            product_valid <= 1'b0;
             powered_valid <= 1'b0;
         end else begin
             square_valid <= flight_valid[2];
-            powered_valid <= square_valid;
+            product_valid <= square_valid;
+            powered_valid <= product_valid;
         end
     end
 
     always_ff @(posedge clk) begin
         square_kind <= flight_kind[2];
-        square_bank <= flight_bank[2];
         square_word <= flight_word[2];
         square_last <= flight_last[2];
         square_taps <= read_word;
-        powered_kind <= square_kind;
-        powered_word <= square_word;
-        powered_last <= square_last;
-        if (square_kind == KIND_NOISE) begin
-            powered_taps <= {store_row[69:38], store_row[31:0]};
-        end else begin
-            powered_taps <= square_taps;
-        end
+        power_word <= read_word;
+        product_kind <= square_kind;
+        product_word <= square_word;
+        product_last <= square_last;
+        powered_kind <= product_kind;
+        powered_word <= product_word;
+        powered_last <= product_last;
+        powered_taps <= product_taps;
+        reference <= product_reference;
+    end
+
+    tap_power u_read_power0 (
+        .clk(clk),
+        .tap_i(power_word[15:0]),
+        .tap_q(power_word[31:16]),
+        .power(read_power0)
+    );
+
+    tap_power u_read_power1 (
+        .clk(clk),
+        .tap_i(power_word[47:32]),
+        .tap_q(power_word[63:48]),
+        .power(read_power1)
+    );
+
+    // Store reads
+    // The sum store and the threshold banks are read in the square stage, by the entry that came with
+    // the request. Their entries hold still from the issue of a pass's first read to its end. The two
+    // arrays lie apart, so each has its own copy of the read select and its own read register. The sum
+    // store gives the window sum for C or the even noise word, and the odd noise word.
+    logic threshold_bank_select;
+    logic [3:0] threshold_entry_select;
+    logic [37:0] square_sum;
+    logic [31:0] square_odd;
+    logic [31:0] square_threshold;
+
+    always_ff @(posedge clk) begin
+        threshold_bank_select <= flight_bank[1];
+        threshold_entry_select <= flight_entry[1];
+    end
+
+    always_ff @(posedge clk) begin
+        square_sum <= sum_entry[flight_bank[2]][flight_entry[2]];
+        square_odd <= sum_entry[flight_bank[2]][{flight_word[2][2:0], 1'b1}][31:0];
+        square_threshold <= threshold_entry[threshold_bank_select][threshold_entry_select];
     end
 
     // Compare reference and noise words
-    // The sum store has one read port of two entries: the window sum for C, or a noise beat's v2 pair. C keeps
-    // a tap when W p <= S, which for an integer p is p <= S >> log2(W), so both compares are 32 bits wide.
-    assign store_pair = (square_kind == KIND_CENSOR) ? square_window[3:1] : square_word[2:0];
-    assign store_row = {sum_entry[square_bank][{store_pair, 1'b1}], sum_entry[square_bank][{store_pair, 1'b0}]};
-
-    assign window_total = square_window[0] ? store_row[75:38] : store_row[37:0];
-
+    // C keeps a tap when W p <= S, which for an integer p is p <= S >> log2(W), so both compares are
+    // 32 bits wide.
     always_ff @(posedge clk) begin
         if (square_kind == KIND_CENSOR) begin
-            reference <= 32'(over_width(window_total, ksel));
+            product_reference <= 32'(over_width(square_sum, reference_shift));
         end else begin
-            reference <= threshold_entry[square_bank][square_window];
+            product_reference <= square_threshold;
+        end
+        if (square_kind == KIND_NOISE) begin
+            product_taps <= {square_odd, square_sum[31:0]};
+        end else begin
+            product_taps <= square_taps;
         end
     end
 
@@ -521,9 +576,12 @@ module threshold_unit #(
     logic censor_word;
     logic censor_first;
     logic censor_last;
+    logic [18:0] censor_low;
+    logic [1:0] censor_carry;
+    logic [18:0] censor_high;
+    logic [20:0] censor_low_sum;
     logic [37:0] censor_sum;
     logic [6:0] censor_count;
-    logic [32:0] censor_terms;
     logic [1:0] censor_kept;
     logic censor_ready;
     logic [3:0] censor_window;
@@ -534,23 +592,30 @@ module threshold_unit #(
     logic [3:0] divider_window;
 
     assign censor_word = compare_valid && compare_kind == KIND_CENSOR;
-    assign censor_first = tap_offset({compare_word, 1'b0}, ksel) == 6'd0;
-    assign censor_last = tap_offset({compare_word, 1'b1}, ksel) == last_offset;
-    assign censor_terms = {1'b0, kept0} + {1'b0, kept1};
+    assign censor_first = tap_offset({compare_word, 1'b0}, window_select) == 6'd0;
+    assign censor_last = tap_offset({compare_word, 1'b1}, window_select) == last_offset;
     assign censor_kept = {1'b0, compare_keep0} + {1'b0, compare_keep1};
+
+    // The censored sum accumulates in two 19-bit halves. The carry out of the low half (0 to 2) is
+    // added into the high half with the next word, and into the dividend as the divider takes it.
+    assign censor_low_sum = {2'd0, censor_first ? 19'd0 : censor_low} + {2'd0, kept0[18:0]} + {2'd0, kept1[18:0]};
 
     always_ff @(posedge clk) begin
         if (censor_word) begin
+            censor_low <= censor_low_sum[18:0];
+            censor_carry <= censor_low_sum[20:19];
             if (censor_first) begin
-                censor_sum <= {5'd0, censor_terms};
+                censor_high <= {6'd0, kept0[31:19]} + {6'd0, kept1[31:19]};
                 censor_count <= {5'd0, censor_kept};
             end else begin
-                censor_sum <= censor_sum + {5'd0, censor_terms};
+                censor_high <= censor_high + {6'd0, kept0[31:19]} + {6'd0, kept1[31:19]} + {17'd0, censor_carry};
                 censor_count <= censor_count + {5'd0, censor_kept};
             end
-            censor_window <= tap_window({compare_word, 1'b0}, ksel);
+            censor_window <= tap_window({compare_word, 1'b0}, window_select);
         end
     end
+
+    assign censor_sum = {censor_high + {17'd0, censor_carry}, censor_low};
 
     assign divider_start = censor_ready && !divider_busy;
 
@@ -668,26 +733,39 @@ module threshold_unit #(
     end
 
     // Censor pass sequence
+    logic [5:0] c_word_next;
+    logic [4:0] c_accepted_next;
+
+    always_comb begin
+        c_word_next = c_word;
+        c_accepted_next = c_accepted;
+        if (c_start) begin
+            c_word_next = 6'd0;
+            c_accepted_next = 5'd0;
+        end else begin
+            if (c_go) begin
+                c_word_next = c_word + 6'd1;
+            end
+            if (divider_start) begin
+                c_accepted_next = c_accepted + 5'd1;
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             c_issuing <= 1'b0;
             c_word <= 6'd0;
             c_accepted <= 5'd0;
+            c_ready <= 1'b0;
         end else begin
+            c_word <= c_word_next;
+            c_accepted <= c_accepted_next;
+            c_ready <= {1'b0, tap_window({c_word_next, 1'b0}, window_select)} <= c_accepted_next;
             if (c_start) begin
                 c_issuing <= 1'b1;
-                c_word <= 6'd0;
-                c_accepted <= 5'd0;
-            end else begin
-                if (c_go) begin
-                    c_word <= c_word + 6'd1;
-                    if (c_word == 6'd63) begin
-                        c_issuing <= 1'b0;
-                    end
-                end
-                if (divider_start) begin
-                    c_accepted <= c_accepted + 5'd1;
-                end
+            end else if (c_go && c_word == 6'd63) begin
+                c_issuing <= 1'b0;
             end
         end
     end
