@@ -64,7 +64,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=windows",
+      "+test=strong_path",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=core_reset",
+      "+test=axi_reset +seed=1",
+      "+test=reset_offsets",
+      "+test=registers",
+      "+test=saturation",
+      "+test=framing"
     ]
   },
   "spec": "doc/specification.rst",
