@@ -121,8 +121,11 @@ Framing. The ingress counts beats from the start of each packet. A packet is
 stored when ``CTRL.ENABLE`` is 1 at its first beat and stays 1 through its
 last, and its only ``s_smp_tlast`` is on beat 1,023. A packet whose
 ``s_smp_tlast`` comes early, or whose beat 1,023 has ``s_smp_tlast`` low, has
-a framing error: it is dropped, ``STATUS.FRAME_ERR`` is set, and the ingress
-discards beats up to and including the next beat with ``s_smp_tlast`` high.
+a framing error: it is dropped and ``STATUS.FRAME_ERR`` is set. After an
+early ``s_smp_tlast`` the next beat starts a new packet. After a beat 1,023
+without it, the ingress discards beats up to and including the next beat
+with ``s_smp_tlast`` high. Framing is checked on every packet once the
+ingress is aligned, whether ``ENABLE`` is set or not.
 
 Enable. While ``CTRL.ENABLE`` is 0, the ingress accepts and discards every
 beat, and complete slots that are stored but not started are dropped, so the
