@@ -6,6 +6,12 @@ EQUIV_TOOL := eqcheck
 
 export OPENROAD_EXE := $(PNR_EXE)
 
+# Clock tree bound
+# laypnr's tree builder spends skew on data paths unless bounded, and keeps
+# part of -max_skew in reserve for routing (CTS-0911), so the bound is set
+# below the 150 ps target and no useful skew is allowed.
+export CTS_SKEW_ARGS := -max_skew 0.05 -useful_skew 0
+
 # Synthesis
 $(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	rm -rf $(SYNTH_DIR)/stages
