@@ -60,7 +60,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_INPUTS := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOW_WORK)/outline.mk
 
-.PHONY: synth place cts route final views clock-report check-final signoff ci-flow picture layout-picture clean
+.PHONY: synth place cts route final views clock-report check-final signoff ci ci-flow picture layout-picture clean
 
 synth: $(NETLIST) $(FLOW_WORK)/outline.mk
 
@@ -195,3 +195,12 @@ picture: $(RESULTS)/3_place.def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(BUILD_DIR)/equiv
+
+# CI: the sign-off checks that need only the sources, the smoke runs, then the
+# flow through global placement with its own checks
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)
+	BUILD_DIR=$(BUILD_DIR)/smoke tests/unit/top/run.sh
+	$(MAKE) --no-print-directory ci-flow

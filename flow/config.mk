@@ -52,16 +52,26 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Clock tree
-# The tree is timed with propagated clocks and the port delays at the mean
-# clock arrival, so the constraints are read again before repair.
-export CTS_CLUSTER_SIZE = 8
+# The tree is built to the kit's fanout limit of 8, with the router's own
+# skew bound (CTS_SKEW_ARGS, from tools/flow.mk). The SRAM clock pins are
+# tapped ahead of it, and the constraints are read again before repair, with
+# port delays at the mean clock arrival.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_size 8 $(CTS_SKEW_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.3
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Stage inputs that the stock rules do not list
 $(RESULTS_DIR)/1_synth.odb: $(SYNTH_NETLIST_FILES) $(DESIGN_CONFIG) $(SDC_FILE) $(FUNC_SDC) $(WORK_HOME)/outline.mk
 $(RESULTS_DIR)/2_1_floorplan.odb: $(MAKE_TRACKS) $(FASTROUTE_TCL) $(POST_FLOORPLAN_TCL)
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(RESULTS_DIR)/4_1_cts.odb: $(POST_CTS_TCL)
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SCRIPTS)/clock_tree.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)

@@ -1,4 +1,193 @@
-# Timing repair on the built tree
+# Clock tree plan on the built tree, then timing repair
+
+source [file join [file dirname [info script]] clock_tree.tcl]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_root [[$block findBTerm core_clk] getNet]
+set axi_root [[$block findBTerm axi_clk] getNet]
+
+proc register_arrivals {root} {
+    set arrivals {}
+    foreach record [walk_clock_tree $root] {
+        foreach iterm [lindex $record 5] {
+            lappend arrivals [late_arrival $iterm]
+        }
+    }
+    return $arrivals
+}
+
+proc mean_register_arrival {root} {
+    set arrivals [register_arrivals $root]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc report_spread {root step} {
+    set arrivals [register_arrivals $root]
+    puts [format "post_cts: core_clk registers %.3f to %.3f ns %s" \
+              [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $step]
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Distance from a point to the nearest pin of a net, and that pin's place
+proc nearest_pin {net x y} {
+    set best [list 1e12 $x $y]
+    foreach iterm [$net getITerms] {
+        lassign [iterm_location $iterm] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < [lindex $best 0]} {
+            set best [list $distance $px $py]
+        }
+    }
+    return $best
+}
+
+# Tree delays alone
+# Source latency is set aside until the constraints are read again.
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+estimate_parasitics -placement
+report_spread $core_root "as built"
+
+# SRAM clock taps
+# Each SRAM clock pin is fed by a buffer that stands beside a net of its own
+# clock's tree, the ungated core_clk tree or the subtree of its clock gate,
+# so that the tree sees one more pin and the buffer drives the long wire.
+# Nets driven by a clock gate are left out, because the weak gate would slow
+# all its registers.
+# The nets that promise a lead of about 0.4 ns over the register leaves at
+# the slow corner are tried in turn, and the buffer stays on the one
+# measured nearest to it.
+set sram_lead 0.4
+set cell_delay 0.15
+set wire_delay 0.0003
+set trials 8
+set reach 900.0
+set register_mean [mean_register_arrival $core_root]
+set target [expr {$register_mean - $sram_lead}]
+
+proc tap_candidates {root} {
+    set candidates {}
+    foreach record [walk_clock_tree $root] {
+        lassign $record net driver depth gated repeaters registers macros
+        if {[llength $macros] > 0} {
+            continue
+        }
+        if {$driver eq "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+        }
+        if {$driver ne "NULL" && !$gated
+            && [clock_cell_kind [[[$driver getInst] getMaster] getName]] ne "gate"} {
+            lappend candidates [list $net [late_arrival $driver]]
+        }
+    }
+    return $candidates
+}
+
+set halo [expr {round(10.0 * $dbu)}]
+set index 0
+foreach entry $::sram_clock_pins {
+    lassign $entry name gate_name
+    if {$gate_name eq ""} {
+        set candidates [tap_candidates $core_root]
+    } else {
+        set candidates [tap_candidates [[[$block findInst $gate_name] findITerm GCLK] getNet]]
+    }
+    set macro [$block findInst $name]
+    set pin [$macro findITerm A_CLK]
+    lassign [iterm_location $pin] x y
+    set box [$macro getBBox]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - $halo}]
+    } else {
+        set y [expr {[$box yMax] + $halo}]
+    }
+
+    set drive [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "sram_clock_drive_$index"]
+    $drive setPlacementStatus PLACED
+    set input [$drive findITerm A]
+    set net [odb::dbNet_create $block "sram_clock_$index"]
+    $net setSigType CLOCK
+    [$drive findITerm X] connect $net
+    $pin connect $net
+
+    set ranked {}
+    foreach candidate $candidates {
+        lassign $candidate tree_net arrival
+        if {[load_count $tree_net] >= 8} {
+            continue
+        }
+        lassign [nearest_pin $tree_net $x $y] distance near_x near_y
+        if {$distance > $reach * $dbu} {
+            continue
+        }
+        set guess [expr {$arrival + $cell_delay + $wire_delay * $distance / double($dbu)}]
+        lappend ranked [list [expr {abs($guess - $target)}] $tree_net $near_x $near_y]
+    }
+    if {[llength $ranked] == 0} {
+        error "post_cts: no tree net within $reach um of $name has room for its clock tap"
+    }
+    set best ""
+    set best_error 1e12
+    foreach trial [lrange [lsort -real -index 0 $ranked] 0 [expr {$trials - 1}]] {
+        lassign $trial guess tree_net near_x near_y
+        $drive setLocation $near_x $near_y
+        $input connect $tree_net
+        estimate_parasitics -placement
+        set lead [expr {$register_mean - [late_arrival $pin]}]
+        if {abs($lead - $sram_lead) < $best_error} {
+            set best $trial
+            set best_error [expr {abs($lead - $sram_lead)}]
+        }
+        $input disconnect
+    }
+    lassign $best guess tree_net near_x near_y
+    $drive setLocation $near_x $near_y
+    $input connect $tree_net
+    estimate_parasitics -placement
+    puts [format "post_cts: %s/A_CLK leads the registers by %.3f ns from %s" \
+              $name [expr {$register_mean - [late_arrival $pin]}] [$tree_net getName]]
+    incr index
+}
+detailed_placement
+estimate_parasitics -placement
+report_spread $core_root "with the SRAM taps"
+
+# axi_clk against core_clk
+# The axi_clk tree is shorter, so buffers go in at its root. Placement
+# estimates put the long core_clk trunks 0.15 to 0.2 ns later than they
+# route, so the axi_clk mean is aimed that much below the core_clk mean.
+set axi_offset 0.17
+set core_mean [mean_register_arrival $core_root]
+set axi_mean [mean_register_arrival $axi_root]
+set port_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMax] + 20 * $dbu) / double($dbu)}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+set delay_buffers 0
+while {$core_mean - $axi_mean > $axi_offset + 0.05 && $delay_buffers < 24} {
+    insert_buffer -net axi_clk -buffer_cell sg13g2_buf_8 -buffer_name axi_clk_delay \
+        -net_name axi_clk_delay -location [list $port_x $port_y]
+    estimate_parasitics -placement
+    incr delay_buffers
+    set axi_mean [mean_register_arrival $axi_root]
+}
+puts [format "post_cts: register arrival means core_clk %.3f ns, axi_clk %.3f ns, %d buffers at the axi_clk root" \
+          $core_mean $axi_mean $delay_buffers]
+detailed_placement
 
 # Constraints again
 # With ::clock_tree_built set, port delays count from the mean clock arrival

@@ -181,8 +181,8 @@ for {set chain 0} {$chain <= $axi_chain} {incr chain} {
         set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
         $scan_in connect $in_net
     }
-    set net [odb::dbNet_create $block "scan_in_net\[$chain\]"]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer\[$chain\]"]
+    set net [odb::dbNet_create $block "scan_in_net_$chain"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
     [$buffer findITerm A] connect $in_net
     [$buffer findITerm X] connect $net
     $buffer setLocation {*}[[lindex $order 0] getLocation]
@@ -192,7 +192,7 @@ for {set chain 0} {$chain <= $axi_chain} {incr chain} {
     set previous [centre $scan_in]
     foreach inst $order {
         [$inst findITerm SCD] connect $net
-        set net [net_of [$inst findITerm Q] "[$inst getName]_q"]
+        set net [net_of [$inst findITerm Q] "[string map {\[ _ \] _} [$inst getName]]_q"]
         set here [centre $inst]
         incr wire [expr {abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
         set previous $here
@@ -205,9 +205,9 @@ for {set chain 0} {$chain <= $axi_chain} {incr chain} {
         $scan_out disconnect
         remove_unread $old_net
     }
-    set out_net [odb::dbNet_create $block "scan_out_net\[$chain\]"]
+    set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
     $scan_out connect $out_net
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer\[$chain\]"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $out_net
     $buffer setLocation {*}[[lindex $order end] getLocation]

@@ -1,0 +1,150 @@
+# SRAM clock pins off the clock nets before the tree
+# The tree builder would balance the macros against the registers. Each pin
+# is hung on an earlier point of its clock's tree in flow/post_cts.tcl, below
+# its own clock gate where it has one.
+
+set block [ord::get_db_block]
+set clock_port_net [[$block findBTerm core_clk] getNet]
+
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm A_CLK]
+    set net [$pin getNet]
+    set gate ""
+    if {$net ne $clock_port_net} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq "" || ![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+            error "pre_cts: [$inst getName]/A_CLK is on [$net getName], neither core_clk nor a clock gate"
+        }
+        set gate [$gate getName]
+    }
+    $pin disconnect
+    lappend ::sram_clock_pins [list [$inst getName] $gate]
+}
+puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off their clock nets"
+
+# Delay below the SRAMs' clock gates
+# The slices' SRAMs share the slices' clock gates. Three buffers go between
+# each such gate and its registers before the tree is built, so that the tree
+# builder hangs the gate that much earlier, and the SRAMs can be tapped from
+# the first of them ahead of their registers.
+set gate_delays 3
+set delay_master [[ord::get_db] findMaster sg13g2_buf_8]
+set gates {}
+foreach entry $::sram_clock_pins {
+    set gate_name [lindex $entry 1]
+    if {$gate_name ne "" && $gate_name ni $gates} {
+        lappend gates $gate_name
+    }
+}
+foreach gate_name $gates {
+    set gate [$block findInst $gate_name]
+    set net [[$gate findITerm GCLK] getNet]
+    set box [$gate getBBox]
+    for {set index 0} {$index < $gate_delays} {incr index} {
+        set name "[string map {. _} [string map {.u_cell {}} $gate_name]]_delay_$index"
+        set buffer [odb::dbInst_create $block $delay_master $name]
+        set below [odb::dbNet_create $block "${name}_clock"]
+        $below setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $below
+            }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $below
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set_dont_touch $name
+        set net $below
+    }
+}
+puts "pre_cts: $gate_delays buffers below each of [llength $gates] SRAM clock gates"
+
+# Leaves over the ECO regions
+# Their flops are cut into clusters of at most six by halving along the
+# longer side, and each cluster gets a buffer of its own, so that later
+# flops can join a leaf without a new tree level. The tree builder counts
+# these buffers' delay as the sinks' insertion delay. Without dont_touch it
+# copies them down to one flop each.
+set eco_patterns {
+    registers {u_registers.*}
+    shadow {u_sequencer.ksel* u_sequencer.alpha*}
+    compare {u_threshold.compare*}
+    accumulators {u_covariance.accumulator*}
+}
+set eco_limit 6
+
+proc split_cluster {members limit} {
+    if {[llength $members] <= $limit} {
+        return [list $members]
+    }
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $members]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_cluster [lrange $sorted $half end] $limit]]
+}
+
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_2]
+foreach {region patterns} $eco_patterns {
+    set by_net [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set matched 1
+            }
+        }
+        if {!$matched} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        set box [$inst getBBox]
+        dict lappend by_net [[$clock_pin getNet] getName] \
+            [list $clock_pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set region_leaves 0
+    set region_flops 0
+    dict for {net_name members} $by_net {
+        set net [$block findNet $net_name]
+        foreach cluster [split_cluster $members $eco_limit] {
+            set buffer [odb::dbInst_create $block $leaf_master "eco_leaf_${region}_$region_leaves"]
+            set leaf_net [odb::dbNet_create $block "eco_leaf_${region}_clock_$region_leaves"]
+            $leaf_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $leaf_net
+            set sum_x 0
+            set sum_y 0
+            foreach member $cluster {
+                lassign $member clock_pin x y
+                $clock_pin disconnect
+                $clock_pin connect $leaf_net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+            $buffer setPlacementStatus PLACED
+            set_dont_touch [$buffer getName]
+            incr region_leaves
+            incr region_flops [llength $cluster]
+        }
+    }
+    puts "pre_cts: $region_flops flops of the $region region on $region_leaves leaves"
+}
+detailed_placement
