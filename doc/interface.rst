@@ -320,8 +320,9 @@ Requests that meet
 * A read and a write of the same register accepted on the same ``axi_clk``
   edge: the read returns the value before the write.
 * A write of 1 to ``FRAME_ERR`` in the same cycle as a framing error: the bit
-  stays 1. Each write acts at exactly one ``core_clk`` edge, the one that
-  coincides with the ``axi_clk`` edge ending the write's strobe cycle.
+  stays 1. Each write acts at exactly one ``core_clk`` edge, the first one
+  after the ``axi_clk`` edge that accepts the write, so an error at any
+  later edge is kept.
 * A write to ``CONFIG`` or ``CODE`` during a slot: the slot keeps the values
   it copied at its start. The new values apply from the next slot start.
   A write on the same edge as a slot start is either wholly in that slot or

@@ -279,7 +279,10 @@ Core-side phase. A one-cycle strobe from ``axi_clk`` is high at two
 ``core_clk`` edges. The register domain toggles a flop on every ``axi_clk``
 edge, and the core samples it, so that the core knows which of its edges
 coincides with an ``axi_clk`` edge. Write strobes for core-domain bits
-(``FRAME_ERR``) act only at that edge, and set wins over clear there. Core
+(``FRAME_ERR``) act only at the core edge between two ``axi_clk`` edges,
+the first at which the strobe is high, and set wins over clear there. An
+event at the second edge is then kept, where acting there would erase an
+event from the first. Core
 events that the register domain must see are levels, never one-cycle pulses.
 
 Resets. ``core_rst_n`` and ``axi_rst_n`` each reach only a two-flop

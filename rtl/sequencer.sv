@@ -143,9 +143,11 @@ module sequencer #(
             frame_err <= 1'b0;
         end else begin
             enable <= enable_config;
+            // The clear strobe is high at two core edges; it acts at the first,
+            // so that an error at the second is kept
             if (frame_error) begin
                 frame_err <= 1'b1;
-            end else if (frame_err_clear && axi_edge) begin
+            end else if (frame_err_clear && !axi_edge) begin
                 frame_err <= 1'b0;
             end
         end
