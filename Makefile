@@ -196,11 +196,13 @@ picture: $(RESULTS)/3_place.def
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(BUILD_DIR)/equiv
 
-# CI: the sign-off checks that need only the sources, the smoke runs, then the
-# flow through global placement with its own checks
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+# CI: the sign-off checks that need only the sources (lock, design, bench,
+# coverage and mutants), the smoke runs, then the flow through global
+# placement with its own checks
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_CORES ?= 8
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES)
 	BUILD_DIR=$(BUILD_DIR)/smoke tests/unit/top/run.sh
 	$(MAKE) --no-print-directory ci-flow
