@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. Each row is a fault they showed
+with a concrete case, the change that followed, and the test or run that
+covers it. A second review of the plan added rows S1 to S4. Bench runs are
+named by their ``+test=`` argument. The last column says whether that test
+or run exists and passes on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - K = 16, alpha 8.0, one path of power 64e6 among seven noise taps of
+       1e4: the window mean includes the path, its threshold is 64.07e6 and
+       the path is zeroed in both passes
+     - high
+     - The pass-1 estimate is censored: the mean of the taps whose power is
+       at most the window mean, from a second read of the taps
+     - ``strong_path``; model comparison of every tap and noise word
+     - open
+   * - R2
+     - ``m_res_tready`` low for one cycle while later beats are in flight
+       loses a beat; a sample beat that loses its SRAM port to the
+       covariance read collides with the next
+     - high
+     - Egress reads only against credits in a 16-entry result FIFO; ingress
+       accepts only against credits for a write buffer beside each macro
+     - ``stalls``; the bench's stability check on ``m_res_*``
+     - open
+   * - R3
+     - Pass 1 reads the reconstruction SRAM while R writes it, so even
+       antennas get wrong reconstructions
+     - high
+     - The slice leaves the reconstruction SRAM disabled and uses y = 0 in
+       pass 1. R writes only while no pass reads that SRAM (interlock and
+       RTL assertion)
+     - ``workload``, every tap, noise word and covariance entry
+     - open
+   * - R4
+     - The residual path latency was 8 cycles by the plan's stages and 9
+       with the address fan-out; a sequencer built on 7 loses the last
+       product
+     - high
+     - Per-column chip registers loaded one cycle ahead; subtract and
+       transport share a cycle; 6 cycles edge by edge
+     - RTL assertion in the top; model comparison of all 36 entries
+     - open
+   * - R5
+     - ``axi_rst_n`` falls just before a slot start and the slot takes a mix
+       of old and default configuration bits
+     - high
+     - Each reset is synchronized in its own domain and every flop resets
+       through its data input, so a reset of one domain is a timed event
+     - ``reset_offsets``
+     - open
+   * - R6
+     - A core reset at beat 300 leaves the ingress rotated by 300 beats for
+       every later slot
+     - high
+     - Ingress is framed by ``s_smp_tlast`` and resynchronizes after a
+       reset or a framing error; packets start with a header
+     - ``core_reset``, ``framing``
+     - open
+   * - R7
+     - ECO flops have no room on clock leaves at the fanout limit
+     - medium
+     - Leaves over the ECO regions take at most six sinks
+     - Clock tree report of free leaf places (layout milestone)
+     - open
+   * - R8
+     - The ``axi_clk`` phase was assumed zero; a hold path into the AXI
+       read-data register fails at the fast corner
+     - medium
+     - Both mode SDCs model 0 to 0.25 ns of source latency on ``axi_clk``;
+       the integration notes state it
+     - Sign-off timing in both modes (layout milestone)
+     - open
+   * - R9
+     - Scan outputs unconstrained in ``func``; the reset bypass a bad
+       crossing in ``shift``
+     - medium
+     - Scan ports carry the functional test budget in ``func``; the reset
+       crossing entry is limited to ``func`` and ``shift`` has its own
+     - ``signoff run --early`` in CI, both modes
+     - open
+   * - R10
+     - The fixed-latency path named an accumulator the plan did not budget
+     - high
+     - The energy accumulator is the covariance accumulator; 6-cycle stage
+       table in the specification
+     - As R4
+     - open
+   * - R11
+     - At 48 lanes the covariance is not hidden behind pass 2
+     - low
+     - The slot formula takes the later of pass 2 and the covariance
+     - ``workload`` figure ``slot_cycles``
+     - open
+   * - N1
+     - 16-bit residuals overflow the 20-bit lanes in pass 2
+     - high
+     - Residuals saturate to 13 bits
+     - ``saturation``
+     - open
+   * - N2
+     - Lanes past tap 127 in the last group at 24 or 48 lanes
+     - medium
+     - Those lanes are masked
+     - Unit bench of the lane arrays at 24, 32 and 48 lanes
+     - open
+   * - S1
+     - A reset that reaches flops on clear pins is untimed: the clear may
+       reach ``m_res_tvalid`` 7.2 ns after the edge, and a slot start may
+       copy a mix of old and default bits
+     - high
+     - Every control flop resets through its data input from the
+       synchronized reset, and clock gates stay open during reset
+     - ``reset_offsets``; sign-off timing of the reset nets
+     - open
+   * - S2
+     - Slots stored while ENABLE is 0 are later processed with a new code
+     - high
+     - While ENABLE is 0 the ingress discards beats and stored slots that
+       have not started are dropped; storing resumes at a packet boundary
+     - ``axi_reset``, ``framing``
+     - open
+   * - S3
+     - After a core reset the receiver cannot find the start of the next
+       packet
+     - medium
+     - The header has its own ``m_res_tuser`` code (0) and always starts a
+       packet
+     - ``core_reset``
+     - open
+   * - S4
+     - A one-cycle ``axi_clk`` strobe acts at two core edges and can erase a
+       new framing error
+     - medium
+     - The core tracks the ``axi_clk`` phase; each strobe acts at exactly one
+       core edge and set wins
+     - ``registers`` (W1C at both core phases)
+     - open
