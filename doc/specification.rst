@@ -456,10 +456,29 @@ Floorplan
 The outline is a 4:1 rectangle whose core is sized so that the standard
 cells of the scan-mapped netlist and the macros fill 47% of it. The macros
 take 1.005 mm2 (8 x 49,490 um2, 6 x 93,181 um2 and 50,490 um2). The plan
-assumed about 0.69 mm2 of cells and a core of about 3.80 x 0.95 mm. At 24
-lanes the scan-mapped cells take about 1.41 mm2, so the core grows to about
-4.55 x 1.13 mm (2.42 mm2 over 0.47 is 5.14 mm2, at 4:1). The channels grow
-with it, and the macro rows keep their order. Pins stand only on the
+assumed about 0.69 mm2 of cells and a core of about 3.80 x 0.95 mm.
+
+The outline was fixed at RTL freeze from the frozen netlist (``make synth``
+at commit 29cced1, 65,000 logic cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Scan-mapped standard-cell area
+     - 1,508,293 um2
+   * - Macro area
+     - 1,005,480 um2
+   * - Core area at 47%, (1,508,293 + 1,005,480) / 0.47
+     - 5,348,453 um2
+   * - Core at 4:1, snapped to whole rows and sites
+     - 4641.60 x 1149.12 um (304 rows, 47.13%)
+   * - Die, with the core margin of 7.68 um on each side
+     - 4656.96 x 1164.24 um (5.422 mm2), 4.000:1
+
+The channels grow with the core, and the macro rows keep their order and
+orientation. Pins stand only on the
 short edges, on Metal3 and Metal5: samples, AXI4-Lite, test and clocks on
 the west, results on the east.
 
