@@ -6,7 +6,8 @@ and had only the requirements and the plan. Each row is a fault they showed
 with a concrete case, the change that followed, and the test or run that
 covers it. A second review of the plan added rows S1 to S4. Bench runs are
 named by their ``+test=`` argument. The last column says whether that test
-or run exists and passes on the current design.
+or run exists and passes on the design at the RTL freeze (commit 29cced1),
+with the bench's runs and the whole sign-off run 14.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ or run exists and passes on the current design.
      - The pass-1 estimate is censored: the mean of the taps whose power is
        at most the window mean, from a second read of the taps
      - ``strong_path``; model comparison of every tap and noise word
-     - open
+     - passes
    * - R2
      - ``m_res_tready`` low for one cycle while later beats are in flight
        loses a beat; a sample beat that loses its SRAM port to the
@@ -35,7 +36,7 @@ or run exists and passes on the current design.
      - Egress reads only against credits in a 16-entry result FIFO; ingress
        accepts only against credits for a write buffer beside each macro
      - ``stalls``; the bench's stability check on ``m_res_*``
-     - open
+     - passes
    * - R3
      - Pass 1 reads the reconstruction SRAM while R writes it, so even
        antennas get wrong reconstructions
@@ -44,7 +45,7 @@ or run exists and passes on the current design.
        pass 1. R writes only while no pass reads that SRAM (interlock and
        RTL assertion)
      - ``workload``, every tap, noise word and covariance entry
-     - open
+     - passes
    * - R4
      - The residual path latency was 8 cycles by the plan's stages and 9
        with the address fan-out; a sequencer built on 7 loses the last
@@ -53,7 +54,7 @@ or run exists and passes on the current design.
      - Per-column chip registers loaded one cycle ahead; subtract and
        transport share a cycle; 6 cycles edge by edge
      - RTL assertion in the top; model comparison of all 36 entries
-     - open
+     - passes
    * - R5
      - ``axi_rst_n`` falls just before a slot start and the slot takes a mix
        of old and default configuration bits
@@ -61,7 +62,7 @@ or run exists and passes on the current design.
      - Each reset is synchronized in its own domain and every flop resets
        through its data input, so a reset of one domain is a timed event
      - ``reset_offsets``
-     - open
+     - passes
    * - R6
      - A core reset at beat 300 leaves the ingress rotated by 300 beats for
        every later slot
@@ -69,13 +70,13 @@ or run exists and passes on the current design.
      - Ingress is framed by ``s_smp_tlast`` and resynchronizes after a
        reset or a framing error; packets start with a header
      - ``core_reset``, ``framing``
-     - open
+     - passes
    * - R7
      - ECO flops have no room on clock leaves at the fanout limit
      - medium
      - Leaves over the ECO regions take at most six sinks
      - Clock tree report of free leaf places (layout milestone)
-     - open
+     - passes (run 14: 302, 30, 84 and 448 free places)
    * - R8
      - The ``axi_clk`` phase was assumed zero; a hold path into the AXI
        read-data register fails at the fast corner
@@ -83,7 +84,7 @@ or run exists and passes on the current design.
      - Both mode SDCs model 0 to 0.25 ns of source latency on ``axi_clk``;
        the integration notes state it
      - Sign-off timing in both modes (layout milestone)
-     - open
+     - passes (run 14)
    * - R9
      - Scan outputs unconstrained in ``func``; the reset bypass a bad
        crossing in ``shift``
@@ -91,32 +92,32 @@ or run exists and passes on the current design.
      - Scan ports carry the functional test budget in ``func``; the reset
        crossing entry is limited to ``func`` and ``shift`` has its own
      - ``signoff run --early`` in CI, both modes
-     - open
+     - passes (CI; run 14)
    * - R10
      - The fixed-latency path named an accumulator the plan did not budget
      - high
      - The energy accumulator is the covariance accumulator; 6-cycle stage
        table in the specification
      - As R4
-     - open
+     - passes
    * - R11
      - At 48 lanes the covariance is not hidden behind pass 2
      - low
      - The slot formula takes the later of pass 2 and the covariance
      - ``workload`` figure ``slot_cycles``
-     - open
+     - passes (14,882 of 16,000)
    * - N1
      - 16-bit residuals overflow the 20-bit lanes in pass 2
      - high
      - Residuals saturate to 13 bits
      - ``saturation``
-     - open
+     - passes
    * - N2
      - Lanes past tap 127 in the last group at 24 or 48 lanes
      - medium
      - Those lanes are masked
      - Unit bench of the lane arrays at 24, 32 and 48 lanes
-     - open
+     - passes
    * - S1
      - A reset that reaches flops on clear pins is untimed: the clear may
        reach ``m_res_tvalid`` 7.2 ns after the edge, and a slot start may
@@ -125,14 +126,14 @@ or run exists and passes on the current design.
      - Every control flop resets through its data input from the
        synchronized reset, and clock gates stay open during reset
      - ``reset_offsets``; sign-off timing of the reset nets
-     - open
+     - passes
    * - S2
      - Slots stored while ENABLE is 0 are later processed with a new code
      - high
      - While ENABLE is 0 the ingress discards beats and stored slots that
        have not started are dropped; storing resumes at a packet boundary
      - ``axi_reset``, ``framing``
-     - open
+     - passes
    * - S3
      - After a core reset the receiver cannot find the start of the next
        packet
@@ -140,12 +141,28 @@ or run exists and passes on the current design.
      - The header has its own ``m_res_tuser`` code (0) and always starts a
        packet
      - ``core_reset``
-     - open
+     - passes
    * - S4
      - A one-cycle ``axi_clk`` strobe acts at two core edges and can erase a
        new framing error
      - medium
-     - The core tracks the ``axi_clk`` phase; each strobe acts at exactly one
-       core edge and set wins
+     - The core tracks the ``axi_clk`` phase. Each strobe acts at exactly one
+       core edge, the first of its two, and set wins there, so an error at
+       the second edge is kept
      - ``registers`` (W1C at both core phases)
-     - open
+     - partly: the sweep passes, but cannot tell the two edges apart
+   * - N3
+     - The two clock trees' insertion delays differ at the registers that
+       exchange data
+     - medium
+     - The ``axi_clk`` tree is balanced to the ``core_clk`` insertion delay
+       by buffers at its root
+     - Clock report; sign-off timing between the clocks
+     - passes (run 14: axi_clk mean 0.087 ns ahead)
+   * - N4
+     - SRAM inputs miss hold at the fast corner even with the early SRAM
+       clock
+     - medium
+     - Hold repair with a 0.1 ns margin in the flow
+     - Sign-off hold at the fast corner
+     - passes (run 14: +0.004 ns worst, at a scan input)
