@@ -107,8 +107,10 @@ Power
 The static IR drop inside the block is held to 3% of the supply per rail,
 fed where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
 The chip's own drop down to TopMetal2 comes on top, since the drops of the
-levels add. The assumed TopMetal2 pitch is given in the sign-off
-configuration and the run records.
+levels add. The block's analysis assumes horizontal TopMetal2 straps of the
+chip, 150 um apart for each net, joined to the block's TopMetal1 straps
+where they cross. A sparser chip grid raises the block's share of the
+drop.
 
 Deliverables
 ------------

@@ -1,0 +1,49 @@
+Own checks seen failing
+=======================
+
+Each of the project's own checks was run once on an input made bad on
+purpose, to show that it fails. The bad inputs were made in the build folder
+and are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - Floorplan and scan targets (``scripts/check_floorplan.py``)
+     - The placed DEF with ``u_slice2.u_recon.u_macro`` turned to R0 and
+       ``m_res_tlast`` moved to the north edge; on a smaller trial layout, a
+       cell inside a halo, a pin on Metal4, a broken chain and a strap on
+       TopMetal2
+     - exit 1 with three failures on the first, each fault found on the
+       others
+   * - CI checks of the placed design (``flow/ci_checks.tcl``)
+     - Chain-end buffers left unpowered; constraints without the sample
+       port's delays
+     - exit 1 on each
+   * - Scan flush (``make scan-flush``)
+     - The placed netlist with flop 470 of chain 5 given a tied scan input;
+       then the same flop with its scan enable tied low
+     - ``15 passed, 1 failed`` on each; the first also fails the chain
+       trace (``broken after 469 flops``), the second only the simulation
+   * - Four-state reset check (``make reset-xcheck``)
+     - A copy of the RTL with ``bvalid_q`` left out of its reset branch
+     - ``420 unknown control output samples``, exit 1
+   * - Clock report (``make clock-report``)
+     - Run 14's layout against a 50 ps clock-pin slew limit added to a copy
+       of the constraints; run 14 itself fails on its 169 ps skew
+     - exit 1
+   * - TopMetal2 spacing (``scripts/check_topmetal2.py``)
+     - A test GDS with two 10 um TopMetal2 lines 3 um apart over 60 um
+     - exit 1
+   * - Testbench
+     - Eleven bugs put into a behavioural stand-in of the block (a
+       covariance bit, early ``s_smp_tlast``, data changing under a stall,
+       a lost ``FRAME_ERR``, ``ENABLE`` ignored mid-packet, the slot number
+       kept across reset, an error response, no realignment, byte strobes
+       ignored, a read returning the new value, a mixed ``ALPHA``)
+     - a failing run for each
+   * - Reference model tests (``tests/model/test_model.py``)
+     - Five changes to the model's arithmetic
+     - failures in each case
