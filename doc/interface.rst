@@ -121,7 +121,10 @@ Framing. The ingress counts beats from the start of each packet. A packet is
 stored when ``CTRL.ENABLE`` is 1 at its first beat and stays 1 through its
 last, and its only ``s_smp_tlast`` is on beat 1,023. A packet whose
 ``s_smp_tlast`` comes early, or whose beat 1,023 has ``s_smp_tlast`` low, has
-a framing error: it is dropped and ``STATUS.FRAME_ERR`` is set. After an
+a framing error: it is dropped and ``STATUS.FRAME_ERR`` is set. While
+``CTRL.ENABLE`` is 0, the bit is set at the second ``core_clk`` edge after the
+edge that transfers the beat at which the error is found (the beat with the
+early ``s_smp_tlast``, or beat 1,023 without it). After an
 early ``s_smp_tlast`` the next beat starts a new packet. After a beat 1,023
 without it, the ingress discards beats up to and including the next beat
 with ``s_smp_tlast`` high. Framing is checked on every packet once the
@@ -257,7 +260,7 @@ Registers
      - 31:16, 15:8, 7:0
      - RO
      - 0xBA1C, 0x01, lanes
-     - Block code, revision and the lane count (32)
+     - Block code, revision and the lane count (24)
    * - 0x004
      - CTRL
      - 0

@@ -218,8 +218,9 @@ V's 1,024 reads. The slot takes about ``P + max(P + 1,024, L + 4,700) +
      - about 13,500
      - about 9,550
      - about 8,500
-   * - Measured (smoke runs, K = 16)
-     - 14,862
+   * - Measured, K = 16 (24 lanes: workload run at the RTL freeze; 32
+       lanes: smoke run before the timing changes)
+     - 14,882
      - 10,594
      - not run
    * - Limit, ``8,000 + 192,000 / LANES``

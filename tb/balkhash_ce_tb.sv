@@ -12,6 +12,9 @@ module balkhash_ce_tb;
     localparam int RUN_LIMIT = 600000;
     localparam int SILENCE_LIMIT = 40000;
 
+    // Core edges from a beat that breaks framing to FRAME_ERR set, with ENABLE at 0
+    localparam int FRAME_ERROR_LATENCY = 2;
+
     localparam logic [11:0] ADDRESS_ID = 12'h000;
     localparam logic [11:0] ADDRESS_CTRL = 12'h004;
     localparam logic [11:0] ADDRESS_CONFIG = 12'h008;
@@ -1706,8 +1709,7 @@ module balkhash_ce_tb;
         logic [31:0] data;
         int same_edge = 0;
         bit results [int];
-        bit seen_kept = 1'b0;
-        bit seen_clear = 1'b0;
+        bit expected;
         logic [11:0] unmapped [8] = '{12'h014, 12'h018, 12'h01C, 12'h040, 12'h0FC, 12'h100, 12'h7FC, 12'hFFC};
         logic [31:0] id_value = {16'hBA1C, 8'h01, 8'(lanes)};
 
@@ -1792,7 +1794,10 @@ module balkhash_ce_tb;
         write_register(ADDRESS_STATUS, 32'h2);
         expect_register(ADDRESS_STATUS, 32'h0);
 
-        // W1C against a framing error at every offset, at both core phases
+        // W1C against a framing error at every offset, at both core phases. With
+        // ENABLE at 0 the ingress takes every beat at once, so the error lands a
+        // fixed number of edges after its beat.
+        set_enable(1'b0);
         for (int offset = -10; offset <= 10; offset++) begin
             bit completed;
             realign();
@@ -1822,24 +1827,25 @@ module balkhash_ce_tb;
             wait_source_empty();
             wait_cycles(4);
         end
-        $display("registers: framing error edge minus W1C accept edge, and FRAME_ERR after both:");
+        set_enable(1'b1);
+
+        // The W1C acts at the first core edge after its accept edge and loses to
+        // an error at that edge, so the error is kept when its beat came at most
+        // FRAME_ERROR_LATENCY - 1 edges before the accept edge
+        $display("registers: beat edge minus W1C accept edge, and FRAME_ERR after both:");
         for (int offset = -64; offset <= 64; offset++) begin
             if (!results.exists(offset)) begin
                 continue;
             end
             $display("  %0d: %0d", offset, results[offset]);
-            if (results[offset] == 1'b0) begin
-                seen_clear = 1'b1;
-                if (seen_kept) begin
-                    fail($sformatf("FRAME_ERR cleared by a W1C accepted %0d cycles before the framing error, but kept at a smaller offset",
-                                   offset));
-                end
-            end else begin
-                seen_kept = 1'b1;
+            expected = offset >= 1 - FRAME_ERROR_LATENCY;
+            if (results[offset] != expected) begin
+                fail($sformatf("framing error beat at %0d cycles from the accept edge of a W1C: FRAME_ERR %0d, expected %0d",
+                               offset, results[offset], expected));
             end
         end
-        if (!seen_clear || !seen_kept) begin
-            fail("the W1C and framing-error sweep never crossed");
+        if (!results.exists(-FRAME_ERROR_LATENCY) || !results.exists(1 - FRAME_ERROR_LATENCY)) begin
+            fail("the W1C and framing-error sweep missed the two offsets around the edge where the W1C acts");
         end
 
         // BUSY and SLOT_COUNT around one slot
