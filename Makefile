@@ -30,7 +30,7 @@ LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(m)_typ_1p20V_25C.lib)
 LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(m)_fast_1p32V_m55C.lib)
-SIGNOFF_DIR := build/signoff/$(DESIGN)
+SIGNOFF_DIR := $(BUILD_DIR)/signoff/$(DESIGN)
 SPEF_slow := $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 SPEF_typ := $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
 SPEF_fast := $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
@@ -124,18 +124,36 @@ final: $(FLOW_INPUTS)
 # Hand-off views
 # Each corner's Liberty comes from a session of its own, on the constraints
 # without their set_driving_cell lines, which would add the slow driver to
-# every arc.
+# every arc. The mode constraints source the sign-off helper for their port
+# delays, which the integrator does not have, so they are written again
+# from the routed block with the reference registers named.
 views: final
 	test -f $(SPEF_slow) -a -f $(SPEF_typ) -a -f $(SPEF_fast) || { echo "views: no sign-off parasitics in $(SIGNOFF_DIR)"; exit 1; }
 	mkdir -p $(VIEWS)
 	cp $(FINAL_GDS) $(VIEWS)/$(DESIGN).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc $(VIEWS)/
+	$(call write_mode_sdc,func)
+	$(call write_mode_sdc,shift)
 	grep -v '^set_driving_cell' constraints/$(DESIGN).func.sdc > $(VIEWS)/model.sdc
 	$(foreach corner,slow typ fast,cp $(SPEF_$(corner)) $(VIEWS)/$(DESIGN)_$(corner).spef &&) true
 	$(foreach corner,slow typ fast,$(call write_view,$(corner),$(if $(filter slow,$(corner)),$(VIEWS)/$(DESIGN).lef)) &&) true
 	rm $(VIEWS)/model.sdc
 	ls -l $(VIEWS)
+
+define write_mode_sdc
+	VIEW_LEFS="$(LAYOUT_LEFS)" VIEW_DEF=$(FINAL_DEF) VIEW_LIBS_slow="$(LIBS_slow)" VIEW_LIBS_typ="$(LIBS_typ)" \
+	  VIEW_LIBS_fast="$(LIBS_fast)" VIEW_SPEF_slow=$(SPEF_slow) VIEW_SPEF_typ=$(SPEF_typ) VIEW_SPEF_fast=$(SPEF_fast) \
+	  VIEW_SDC=constraints/$(DESIGN).$(1).sdc VIEW_MODE_SDC=$(VIEWS)/$(DESIGN).$(1).sdc \
+	  $(PNR_EXE) -exit -no_init flow/mode_sdc.tcl > $(VIEWS)/$(1)_sdc.log 2>&1 \
+	  || { tail -20 $(VIEWS)/$(1)_sdc.log; exit 1; }
+	$(call check_self_contained,$(VIEWS)/$(DESIGN).$(1).sdc)
+endef
+
+# An SDC for the hand-off sources nothing and calls no helper. Only grep's
+# "no match" passes, so a missing file fails too.
+define check_self_contained
+	grep -nE '^\s*source|at_mean_arrival|mean_clock_arrival' $(1); test $$? -eq 1 || { echo "views: $(1) needs the sign-off helper"; exit 1; }
+endef
 
 define write_view
 	DESIGN_NAME=$(DESIGN) VIEW_LEFS="$(LAYOUT_LEFS)" VIEW_LIBS="$(LIBS_$(1))" VIEW_DEF=$(FINAL_DEF) \
@@ -175,18 +193,24 @@ check-final:
 
 # Sign-off
 # Every stage is rebuilt where its inputs changed, then the whole sign-off
-# run and the own checks, which all run even when one fails.
+# run and the own checks, which all run even when one fails. The sign-off
+# reports go beside the layout they judge (SIGNOFF_ARGS=--record for a
+# recorded run).
+SIGNOFF_ARGS ?=
+
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	exit $$status
 
+# The rendered picture is about 1 MB, and 32 colors bring it under 200 kB.
 layout-picture: $(FINAL_DEF)
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$< PICTURE=doc/images/$(DESIGN).png \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$< PICTURE=$(REPORTS)/final_picture.png \
 	  openroad -exit -no_splash flow/final_picture.tcl
+	convert $(REPORTS)/final_picture.png -colors 32 -define png:compression-level=9 PNG8:doc/images/$(DESIGN).png
 
 picture: $(RESULTS)/3_place.def
 	mkdir -p $(dir $(PICTURE))

@@ -64,7 +64,10 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.3
 
 # Routing
+# Hold is repaired again after the clock tree is evened on the routed wires,
+# with the margin of the clock tree step.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
@@ -75,3 +78,4 @@ $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SCRIPTS)/clock_tree.tcl
 $(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)
+$(RESULTS_DIR)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL) $(FLOW_SCRIPTS)/kit_resistance.tcl

@@ -4,9 +4,12 @@
 source $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 
-# scan_en gets the test ports' functional budget, so its tree and the scan
-# enable pins are timed in the flow.
-set_input_delay {*}[at_mean_arrival core_clk] -max 3.7 [get_ports scan_en]
+# Scan enable
+# Sign-off holds scan_en constant in both modes and never times it. With the
+# 3.7 ns port budget, repair built buffer chains across the die for its setup
+# paths, so here it arrives with the clock and its tree gets the whole period.
+# Its hold check stays.
+set_input_delay {*}[at_mean_arrival core_clk] -max 0.0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports scan_en]
 
 # Hold margin for the axi_clk window

@@ -10,7 +10,10 @@ report on its own nominal extraction, which read 0.34 ns more setup slack
 than sign-off on run 1. Overflow counts the tracks over the derated
 global-routing capacity, and every such edge still had free tracks. DRC is
 the router's count after detailed routing, or sign-off's deck where it ran.
-Area is the standard cells' (macros add 1,005,480 um2).
+Area is the standard cells' (macros add 1,005,480 um2). Skew is the
+``core_clk`` register skew at the slow corner, on the flow's extraction for
+runs 2 to 11 and on sign-off's parasitics for the others. Run 16 was built
+over by run 17, and only its skew was kept.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +26,7 @@ Area is the standard cells' (macros add 1,005,480 um2).
      - Overflow
      - DRC
      - Area (um2)
+     - Skew (ps)
      - Record
    * - 1
      - GDS, sign-off
@@ -32,6 +36,7 @@ Area is the standard cells' (macros add 1,005,480 um2).
      - 1
      - 0
      - 1,611,590
+     - 255
      - ``01_first_route.rst``
    * - 2
      - GDS
@@ -41,6 +46,7 @@ Area is the standard cells' (macros add 1,005,480 um2).
      - 103
      - 0
      - 1,642,490
+     - 173
      - ``02_clock_tree.rst``
    * - 3
      - GDS
@@ -50,6 +56,7 @@ Area is the standard cells' (macros add 1,005,480 um2).
      - 29
      - 0
      - 1,611,270
+     - 228
      - ``02_clock_tree.rst``
    * - 4
      - GDS
@@ -59,6 +66,7 @@ Area is the standard cells' (macros add 1,005,480 um2).
      - 33
      - 0
      - 1,602,730
+     - 316
      - ``02_clock_tree.rst``
    * - 5
      - GDS
@@ -68,6 +76,7 @@ Area is the standard cells' (macros add 1,005,480 um2).
      - 22
      - 0
      - 1,614,640
+     - 234
      - ``02_clock_tree.rst``
    * - 7
      - GDS
@@ -77,6 +86,7 @@ Area is the standard cells' (macros add 1,005,480 um2).
      - 35
      - 0
      - 1,591,520
+     - 345
      - ``02_clock_tree.rst``
    * - 11
      - GDS
@@ -86,6 +96,7 @@ Area is the standard cells' (macros add 1,005,480 um2).
      - 6
      - 0
      - 1,692,470
+     - 156
      - ``02_clock_tree.rst``
    * - 12
      - global route, failed
@@ -93,6 +104,7 @@ Area is the standard cells' (macros add 1,005,480 um2).
      -
      -
      - 11,665
+     -
      -
      -
      - ``03_covariance_region.rst``
@@ -104,7 +116,58 @@ Area is the standard cells' (macros add 1,005,480 um2).
      - 1
      - 0
      - 1,692,835
+     - 169
      - ``04_signoff.rst``
+   * - 15
+     - GDS
+     - +1.05
+     - 0
+     - -0.03
+     - 1
+     - 0
+     - 1,683,185
+     - 186
+     - ``05_routed_clock.rst``
+   * - 16
+     - GDS
+     -
+     -
+     -
+     - 1
+     - 0
+     -
+     - 186
+     - ``05_routed_clock.rst``
+   * - 17
+     - GDS
+     - +1.07
+     - 0
+     - +0.09
+     - 1
+     - 0
+     - 1,688,929
+     - 158
+     - ``05_routed_clock.rst``
+   * - 18
+     - GDS
+     - +1.07
+     - 0
+     - -0.06
+     - 1
+     - 0
+     - 1,671,959
+     - 158
+     - ``05_routed_clock.rst``
+   * - 19
+     - GDS, sign-off (release)
+     - +0.889
+     - 0
+     - +0.118
+     - 1
+     - 0
+     - 1,688,929
+     - 158
+     - ``06_release.rst``
 
 The flow's hold figures include a 0.25 ns pad on ``axi_clk`` checks that
 sign-off does not ask for (``01_first_route.rst``), so a small negative value
