@@ -172,3 +172,13 @@ over by run 17, and only its skew was kept.
 The flow's hold figures include a 0.25 ns pad on ``axi_clk`` checks that
 sign-off does not ask for (``01_first_route.rst``), so a small negative value
 there is not a sign-off miss.
+
+Other records
+-------------
+
+* ``lanes_choice.rst``: the first synthesis at 24, 32, 40 and 48 lanes, and
+  the choice of 24.
+* ``mutants.rst``: the surviving mutants, their analysis, and the bench
+  change that catches one.
+* ``own_checks.rst``: each of the project's own checks failing on a bad
+  input.
