@@ -203,6 +203,8 @@ signoff: final
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	exit $$status
 
 # The rendered picture is about 1 MB, and 32 colors bring it under 200 kB.

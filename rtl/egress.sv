@@ -187,8 +187,10 @@ module egress #(
             m_res_tlast <= 1'b0;
         end else begin
             m_res_tdata <= head[66:3];
-            m_res_tuser <= head[2:1];
-            m_res_tlast <= head[0];
+            // Kind and last stay known while no beat is offered, because the
+            // head register holds no reset value
+            m_res_tuser <= head_valid ? head[2:1] : 2'd0;
+            m_res_tlast <= head_valid & head[0];
         end
     end
 
