@@ -668,9 +668,11 @@ module balkhash_ce_tb;
         return mix(seed + 17, packet * 4096 + index) % 3 == 0;
     endfunction
 
+    // Beats are judged only once the first core reset has acted, because a
+    // netlist starts from random register values
     always @(posedge core_clk) begin : result_sink
         int key;
-        if (m_res_tvalid && m_res_tready) begin
+        if (core_ever_reset && m_res_tvalid && m_res_tready) begin
             take_result(m_res_tdata, m_res_tuser, m_res_tlast);
         end
         key = packet_open ? headers_seen * 4096 + packet_beat : (headers_seen + 1) * 4096;
