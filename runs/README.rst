@@ -168,6 +168,16 @@ over by run 17, and only its skew was kept.
      - 1,688,929
      - 158
      - ``06_release.rst``
+   * - 20
+     - GDS, sign-off (release)
+     - +0.561
+     - 0
+     - +0.113
+     - 1
+     - 0
+     - 1,686,900
+     - 182
+     - ``07_release_final.rst``
 
 The flow's hold figures include a 0.25 ns pad on ``axi_clk`` checks that
 sign-off does not ask for (``01_first_route.rst``), so a small negative value
