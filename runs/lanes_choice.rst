@@ -48,8 +48,10 @@ buffers, the SRAM wrappers' request and capture registers and the two code
 rings.
 
 The planned size is therefore corrected to about 61,000 logic cells at 24
-lanes. Function was not cut and nothing was padded. The locked ceiling
-(62,000 cells, with 1.5 times that allowed in the synthesized netlist) holds.
+lanes. Function was not cut and nothing was padded. The locked size is
+62,000 cells, and sign-off allows 1.5 times that (93,000) in the synthesized
+netlist. The frozen RTL, after the timing changes, has 65,060 logic cells,
+which that check passes.
 At 24 lanes the smoke runs measure 14,696 to 14,862 cycles per slot
 (``tests/unit/top/run.sh`` at commit 238bdd9), against the limit of
 8,000 + 192,000 / 24 = 16,000.
