@@ -95,3 +95,8 @@ max = 48
 figure = "slot_cycle_margin"
 value = "bench_slot_cycles - (8000 + 192000 / bench_lanes)"
 max = 0
+
+# outline fixed at RTL freeze: 4:1, 47% starting utilization (4656.96 x 1164.24 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 5421820
