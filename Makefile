@@ -103,6 +103,7 @@ ci-flow: $(FLOW_INPUTS)
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place_gp.def
 	$(PYTHON) scripts/check_floorplan.py --global-placement --def $(RESULTS)/3_3_place_gp.def --config flow/config.mk \
 	  --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) --outline $(FLOW_WORK)/outline.mk
+	$(MAKE) --no-print-directory check-power-sources
 
 $(RESULTS)/3_3_place_gp.equiv.v: $(RESULTS)/3_3_place_gp.odb
 	STAGE_ODB=$< STAGE_NETLIST=$@ $(PNR_EXE) -exit -no_init flow/write_netlist.tcl > $@.log 2>&1 \
@@ -187,6 +188,7 @@ clock-report:
 	exit $$status
 
 check-final:
+	$(MAKE) --no-print-directory check-power-sources POWER_DEF=$(FINAL_DEF)
 	$(PYTHON) scripts/check_topmetal2.py --gds $(FINAL_GDS) --top $(DESIGN)
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk \
 	  --lef $(LAYOUT_LEFS) --outline $(FLOW_WORK)/outline.mk

@@ -25,3 +25,20 @@ reset-xcheck: $(RESET_NETLIST)
 	PDK_ROOT=$(PDK_ROOT) SIM_COMMAND='$(SIM_COMMAND)' \
 	  scripts/reset_xcheck.sh $(CHECKS_DIR)/reset_xcheck/netlist $(RESET_NETLIST) || status=1; \
 	exit $$status
+
+# Supply feed points in the sign-off configurations
+# They are generated from the outline, the grid script and the assumed
+# TopMetal2 pitch. The check also holds the routed TopMetal1 straps to the
+# plan where a routed DEF is given.
+POWER_CONFIGS := $(wildcard signoff/$(DESIGN)*.toml)
+POWER_CONFIGS := $(filter-out %.limits.toml,$(POWER_CONFIGS))
+POWER_DEF ?=
+
+.PHONY: power-sources check-power-sources
+
+power-sources: $(FLOW_WORK)/outline.mk
+	$(PYTHON) scripts/power_sources.py --outline $< --pdn flow/pdn.tcl $(POWER_CONFIGS)
+
+check-power-sources: $(FLOW_WORK)/outline.mk
+	$(PYTHON) scripts/power_sources.py --check --outline $< --pdn flow/pdn.tcl \
+	  $(if $(POWER_DEF),--def $(POWER_DEF)) $(POWER_CONFIGS)

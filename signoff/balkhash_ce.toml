@@ -49,12 +49,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
 
-# Supply feeds
-# The chip's TopMetal2 straps are assumed horizontal, 150 um apart for each
-# net: VDD at y = 37.5 + 150 k um and VSS at y = 112.5 + 150 k um. The block
-# is fed where they cross its own TopMetal1 straps (75.6 um apart, VDD from
-# x = 59.08 um and VSS from x = 21.28 um). The lists follow the outline of
-# 4656.96 x 1164.24 um and must be written again if it changes.
+# BEGIN generated supply feeds
+# Written by scripts/power_sources.py from the outline, the TopMetal1
+# straps of flow/pdn.tcl and TopMetal2 straps assumed 150 um apart
+# for each net, inside the core's height. Run `make power-sources` after
+# a change to any of them.
 [power]
 sources.VDD = [
     ["TopMetal1", 59.08, 37.5], ["TopMetal1", 134.68, 37.5], ["TopMetal1", 210.28, 37.5], ["TopMetal1", 285.88, 37.5], ["TopMetal1", 361.48, 37.5],
@@ -245,6 +244,7 @@ sources.VSS = [
     ["TopMetal1", 4028.08, 1012.5], ["TopMetal1", 4103.68, 1012.5], ["TopMetal1", 4179.28, 1012.5], ["TopMetal1", 4254.88, 1012.5], ["TopMetal1", 4330.48, 1012.5],
     ["TopMetal1", 4406.08, 1012.5], ["TopMetal1", 4481.68, 1012.5], ["TopMetal1", 4557.28, 1012.5], ["TopMetal1", 4632.88, 1012.5],
 ]
+# END generated supply feeds
 
 # Ports that the interface document fixes or ignores
 [[allow]]
