@@ -25,7 +25,7 @@ DELIVERY_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).insertion.csv $(DESIGN)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(DESIGN).$(mode).sdc)
 
-.PHONY: views stack-trial
+.PHONY: views stack-trial stack-trial-block
 
 views: $(DELIVERY)/manifest.csv
 	ls -l $(DELIVERY)
@@ -132,3 +132,16 @@ stack-trial:
 	  cat $(TRIAL_DIR)/$$corner/port_groups.txt; \
 	done; \
 	exit $$status
+
+# The same port groups on the routed block itself, with its own clock tree
+# and parasitics, as the reference that the trial's figures are judged by
+TRIAL_BLOCK_DIR ?= $(BUILD_DIR)/stack_trial/$(REVISION)_block
+
+stack-trial-block: $(DELIVERY)/$(DESIGN).func.sdc
+	mkdir -p $(TRIAL_BLOCK_DIR)
+	$(foreach corner,$(TRIAL_CORNERS),TRIAL_LEFS="$(LAYOUT_LEFS)" TRIAL_LIBS="$(LIBS_$(corner))" \
+	  TRIAL_DEF=$(REVISION_DEF) TRIAL_SPEF=$(PARASITICS_$(corner)) TRIAL_SDC=$< \
+	  TRIAL_REPORT=$(TRIAL_BLOCK_DIR)/$(corner)/port_groups.txt \
+	  $(PNR_EXE) -exit -no_init scripts/stack_trial_block.tcl > $(TRIAL_BLOCK_DIR)/$(corner).log 2>&1 \
+	  || { tail -20 $(TRIAL_BLOCK_DIR)/$(corner).log; exit 1; }; \
+	  echo "$(corner)"; cat $(TRIAL_BLOCK_DIR)/$(corner)/port_groups.txt;)
