@@ -100,8 +100,9 @@ foreach mterm [$master getMTerms] {
         }
     }
 }
-foreach edge {west east south north inside} {
-    puts "pins at $edge: [llength [dict get $edge_pins $edge]]"
+foreach {edge place} {west "on the west edge" east "on the east edge" south "on the south edge"
+                      north "on the north edge" inside "inside the outline"} {
+    puts "pins $place: [llength [dict get $edge_pins $edge]]"
 }
 set long_edge_pins [concat [dict get $edge_pins south] [dict get $edge_pins north]]
 check [expr {[llength $long_edge_pins] == 0}] \
