@@ -115,6 +115,88 @@ drop.
 Deliverables
 ------------
 
-``make views`` writes, for each revision, the GDS, the LEF abstract,
-Liberty at the slow, typical and fast corners, the routed netlist, SPEF at
-each corner and the SDC of each mode.
+Every layout revision is delivered in a folder of its own,
+``build/delivery/<revision>``. The revisions are ``base`` (the main build)
+and the ECO builds ``eco_b`` and ``eco_ab``, and each is written by::
+
+    make views REVISION=eco_b REVISION_RUN=21
+
+where ``REVISION_RUN`` is the run number of the layout and
+``REVISION_COMMIT`` (the current commit by default) the commit it was built
+from. The views are read from the revision's routed DEF, GDS and netlist and
+from sign-off's parasitics of the same revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``balkhash_ce.gds``
+     - Layout with the kit's cells merged
+   * - ``balkhash_ce.lef``
+     - LEF abstract: outline, pins and obstructions
+   * - ``balkhash_ce.v``
+     - Routed netlist
+   * - ``balkhash_ce_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing models at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
+   * - ``balkhash_ce_slow.insertion.csv``, ``_typ``, ``_fast``
+     - Clock arrival at each clock's reference register, early and late
+   * - ``balkhash_ce_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Parasitics of sign-off's extraction
+   * - ``balkhash_ce.func.sdc``, ``balkhash_ce.shift.sdc``
+     - Constraints of the functional and the scan shift mode
+   * - ``manifest.csv``
+     - File, revision, run, commit and SHA-256 of every file above
+
+Each timing model is written in a session that holds only its own corner,
+because with several corners loaded the fast model took the slow delays and
+would hide hold misses at the top. The models are written with an ideal
+clock edge at the clock pins and without the input drivers, so the top must
+supply its own. Their arcs carry no derate, so the top must apply the
+block's 5% early and late derates to them.
+
+The mode constraints count every port delay from one reference register of
+each clock (``-reference_pin``), which a top that sees the block through its
+Liberty cannot name. The insertion file gives that register's clock arrival
+at each corner, with the derates applied. A top adds it to each input delay
+and subtracts it from each output delay, taking the late arrival for input
+max and output min and the early one for input min and output max. For
+example, at the
+slow corner ``core_clk`` reaches its reference register at 2.882 ns early and
+3.185 ns late, so the 3.7 ns budget of ``s_smp_tdata`` becomes an input
+delay of 6.885 ns (max) and 2.882 ns (min) at the block's pin. The chip's
+tree must clock the registers that talk to the block at this arrival. The
+Liberty's clock tree paths are no substitute, because they include the SRAM
+clock pins, which lead the registers (2.45 to 3.12 ns for ``core_clk`` at the
+slow corner of run 20).
+
+The model has no arc on the AXI4-Lite protection bits, on address bits 1:0
+or on the response codes, which the interface leaves unread or constant.
+
+Integration trial
+-----------------
+
+Before a revision is handed over, it is placed as the chip will place it.
+``make stack-trial REVISION=<revision>`` reads the delivered LEF, Liberty,
+insertion file and functional SDC in a fresh session for each of the slow
+and fast corners, and builds a stack of three carriers, ``u_carrier0`` to
+``u_carrier2``, at y = 0, 1164.24 and 2328.48 um in a die of 4656.96 x
+3492.72 um. The clocks, resets, ``test_mode`` and ``scan_en`` are shared, and
+every other port of carrier k appears at the top as ``ck_<port>``. The top
+constraints are derived from the block's functional SDC as described above.
+
+The trial fails if any of these checks fails:
+
+* the block and cell Liberty headers name the corner of the session,
+* the abstract is exactly the 4656.96 x 1164.24 um slot,
+* no pin touches a long edge or a sibling,
+* LEF and Liberty list the same pins with the same directions,
+* each carrier lies in the die on the row and site grid, no two overlap,
+  and neighbours abut along the whole long edge,
+* every port with an arc is timed, with non-negative setup and hold slack
+  per port group (samples, results, registers, scan).
+
+The results go to ``build/stack_trial/<revision>``, with a table per corner
+in ``port_groups.txt``. ``make stack-trial-block`` times the same groups on
+the routed block itself, which is the reference for the trial's figures.
+The run record of the integration trial on run 20's views gives both.
