@@ -1,0 +1,74 @@
+# Measurements on a routed build: scan_en window, ECO readiness, hold repairs
+
+MEASURE_DIR ?= $(BUILD_DIR)/measure
+MEASURE_THREADS ?= 2
+MEASURE_SESSION = $(PNR_EXE) -threads $(MEASURE_THREADS) -no_splash -exit -no_init
+MEASURE_INPUTS = MEASURE_LEFS="$(LAYOUT_LEFS)" MEASURE_DEF=$(FINAL_DEF)
+
+.PHONY: measure scan-en-report eco-report hold-report hold-removal-check
+
+measure: scan-en-report eco-report hold-report
+
+# scan_en at every SCE pin, slow and fast corner
+scan-en-report:
+	@mkdir -p $(MEASURE_DIR); status=0; \
+	for corner in slow fast; do \
+	  case $$corner in \
+	    slow) libs="$(LIBS_slow)"; spef=$(SPEF_slow);; \
+	    fast) libs="$(LIBS_fast)"; spef=$(SPEF_fast);; \
+	  esac; \
+	  $(MEASURE_INPUTS) MEASURE_CORNER=$$corner MEASURE_LIBS="$$libs" MEASURE_SPEF=$$spef \
+	    MEASURE_SDC=constraints/$(DESIGN).shift.sdc MEASURE_REPORT=$(MEASURE_DIR)/scan_en_$$corner.txt \
+	    $(MEASURE_SESSION) scripts/scan_en_arrival.tcl > $(MEASURE_DIR)/scan_en_$$corner.log 2>&1 || status=1; \
+	  test -s $(MEASURE_DIR)/scan_en_$$corner.txt || { echo "scan-en-report: $$corner wrote nothing"; status=1; }; \
+	  grep -E '^FAIL|worst' $(MEASURE_DIR)/scan_en_$$corner.log; \
+	done; \
+	exit $$status
+
+# Slack and free leaf places of the ECO regions, func mode at the slow corner
+eco-report:
+	@mkdir -p $(MEASURE_DIR)
+	@$(MEASURE_INPUTS) MEASURE_LIBS="$(LIBS_slow)" MEASURE_SPEF=$(SPEF_slow) MEASURE_SDC=$(FUNC_SDC) \
+	  MEASURE_REPORT=$(MEASURE_DIR)/eco_readiness.txt \
+	  $(MEASURE_SESSION) scripts/eco_readiness.tcl > $(MEASURE_DIR)/eco_readiness.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|slack|leaves)' $(MEASURE_DIR)/eco_readiness.log; test $$status -eq 0
+
+# Hold buffers of each repair, by path class
+# Each stage database gives the buffers that stage added. Every buffer's
+# worst hold path is then found at the fast corner under the layout
+# constraints and under each sign-off mode.
+HOLD_STAGES := cts:4_cts:4_1_cts grt:5_1_grt:5_1_grt route:5_route:5_2_route
+HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
+# The layout constraints raise the axi_clk hold uncertainty from 0.05 to 0.30 ns.
+AXI_HOLD_PAD := 0.25
+
+hold-report:
+	@mkdir -p $(MEASURE_DIR)
+	@for entry in $(HOLD_STAGES); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; database=$${rest%%:*}; \
+	  MEASURE_ODB=$(RESULTS)/$$database.odb MEASURE_LIST=$(MEASURE_DIR)/hold_$$name.txt \
+	    $(MEASURE_SESSION) scripts/hold_repairs_stage.tcl > $(MEASURE_DIR)/hold_$$name.log 2>&1 \
+	    || { tail -3 $(MEASURE_DIR)/hold_$$name.log; exit 1; }; \
+	done
+	@for mode in flow func shift; do \
+	  case $$mode in \
+	    flow) sdc=flow/flow.sdc;; \
+	    *) sdc=constraints/$(DESIGN).$$mode.sdc;; \
+	  esac; \
+	  FUNC_SDC=$(FUNC_SDC) $(MEASURE_INPUTS) MEASURE_LIBS="$(LIBS_fast)" MEASURE_SPEF=$(SPEF_fast) \
+	    MEASURE_SDC=$$sdc MEASURE_TABLE=$(MEASURE_DIR)/hold_paths_$$mode.tsv \
+	    $(MEASURE_SESSION) scripts/hold_repairs.tcl > $(MEASURE_DIR)/hold_paths_$$mode.log 2>&1 \
+	    || { tail -3 $(MEASURE_DIR)/hold_paths_$$mode.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/hold_repairs.py \
+	  $(foreach entry,$(HOLD_STAGES),--stage $(word 1,$(subst :, ,$(entry)))=$(MEASURE_DIR)/hold_$(word 1,$(subst :, ,$(entry))).txt:$(LOGS)/$(word 3,$(subst :, ,$(entry))).log) \
+	  $(foreach mode,flow func shift,--paths $(mode)=$(MEASURE_DIR)/hold_paths_$(mode).tsv) \
+	  --margin $(HOLD_MARGIN) --pad $(AXI_HOLD_PAD) --report $(MEASURE_DIR)/hold_repairs.txt
+
+# The estimate of hold-report against a real removal of the routed stage's buffers, after hold-report
+hold-removal-check:
+	$(MEASURE_INPUTS) MEASURE_LIBS="$(LIBS_fast)" MEASURE_SDC=$(FUNC_SDC) MEASURE_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  MEASURE_LIST=$(MEASURE_DIR)/hold_route.txt MEASURE_EARLIER_LIST=$(MEASURE_DIR)/hold_grt.txt \
+	  MEASURE_TABLE=$(MEASURE_DIR)/hold_removal.tsv \
+	  $(MEASURE_SESSION) scripts/hold_repairs_removal.tcl > $(MEASURE_DIR)/hold_removal.log 2>&1; status=$$?; \
+	  tail -1 $(MEASURE_DIR)/hold_removal.log; test $$status -eq 0
