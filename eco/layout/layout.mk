@@ -1,0 +1,103 @@
+# Physical ECO stages on the routed database
+# eco-b starts from the routed base and eco-ab from the result of eco-b. Each
+# writes 6_final.* under the base's names in its own results folder.
+
+include tools/eco.mk
+
+ECO_MAX_ADDED ?= 300
+ECO_MAX_MOVED ?= 300
+
+# Repair aims setup at zero and hold at 0.03 ns on the router's extraction,
+# so that it touches only the paths that the ECO broke and leaves the base's
+# own paths alone.
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0.03
+ECO_PHYSICAL_CELLS := sg13g2_fill_* sg13g2_decap_*
+
+# Stage rules: $(call eco_stage,NAME,BASE_FLOW_FOLDER)
+define eco_stage
+ECO_$(1)_SOURCES := $(BUILD_DIR)/eco/$(1)/src
+ECO_$(1)_SYNTH := $(BUILD_DIR)/eco_$(1)/synth
+ECO_$(1)_FLOW := $(abspath $(BUILD_DIR)/eco_$(1)/flow)
+ECO_$(1)_BASE := $(abspath $(2))
+ECO_$(1)_RESULTS := $$(ECO_$(1)_FLOW)/results
+ECO_$(1)_REPORTS := $$(ECO_$(1)_FLOW)/reports
+ECO_$(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$$(ECO_$(1)_FLOW) \
+	RESULTS_DIR=$$(ECO_$(1)_RESULTS) LOG_DIR=$$(ECO_$(1)_FLOW)/logs REPORTS_DIR=$$(ECO_$(1)_REPORTS) \
+	OBJECTS_DIR=$$(ECO_$(1)_FLOW)/objects NUM_CORES=$(NUM_CORES)
+
+.PHONY: eco-$(1) eco-$(1)-equiv eco-$(1)-chains
+
+eco-$(1): $$(ECO_$(1)_RESULTS)/6_final.gds $$(ECO_$(1)_REPORTS)/6_0_eco_changes.rpt \
+	  $$(ECO_$(1)_REPORTS)/6_0_eco_timing.txt eco-$(1)-chains eco-$(1)-equiv
+
+$$(ECO_$(1)_SYNTH)/$(DESIGN).v: $$(ECO_$(1)_SOURCES) tools/synth.tcl
+	$$(call synthesize_eco,$$(ECO_$(1)_SOURCES),$$(ECO_$(1)_SYNTH))
+
+# The stage reads the base's constraints, so the patch must leave them alone.
+$$(ECO_$(1)_FLOW)/outline.mk: $$(ECO_$(1)_BASE)/results/6_final.odb
+	diff -r constraints $$(ECO_$(1)_SOURCES)/constraints
+	mkdir -p $$(ECO_$(1)_RESULTS) $$(ECO_$(1)_REPORTS)
+	cp $$(ECO_$(1)_BASE)/outline.mk $$@
+
+$$(ECO_$(1)_RESULTS)/scan_order.txt: $$(ECO_$(1)_BASE)/results/6_final.odb eco/layout/scan_order.tcl $$(ECO_$(1)_FLOW)/outline.mk
+	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/scan_order.tcl) RUN_LOG_NAME_STEM=6_0_scan_order \
+	  ECO_BASE_ODB=$$< ECO_SCAN_ORDER=$$@ > /dev/null \
+	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_scan_order.log; exit 1; }
+
+$$(ECO_$(1)_RESULTS)/6_0_target.v: $$(ECO_$(1)_SYNTH)/$(DESIGN).v $$(ECO_$(1)_RESULTS)/scan_order.txt eco/layout/scan_netlist.tcl
+	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/scan_netlist.tcl) RUN_LOG_NAME_STEM=6_0_scan_netlist \
+	  ECO_SYNTH_NETLIST=$(abspath $$<) ECO_SCAN_ORDER=$$(ECO_$(1)_RESULTS)/scan_order.txt \
+	  ECO_NEW_FLOPS=$$(ECO_$(1)_RESULTS)/new_flops.txt ECO_TARGET_NETLIST=$$@ > /dev/null \
+	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_scan_netlist.log; exit 1; }
+
+$$(ECO_$(1)_RESULTS)/6_1_fill.odb: $$(ECO_$(1)_RESULTS)/6_0_target.v eco/layout/eco.tcl $(ECO_NETLIST_TCL) $(ECO_REPAIR_TCL)
+	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE_ODB=$$(ECO_$(1)_BASE)/results/6_final.odb ECO_BASE_SDC=$$(ECO_$(1)_BASE)/results/6_final.sdc \
+	  ECO_TARGET_NETLIST=$$< ECO_REPORT=$$(ECO_$(1)_REPORTS)/6_0_eco.rpt \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null \
+	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_eco.log; exit 1; }
+	cp $$(ECO_$(1)_BASE)/results/6_final.sdc $$(ECO_$(1)_RESULTS)/6_1_fill.sdc
+
+# The flow's own final steps: DEF, netlist, SPEF, reports and the GDS merge
+$$(ECO_$(1)_RESULTS)/6_final.gds: $$(ECO_$(1)_RESULTS)/6_1_fill.odb
+	$$(ECO_$(1)_ORFS) do-6_report do-gds
+	cp $$(ECO_$(1)_RESULTS)/6_1_fill.sdc $$(ECO_$(1)_RESULTS)/6_final.sdc
+
+$$(ECO_$(1)_REPORTS)/6_0_eco_changes.rpt: $$(ECO_$(1)_RESULTS)/6_final.gds eco/layout/count_changes.py
+	$(PYTHON) eco/layout/count_changes.py --base $$(ECO_$(1)_BASE)/results/6_final.def \
+	  --eco $$(ECO_$(1)_RESULTS)/6_final.def --physical $(foreach cell,$(ECO_PHYSICAL_CELLS),'$(cell)') \
+	  --max-added $(ECO_MAX_ADDED) --max-moved $(ECO_MAX_MOVED) --report $$@.new
+	mv $$@.new $$@
+
+$$(ECO_$(1)_REPORTS)/6_0_eco_timing.txt: $$(ECO_$(1)_RESULTS)/6_final.gds eco/layout/timing.tcl
+	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/timing.tcl) RUN_LOG_NAME_STEM=6_0_timing_base \
+	  TIMING_ODB=$$(ECO_$(1)_BASE)/results/6_final.odb TIMING_SDC=$$(ECO_$(1)_BASE)/results/6_final.sdc \
+	  TIMING_REPORT=$$(ECO_$(1)_REPORTS)/6_0_timing_base.txt > /dev/null \
+	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_timing_base.log; exit 1; }
+	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/timing.tcl) RUN_LOG_NAME_STEM=6_0_timing_eco \
+	  TIMING_ODB=$$(ECO_$(1)_RESULTS)/6_final.odb TIMING_SDC=$$(ECO_$(1)_RESULTS)/6_final.sdc \
+	  TIMING_REPORT=$$(ECO_$(1)_REPORTS)/6_0_timing_eco.txt > /dev/null \
+	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_timing_eco.log; exit 1; }
+	paste $$(ECO_$(1)_REPORTS)/6_0_timing_base.txt $$(ECO_$(1)_REPORTS)/6_0_timing_eco.txt \
+	  | awk 'BEGIN {print "figure base eco"} {print $$$$1, $$$$2, $$$$4}' | column -t > $$@
+	cat $$@
+	awk '$$$$1 ~ /wns/ && $$$$3 < 0 {bad = 1} END {exit bad}' $$@
+
+# Chains traced on the ECO netlist, then shifted in the simulator
+eco-$(1)-chains: $$(ECO_$(1)_RESULTS)/6_final.gds
+	$(PYTHON) scripts/scan_chains.py --netlist $$(ECO_$(1)_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$$(ECO_$(1)_RESULTS)/6_final.v \
+	  CHECKS_DIR=$(BUILD_DIR)/eco_$(1)/checks
+
+$$(ECO_$(1)_RESULTS)/6_final.equiv.v: $$(ECO_$(1)_RESULTS)/6_final.gds
+	STAGE_ODB=$$(ECO_$(1)_RESULTS)/6_final.odb STAGE_NETLIST=$$@ $(PNR_EXE) -exit -no_init flow/write_netlist.tcl \
+	  > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+
+eco-$(1)-equiv: $$(ECO_$(1)_RESULTS)/6_final.equiv.v
+	$$(call run_eco_equivalence,$$<,$$(ECO_$(1)_SOURCES),$$(realpath $$(ECO_$(1)_SYNTH)),$$(realpath $(BUILD_DIR))/eco_$(1)/equiv)
+endef
+
+$(eval $(call eco_stage,b,$(FLOW_WORK)))
+$(eval $(call eco_stage,ab,$(BUILD_DIR)/eco_b/flow))

@@ -1,0 +1,67 @@
+# Scan chains of the routed base, in shift order, for the ECO netlist
+
+read_db $::env(ECO_BASE_ODB)
+set block [ord::get_db_block]
+
+# Flop or port that a scan net comes from, through buffers, inverters and
+# delay cells
+proc chain_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            error "scan_order: net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            return [list flop [$inst getName]]
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            error "scan_order: [$inst getName] on the chain at net [$net getName] is no buffer"
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    error "scan_order: no flop within $depth cells of net [$net getName]"
+}
+
+set stream [open $::env(ECO_SCAN_ORDER) w]
+set flops 0
+set chains 0
+foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]] {
+    if {![regexp {^scan_out\[(\d+)\]$} $bterm -> chain]} {
+        continue
+    }
+    set order {}
+    set source [chain_source [[$block findBTerm $bterm] getNet]]
+    while {[lindex $source 0] eq "flop"} {
+        set inst [$block findInst [lindex $source 1]]
+        set order [linsert $order 0 [list [$inst getName] [[$inst getMaster] getName]]]
+        set source [chain_source [[$inst findITerm SCD] getNet]]
+        if {[llength $order] > 100000} {
+            error "scan_order: chain $chain loops"
+        }
+    }
+    if {[lindex $source 1] ne "scan_in\[$chain\]"} {
+        error "scan_order: chain $chain starts at [lindex $source 1]"
+    }
+    puts $stream [list $chain $order]
+    incr flops [llength $order]
+    incr chains
+}
+close $stream
+puts "scan_order: $flops flops on $chains chains"
