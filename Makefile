@@ -46,6 +46,7 @@ PICTURE ?= doc/images/$(DESIGN)_placed.png
 
 include tools/flow.mk
 include scripts/checks.mk
+include scripts/reports.mk
 
 .DEFAULT_GOAL := place
 
@@ -114,7 +115,6 @@ $(RESULTS)/3_3_place_gp.equiv.v: $(RESULTS)/3_3_place_gp.odb
 # final DEF, netlist and SPEF, and the GDS that KLayout merges.
 FINAL_DEF := $(RESULTS)/6_final.def
 FINAL_GDS := $(RESULTS)/6_final.gds
-VIEWS := $(BUILD_DIR)/views
 
 cts route: $(FLOW_INPUTS)
 	$(ORFS) $@
@@ -122,47 +122,7 @@ cts route: $(FLOW_INPUTS)
 final: $(FLOW_INPUTS)
 	$(ORFS) finish
 
-# Hand-off views
-# Each corner's Liberty comes from a session of its own, on the constraints
-# without their set_driving_cell lines, which would add the slow driver to
-# every arc. The mode constraints source the sign-off helper for their port
-# delays, which the integrator does not have, so they are written again
-# from the routed block with the reference registers named.
-views: final
-	test -f $(SPEF_slow) -a -f $(SPEF_typ) -a -f $(SPEF_fast) || { echo "views: no sign-off parasitics in $(SIGNOFF_DIR)"; exit 1; }
-	mkdir -p $(VIEWS)
-	cp $(FINAL_GDS) $(VIEWS)/$(DESIGN).gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	$(call write_mode_sdc,func)
-	$(call write_mode_sdc,shift)
-	grep -v '^set_driving_cell' constraints/$(DESIGN).func.sdc > $(VIEWS)/model.sdc
-	$(foreach corner,slow typ fast,cp $(SPEF_$(corner)) $(VIEWS)/$(DESIGN)_$(corner).spef &&) true
-	$(foreach corner,slow typ fast,$(call write_view,$(corner),$(if $(filter slow,$(corner)),$(VIEWS)/$(DESIGN).lef)) &&) true
-	rm $(VIEWS)/model.sdc
-	ls -l $(VIEWS)
-
-define write_mode_sdc
-	VIEW_LEFS="$(LAYOUT_LEFS)" VIEW_DEF=$(FINAL_DEF) VIEW_LIBS_slow="$(LIBS_slow)" VIEW_LIBS_typ="$(LIBS_typ)" \
-	  VIEW_LIBS_fast="$(LIBS_fast)" VIEW_SPEF_slow=$(SPEF_slow) VIEW_SPEF_typ=$(SPEF_typ) VIEW_SPEF_fast=$(SPEF_fast) \
-	  VIEW_SDC=constraints/$(DESIGN).$(1).sdc VIEW_MODE_SDC=$(VIEWS)/$(DESIGN).$(1).sdc \
-	  $(PNR_EXE) -exit -no_init flow/mode_sdc.tcl > $(VIEWS)/$(1)_sdc.log 2>&1 \
-	  || { tail -20 $(VIEWS)/$(1)_sdc.log; exit 1; }
-	$(call check_self_contained,$(VIEWS)/$(DESIGN).$(1).sdc)
-endef
-
-# An SDC for the hand-off sources nothing and calls no helper. Only grep's
-# "no match" passes, so a missing file fails too.
-define check_self_contained
-	grep -nE '^\s*source|at_mean_arrival|mean_clock_arrival' $(1); test $$? -eq 1 || { echo "views: $(1) needs the sign-off helper"; exit 1; }
-endef
-
-define write_view
-	DESIGN_NAME=$(DESIGN) VIEW_LEFS="$(LAYOUT_LEFS)" VIEW_LIBS="$(LIBS_$(1))" VIEW_DEF=$(FINAL_DEF) \
-	  VIEW_SPEF=$(SPEF_$(1)) VIEW_SDC=$(VIEWS)/model.sdc VIEW_LIBRARY=$(DESIGN)_$(1) \
-	  VIEW_LIB=$(VIEWS)/$(DESIGN)_$(1).lib VIEW_LEF=$(2) \
-	  $(PNR_EXE) -exit -no_init flow/views.tcl > $(VIEWS)/$(1).log 2>&1 \
-	  || { tail -20 $(VIEWS)/$(1).log; exit 1; }
-endef
+include flow/views.mk
 
 # Own checks on the final layout
 # The clock report reads sign-off's parasitics, once for each mode and corner.
