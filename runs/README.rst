@@ -192,3 +192,9 @@ Other records
   change that catches one.
 * ``own_checks.rst``: each of the project's own checks failing on a bad
   input.
+* ``08_integration_trial.rst``: the hand-off views of run 20 read into a
+  three-carrier stack and timed at its ports.
+* ``10_scan_en.rst``: the ``scan_en`` window at every scan flop of run 20.
+* ``11_eco_readiness.rst``: slack into the ECO regions and free leaf places
+  on run 20.
+* ``12_hold_repairs.rst``: run 20's hold buffers by stage and path class.
