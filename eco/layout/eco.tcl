@@ -26,6 +26,15 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -115,66 +124,177 @@ proc clock_source {net} {
 }
 
 # Clock leaves
-# Each new flop goes on the nearest ECO leaf of its own clock source that
-# drives fewer than eight sinks, the fanout limit of the kit. No buffer is
-# added, so the tree keeps its depth.
+# A new flop goes on the nearest ECO leaf of its own clock source that
+# drives fewer than eight sinks, the fanout limit of the kit. Where no such
+# leaf lies within reach, which happens to flops outside the ECO regions, it
+# goes on the nearest leaf of the tree with room instead. No buffer is added,
+# so the tree keeps its depth.
 set leaf_limit 8
-set leaves {}
+set leaf_reach [expr {100 * $dbu}]
+set leaves [dict create]
 foreach inst [$block getInsts] {
-    if {[string match eco_leaf_* [$inst getName]]} {
-        lappend leaves [list $inst [clock_source [[$inst findITerm A] getNet]]]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+    }
+    set net [$clock_pin getNet]
+    if {[dict exists $leaves [$net getName]]} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set buffer [$driver getInst]
+    if {[regexp {^sg13g2_buf_\d+$} [[$buffer getMaster] getName]]} {
+        dict set leaves [$net getName] [list $buffer [clock_source $net] [string match eco_leaf_* [$buffer getName]]]
     }
 }
+
+proc sinks {net} {
+    return [expr {[llength [$net getITerms]] - 1}]
+}
+
 set report [open $::env(ECO_REPORT) w]
 foreach flop $new_flops {
     set clock_pin [$flop findITerm CLK]
-    set source [clock_source [$clock_pin getNet]]
-    set best ""
-    set best_distance 1e15
-    foreach leaf $leaves {
-        lassign $leaf buffer leaf_source
-        if {$leaf_source ne $source} {
-            continue
-        }
-        set leaf_net [[$buffer findITerm X] getNet]
-        set sinks [expr {[llength [$leaf_net getITerms]] - 1}]
-        if {[$clock_pin getNet] ne $leaf_net && $sinks >= $leaf_limit} {
+    set current [$clock_pin getNet]
+    set source [clock_source $current]
+    set nearest(eco) ""
+    set nearest(tree) ""
+    set nearest_distance(eco) 1e15
+    set nearest_distance(tree) 1e15
+    dict for {name leaf} $leaves {
+        lassign $leaf buffer leaf_source eco
+        set net [$block findNet $name]
+        set others [expr {[sinks $net] - ($net eq $current ? 1 : 0)}]
+        if {$leaf_source ne $source || $others >= $leaf_limit} {
             continue
         }
         set here [distance [centre $buffer] [centre $flop]]
-        if {$here < $best_distance} {
-            set best $buffer
-            set best_distance $here
+        foreach kind [expr {$eco ? {eco tree} : {tree}}] {
+            if {$here < $nearest_distance($kind)} {
+                set nearest($kind) $name
+                set nearest_distance($kind) $here
+            }
         }
     }
-    if {$best eq ""} {
-        # No ECO leaf of this clock: the net that the update chose stands if
-        # a tree buffer drives it within the limit.
-        set net [$clock_pin getNet]
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]
-            || [llength [$net getITerms]] - 1 > $leaf_limit} {
-            error "eco: no clock leaf of $source has room for [$flop getName]"
-        }
-        puts $report [format "clock %s on %s, no ECO leaf of %s" [$flop getName] [$net getName] $source]
-        continue
+    set kind [expr {$nearest_distance(eco) <= $leaf_reach || $nearest(tree) eq "" ? "eco" : "tree"}]
+    if {$nearest($kind) eq ""} {
+        error "eco: no clock leaf of $source has room for [$flop getName]"
     }
-    set leaf_net [[$best findITerm X] getNet]
-    if {[$clock_pin getNet] ne $leaf_net} {
-        dict set touched [[$clock_pin getNet] getName] 1
+    set leaf_net [$block findNet $nearest($kind)]
+    if {$current ne $leaf_net} {
+        dict set touched [$current getName] 1
         $clock_pin disconnect
         $clock_pin connect $leaf_net
     }
     dict set touched [$leaf_net getName] 1
-    puts $report [format "clock %s on %s, %d sinks, %.1f um away" [$flop getName] [$best getName] \
-                      [expr {[llength [$leaf_net getITerms]] - 1}] [expr {$best_distance / double($dbu)}]]
+    lassign [dict get $leaves $nearest($kind)] buffer leaf_source eco
+    puts $report [format "clock %s on %s (%s), %d sinks, %.1f um away" [$flop getName] [$buffer getName] \
+                      [expr {$eco ? "ECO leaf" : "tree leaf"}] [sinks $leaf_net] \
+                      [expr {$nearest_distance($kind) / double($dbu)}]]
 }
 
+# Scan enable
+# The update hangs the scan enable of a new flop on any net of the scan_en
+# tree, full or not. Where that net then drives more than eight pins, the
+# pin goes to the nearest net of the tree with room.
+set enable_nets [dict create]
+foreach inst [$block getInsts] {
+    set enable [$inst findITerm SCE]
+    if {$enable ne "NULL" && $inst ni $new_flops && [$enable getNet] ne "NULL"} {
+        dict set enable_nets [[$enable getNet] getName] 1
+    }
+}
+foreach flop $new_flops {
+    set enable [$flop findITerm SCE]
+    set current [$enable getNet]
+    if {[sinks $current] <= $leaf_limit} {
+        continue
+    }
+    set best ""
+    set best_distance 1e15
+    foreach name [dict keys $enable_nets] {
+        set net [$block findNet $name]
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [sinks $net] >= $leaf_limit} {
+            continue
+        }
+        set here [distance [centre [$driver getInst]] [centre $flop]]
+        if {$here < $best_distance} {
+            set best $net
+            set best_distance $here
+        }
+    }
+    if {$best ne ""} {
+        dict set touched [$current getName] 1
+        dict set touched [$best getName] 1
+        $enable disconnect
+        $enable connect $best
+        puts $report [format "enable %s on %s, %.1f um from its driver" [$flop getName] [$best getName] \
+                          [expr {$best_distance / double($dbu)}]]
+    }
+}
+
+# Tie cells
+# The update gives every new flop a tie cell of its own for its reset pin.
+# Each new tie hands its pins to the nearest tie of the same kind, old or
+# new, that then stays within the fanout limit.
+set tie_reach [expr {100 * $dbu}]
+set ties {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        lappend ties $inst
+    }
+}
+set merged 0
+foreach tie $ties {
+    if {[dict exists $base_cells [$tie getName]]} {
+        continue
+    }
+    set output [output_of $tie]
+    set net [$output getNet]
+    set best ""
+    set best_distance $tie_reach
+    foreach other $ties {
+        if {$other eq $tie || [[$other getMaster] getName] ne [[$tie getMaster] getName]} {
+            continue
+        }
+        set other_net [[output_of $other] getNet]
+        if {$other_net eq "NULL" || [sinks $other_net] + [sinks $net] > $leaf_limit} {
+            continue
+        }
+        set here [distance [centre $other] [centre $tie]]
+        if {$here < $best_distance} {
+            set best $other_net
+            set best_distance $here
+        }
+    }
+    if {$best eq ""} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $output} {
+            $iterm disconnect
+            $iterm connect $best
+        }
+    }
+    dict set touched [$best getName] 1
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $tie
+    set ties [lsearch -all -inline -not -exact $ties $tie]
+    set movable [lsearch -all -inline -not -exact $movable $tie]
+    incr merged
+}
+puts $report "ties: $merged new tie cells merged into others"
+
 # Scan chains
-# A new flop goes into the chain just ahead of the nearest chained flop of
-# its own clock, taking over that flop's scan input. The second stage of a
-# reset synchronizer is never taken, so that the first stage still drives
-# it directly, and no chain can end on a new flop.
+# A new flop goes into the chain just ahead of a chained flop of its own
+# clock, taking over that flop's scan input: the nearest on its own leaf,
+# else the nearest of all, so that the new shift hop sees little skew. The
+# second stage of a reset synchronizer is never taken, so that the first
+# stage still drives it directly, and no chain can end on a new flop.
 set chained {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && $inst ni $new_flops
@@ -184,14 +304,23 @@ foreach inst [$block getInsts] {
 }
 foreach flop $new_flops {
     set clock [clock_port [$flop findITerm CLK]]
+    set leaf_net [[$flop findITerm CLK] getNet]
     set here [centre $flop]
     set best ""
     set best_distance 1e15
-    foreach inst $chained {
-        set there [distance [centre $inst] $here]
-        if {$there < $best_distance && [clock_port [$inst findITerm CLK]] eq $clock} {
-            set best $inst
-            set best_distance $there
+    foreach candidates [list [lmap iterm [$leaf_net getITerms] {$iterm getInst}] $chained] {
+        foreach inst $candidates {
+            if {$inst ni $chained} {
+                continue
+            }
+            set there [distance [centre $inst] $here]
+            if {$there < $best_distance && [clock_port [$inst findITerm CLK]] eq $clock} {
+                set best $inst
+                set best_distance $there
+            }
+        }
+        if {$best ne ""} {
+            break
         }
     }
     if {$best eq ""} {

@@ -7,10 +7,10 @@ include tools/eco.mk
 ECO_MAX_ADDED ?= 300
 ECO_MAX_MOVED ?= 300
 
-# Repair aims setup at zero and hold at 0.03 ns on the router's extraction,
-# so that it touches only the paths that the ECO broke and leaves the base's
-# own paths alone.
-ECO_SETUP_MARGIN ?= 0
+# Repair aims at the flow's setup margin, which covers the gap between the
+# router's extraction and sign-off's, and at 0.03 ns of hold. The base meets
+# both everywhere, so only paths that the ECO touched are repaired.
+ECO_SETUP_MARGIN ?= 0.3
 ECO_HOLD_MARGIN ?= 0.03
 ECO_PHYSICAL_CELLS := sg13g2_fill_* sg13g2_decap_*
 
