@@ -131,7 +131,7 @@ index dfe036d..237f7d0 100644
          end
      end
 diff --git a/rtl/threshold_unit.sv b/rtl/threshold_unit.sv
-index e813e8a..8782b91 100644
+index e813e8a..a6e41ff 100644
 --- a/rtl/threshold_unit.sv
 +++ b/rtl/threshold_unit.sv
 @@ -11,6 +11,7 @@ module threshold_unit #(
@@ -168,7 +168,7 @@ index e813e8a..8782b91 100644
      // Compare
      // The powers and the reference come straight from registers, and the result is registered before it
 -    // selects the taps, so that this stage keeps its slack for a second compare.
-+    // selects the taps. R and F also hold each power against the floor, FLOOR x 2^23, which a tap must
++    // selects the taps. R and F also hold each power against the floor, FLOOR x 2^16, which a tap must
 +    // exceed. The threshold compare stays inclusive, and with FLOOR at 0 only taps of power 0, which
 +    // are zero already, fail the floor.
      logic compare_valid;
@@ -180,8 +180,8 @@ index e813e8a..8782b91 100644
          end else begin
 -            compare_keep0 <= (read_power0 >= reference);
 -            compare_keep1 <= (read_power1 >= reference);
-+            compare_keep0 <= read_power0 >= reference && read_power0 > {1'b0, power_floor, 23'd0};
-+            compare_keep1 <= read_power1 >= reference && read_power1 > {1'b0, power_floor, 23'd0};
++            compare_keep0 <= read_power0 >= reference && read_power0 > {8'd0, power_floor, 16'd0};
++            compare_keep1 <= read_power1 >= reference && read_power1 > {8'd0, power_floor, 16'd0};
              compare_data <= powered_taps;
          end
      end

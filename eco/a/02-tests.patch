@@ -1,13 +1,13 @@
 diff --git a/tests/model/balkhash_model.py b/tests/model/balkhash_model.py
-index d25bebd..8209ea8 100644
+index d25bebd..2301521 100644
 --- a/tests/model/balkhash_model.py
 +++ b/tests/model/balkhash_model.py
 @@ -9,6 +9,8 @@ WINDOW_COUNTS = (2, 4, 8, 16)
  ALPHA_DEFAULT = 0x20
  KSEL_DEFAULT = 3
  THRESHOLD_MAX = (1 << 32) - 1
-+# FLOOR lines up with power bits 30:23
-+FLOOR_SHIFT = 23
++# FLOOR lines up with power bits 23:16
++FLOOR_SHIFT = 16
  
  TUSER_HEADER = 0
  TUSER_NOISE = 1
@@ -17,7 +17,7 @@ index d25bebd..8209ea8 100644
  
 -def keep_taps(h_i, h_q, powers, thresholds, windows):
 +def keep_taps(h_i, h_q, powers, thresholds, windows, floor=0):
-+    """A tap is kept when its power reaches its window's threshold and exceeds FLOOR x 2^23."""
++    """A tap is kept when its power reaches its window's threshold and exceeds FLOOR x 2^16."""
      width = CHIPS // windows
      limit = np.repeat(np.asarray(thresholds, dtype=np.int64), width)
 -    kept = np.asarray(powers, dtype=np.int64) >= limit
@@ -58,25 +58,27 @@ index d25bebd..8209ea8 100644
          result["antennas"].append({
              "h": (h_i, h_q), "p": p, "v1": v1, "t1": t1, "g": (g_i, g_q),
 diff --git a/tests/model/test_model.py b/tests/model/test_model.py
-index b6ab6ca..49b7935 100644
+index b6ab6ca..aad8757 100644
 --- a/tests/model/test_model.py
 +++ b/tests/model/test_model.py
-@@ -134,6 +134,56 @@ class CensoringTest(unittest.TestCase):
+@@ -134,6 +134,59 @@ class CensoringTest(unittest.TestCase):
          np.testing.assert_array_equal(kept_i, 0)
  
  
 +class FloorTest(unittest.TestCase):
-+    """FLOOR F zeroes a tap unless its power exceeds F x 2^23."""
++    """FLOOR F zeroes a tap unless its power exceeds F x 2^16."""
 +
 +    def test_floor_is_strict(self):
-+        h_i = np.array([8192, 8192, 8191, 0] * 32)
-+        h_q = np.array([0, 1, 128, -8192] * 32)
++        # 2^20 is floor 16. (422, 933) is the nearest power below it that a
++        # tap can have, 2^20 - 3.
++        h_i = np.array([1024, 1024, 904, 422, 0, 0, 0, 0] * 16)
++        h_q = np.array([0, 1, 481, 933, 0, 0, 0, 0] * 16)
 +        p = model.power(h_i, h_q)
-+        self.assertEqual(list(p[:4]), [1 << 26, (1 << 26) + 1, (1 << 26) + 1, 1 << 26])
-+        kept_i, kept_q = model.keep_taps(h_i, h_q, p, [0] * 4, 4, floor=8)
-+        np.testing.assert_array_equal(kept_i[:4], [0, 8192, 8191, 0])
-+        np.testing.assert_array_equal(kept_q[:4], [0, 1, 128, 0])
-+        kept_i, _ = model.keep_taps(h_i, h_q, p, [0] * 4, 4, floor=7)
++        self.assertEqual(list(p[:4]), [1 << 20, (1 << 20) + 1, (1 << 20) + 1, (1 << 20) - 3])
++        kept_i, kept_q = model.keep_taps(h_i, h_q, p, [0] * 4, 4, floor=16)
++        np.testing.assert_array_equal(kept_i[:4], [0, 1024, 904, 0])
++        np.testing.assert_array_equal(kept_q[:4], [0, 1, 481, 0])
++        kept_i, _ = model.keep_taps(h_i, h_q, p, [0] * 4, 4, floor=15)
 +        np.testing.assert_array_equal(kept_i, h_i)
 +
 +    def test_floor_zero_gives_the_threshold_alone(self):
@@ -95,23 +97,24 @@ index b6ab6ca..49b7935 100644
 +        self.assertEqual(model.payload(base), model.payload(floored))
 +
 +    def test_floor_acts_in_both_passes(self):
-+        # A path of amplitude 400 gives taps of 3,200 and power 10,240,000,
-+        # between the floors 1 (8,388,608) and 2 (16,777,216). With floor 1 the
-+        # reconstruction keeps the taps, the residual is -2,800 and the final
-+        # taps are kept. With floor 2 nothing is reconstructed, the residual is
-+        # the input, and the final taps are zeroed.
++        # The path of SinglePathTest has taps of power 640,000, between the
++        # floors 9 (589,824) and 10 (655,360). Floor 9 changes nothing. With
++        # floor 10 nothing is reconstructed, the residual is the input, pass 2
++        # gives v2 = 640,000 / 16 and T2 = 12,500, and the final taps, which
++        # that threshold keeps, are zeroed by the floor.
 +        symbols = frank_code()
-+        samples = single_path(symbols, 400, 3)
-+        kept = model.process_slot(*samples, symbols, ksel=2, alpha=5, floor=1)
-+        antenna = kept["antennas"][0]
-+        np.testing.assert_array_equal(antenna["e"][0], -7 * samples[0][0])
-+        np.testing.assert_array_equal(antenna["taps"][0], antenna["h"][0])
-+        zeroed = model.process_slot(*samples, symbols, ksel=2, alpha=5, floor=2)
++        samples = single_path(symbols, 100, 3)
++        base = model.process_slot(*samples, symbols, ksel=2, alpha=5)
++        kept = model.process_slot(*samples, symbols, ksel=2, alpha=5, floor=9)
++        self.assertEqual(model.payload(base), model.payload(kept))
++        np.testing.assert_array_equal(kept["antennas"][0]["taps"][0], kept["antennas"][0]["h"][0])
++        zeroed = model.process_slot(*samples, symbols, ksel=2, alpha=5, floor=10)
 +        antenna = zeroed["antennas"][0]
 +        self.assertEqual(antenna["t1"], [0] * 8)
 +        np.testing.assert_array_equal(antenna["g"][0], 0)
 +        np.testing.assert_array_equal(antenna["e"][0], samples[0][0])
-+        self.assertEqual(antenna["v2"], [640_000] * 8)
++        self.assertEqual(antenna["v2"], [40_000] * 8)
++        self.assertEqual(antenna["t2"], [12_500] * 8)
 +        np.testing.assert_array_equal(antenna["taps"][0], 0)
 +
 +
