@@ -526,12 +526,32 @@ Timing plan
 Clock tree and power grid
 -------------------------
 
-Each clock's tree starts at its west pin and runs a trunk east along both
-channels, with leaf clusters of at most eight sinks (the kit's fanout
-limit). Leaves over the register banks, the shadow registers, the
-compare-and-zero stage and the covariance accumulators take at most six
-sinks, so that later flops can join them without a new buffer. The register
-skew target is 150 ps per clock at the slow corner.
+Each clock enters at its west pin. A root buffer beside the pin drives a
+trunk into each channel, along the middle of its free band (about y = 814 um
+in the north channel and 299 um in the south one). The trunk runs east with
+a repeater at most every 1,200 um to the channel's middle and then splits in
+halves three times, down to eight tap drivers per channel, 580 um apart.
+Every way from the pin to a tap has the same cells and the same wire
+lengths, so the taps are matched by construction, at every corner. Trunk
+wires are routed at twice the width and spacing. ``axi_clk`` has its own
+trunk with the same cells and wire lengths as ``core_clk`` down to the two
+taps nearest its registers, so the two clocks arrive together without delay
+cells at a root.
+
+Each register, clock gate and ECO leaf hangs on the tap of its channel and
+580 um column. The tree builder then works only below the taps and the clock
+gates, with buffers alone and at most eight sinks per leaf (the kit's fanout
+limit). It builds below the gates first, so that it sees their insertion
+delay when it builds each tap's tree. The taps still differ by the depth of
+their gated branches, so each tap gets delay cells ahead of it until the
+middle of its registers' arrival range meets the latest tap's: once on
+placement estimates and once on the global routes. SRAM clock pins are then
+tapped ahead of their registers as in the timing plan.
+
+Leaves over the register banks, the shadow registers, the compare-and-zero
+stage and the covariance accumulators take at most six sinks within 120 um,
+so that later flops can join them without a new buffer. The register skew
+target is 150 ps per clock at the slow corner.
 
 The grid has Metal1 rails, Metal5 straps that cross the SRAMs' Metal4 supply
 pins, and TopMetal1 straps that carry the block's supply pins. TopMetal2

@@ -52,12 +52,15 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Clock tree
-# The tree is built to the kit's fanout limit of 8, with the router's own
-# skew bound (CTS_SKEW_ARGS, from tools/flow.mk). The SRAM clock pins are
-# tapped ahead of it, and the constraints are read again before repair, with
-# port delays at the mean clock arrival.
+# Each clock gets a trunk from its pin along both channels to placed tap
+# drivers (flow/clock_trunk.tcl). The builder works only below the clock
+# gates and below the taps, with buffers alone, to the kit's fanout limit of
+# 8 and the router's own skew bound (CTS_SKEW_ARGS, from tools/flow.mk). The
+# SRAM clock pins are tapped ahead of their registers, the taps are evened
+# out with delay cells, and the constraints are read again before repair,
+# with port delays at the mean clock arrival.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_size 8 $(CTS_SKEW_ARGS)
+export CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
@@ -76,6 +79,6 @@ $(RESULTS_DIR)/1_synth.odb: $(SYNTH_NETLIST_FILES) $(DESIGN_CONFIG) $(SDC_FILE) 
 $(RESULTS_DIR)/2_1_floorplan.odb: $(MAKE_TRACKS) $(FASTROUTE_TCL) $(POST_FLOORPLAN_TCL)
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SCRIPTS)/clock_tree.tcl
-$(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/clock_trunk.tcl $(FLOW_SCRIPTS)/tap_balance.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_SCRIPTS)/tap_balance.tcl
 $(RESULTS_DIR)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL) $(FLOW_SCRIPTS)/kit_resistance.tcl

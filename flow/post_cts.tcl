@@ -167,27 +167,16 @@ detailed_placement
 estimate_parasitics -placement
 report_spread $core_root "with the SRAM taps"
 
-# axi_clk against core_clk
-# The axi_clk tree is shorter, so buffers go in at its root. Placement
-# estimates put the long core_clk trunks 0.15 to 0.2 ns later than they
-# route, so the axi_clk mean is aimed that much below the core_clk mean.
-set axi_offset 0.17
+# Tap balance, on placement estimates
+source [file join [file dirname [info script]] tap_balance.tcl]
+balance_taps -placement 1
+detailed_placement
+estimate_parasitics -placement
+report_spread $core_root "with the taps balanced"
+
 set core_mean [mean_register_arrival $core_root]
 set axi_mean [mean_register_arrival $axi_root]
-set port_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
-set port_x [expr {([$port_box xMax] + 20 * $dbu) / double($dbu)}]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
-set delay_buffers 0
-while {$core_mean - $axi_mean > $axi_offset + 0.05 && $delay_buffers < 24} {
-    insert_buffer -net axi_clk -buffer_cell sg13g2_buf_8 -buffer_name axi_clk_delay \
-        -net_name axi_clk_delay -location [list $port_x $port_y]
-    estimate_parasitics -placement
-    incr delay_buffers
-    set axi_mean [mean_register_arrival $axi_root]
-}
-puts [format "post_cts: register arrival means core_clk %.3f ns, axi_clk %.3f ns, %d buffers at the axi_clk root" \
-          $core_mean $axi_mean $delay_buffers]
-detailed_placement
+puts [format "post_cts: register arrival means core_clk %.3f ns, axi_clk %.3f ns" $core_mean $axi_mean]
 
 # Constraints again
 # With ::clock_tree_built set, port delays count from the mean clock arrival

@@ -1,9 +1,25 @@
-# Clock arrival spread on the global routes, for judging a run before it is
-# routed in detail
+# Taps balanced again on the global routes, then the clock arrival spread
+# for judging a run before it is routed in detail
 
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] tap_balance.tcl]
 
 set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# The long trunk wires route a little differently by channel, which the
+# placement estimates cannot see. A second round judges the first one's
+# cells on their own routes, at the same aim.
+global_route -start_incremental
+set aim [balance_taps -global_routing 0]
+detailed_placement
+global_route -end_incremental
+
+global_route -start_incremental
+balance_taps -global_routing 0 $aim
+detailed_placement
+global_route -end_incremental
+
 estimate_parasitics -global_routing
 foreach clock {core_clk axi_clk} {
     set arrivals {}

@@ -30,48 +30,9 @@ foreach inst [$block getInsts] {
 }
 puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off their clock nets"
 
-# Delay below the SRAMs' clock gates
-# The slices' SRAMs share the slices' clock gates. Three buffers go between
-# each such gate and its registers before the tree is built, so that the tree
-# builder hangs the gate that much earlier, and the SRAMs can be tapped from
-# the first of them ahead of their registers.
-set gate_delays 3
-set delay_master [[ord::get_db] findMaster sg13g2_buf_8]
-set gates {}
-foreach entry $::sram_clock_pins {
-    set gate_name [lindex $entry 1]
-    if {$gate_name ne "" && $gate_name ni $gates} {
-        lappend gates $gate_name
-    }
-}
-foreach gate_name $gates {
-    set gate [$block findInst $gate_name]
-    set net [[$gate findITerm GCLK] getNet]
-    set box [$gate getBBox]
-    for {set index 0} {$index < $gate_delays} {incr index} {
-        set name "[string map {. _} [string map {.u_cell {}} $gate_name]]_delay_$index"
-        set buffer [odb::dbInst_create $block $delay_master $name]
-        set below [odb::dbNet_create $block "${name}_clock"]
-        $below setSigType CLOCK
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                $iterm disconnect
-                $iterm connect $below
-            }
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $below
-        $buffer setLocation [$box xMin] [$box yMin]
-        $buffer setPlacementStatus PLACED
-        set_dont_touch $name
-        set net $below
-    }
-}
-puts "pre_cts: $gate_delays buffers below each of [llength $gates] SRAM clock gates"
-
 # Leaves over the ECO regions
-# Their flops are cut into clusters of at most six by halving along the
-# longer side, and each cluster gets a buffer of its own, so that later
+# Their flops are cut into clusters of at most six, and at most 120 um
+# across, by halving along the longer side, and each cluster gets a buffer of its own, so that later
 # flops can join a leaf without a new tree level. The tree builder counts
 # these buffers' delay as the sinks' insertion delay. Without dont_touch it
 # copies them down to one flop each.
@@ -82,22 +43,23 @@ set eco_patterns {
     accumulators {u_covariance.accumulator*}
 }
 set eco_limit 6
+set eco_span [expr {round(120.0 * [$block getDbUnitsPerMicron])}]
 
-proc split_cluster {members limit} {
-    if {[llength $members] <= $limit} {
-        return [list $members]
-    }
+proc split_cluster {members limit span} {
     set xs [lmap member $members {lindex $member 1}]
     set ys [lmap member $members {lindex $member 2}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $members]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $members] <= $limit && max($width, $height) <= $span} {
+        return [list $members]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [split_cluster [lrange $sorted $half end] $limit]]
+    return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [split_cluster [lrange $sorted $half end] $limit $span]]
 }
 
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_2]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 foreach {region patterns} $eco_patterns {
     set by_net [dict create]
     foreach inst [$block getInsts] {
@@ -123,7 +85,7 @@ foreach {region patterns} $eco_patterns {
     set region_flops 0
     dict for {net_name members} $by_net {
         set net [$block findNet $net_name]
-        foreach cluster [split_cluster $members $eco_limit] {
+        foreach cluster [split_cluster $members $eco_limit $eco_span] {
             set buffer [odb::dbInst_create $block $leaf_master "eco_leaf_${region}_$region_leaves"]
             set leaf_net [odb::dbNet_create $block "eco_leaf_${region}_clock_$region_leaves"]
             $leaf_net setSigType CLOCK
@@ -148,3 +110,22 @@ foreach {region patterns} $eco_patterns {
     puts "pre_cts: $region_flops flops of the $region region on $region_leaves leaves"
 }
 detailed_placement
+
+# Trunks, then the trees below the clock gates
+# Gated branches are built first, so that the builder sees their insertion
+# delay when it builds each tap's tree and hangs the gates that much
+# earlier. The tap trees themselves are left to the stage's own call.
+source [file join [file dirname [info script]] clock_trunk.tcl]
+
+set gate_nets {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -clk_nets $gate_nets -sink_clustering_size 8 \
+    -buf_list $::env(CLOCK_BUFFERS) {*}$::env(CTS_SKEW_ARGS)
+puts "pre_cts: trees built below [llength $gate_nets] clock gates"
+
+set ::env(CTS_ARGS) [list -clk_nets $::tap_nets -sink_clustering_size 8 \
+                         -buf_list $::env(CLOCK_BUFFERS) {*}$::env(CTS_SKEW_ARGS)]

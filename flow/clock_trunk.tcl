@@ -1,0 +1,240 @@
+# Clock trunks along the channels, with tap drivers for the tree builder
+#
+# Each clock enters at its west pin. A root buffer beside the pin feeds a chain
+# of repeaters along each channel to its middle, where the trunk splits in halves down to the taps.
+# Every way from the pin to a tap has the same cells and the same wire
+# lengths, so the taps are matched by construction and stay matched at every
+# corner. The builder works only below the taps and below the clock gates.
+#
+# axi_clk follows the same cells and wire lengths as core_clk down to the
+# taps that serve its registers, so the two clocks arrive together without
+# delay cells at the axi_clk root.
+
+# The flow sources this file inside a procedure, and the procedures below
+# share these settings.
+global channel_y core_left tap_pitch taps_per_channel tap_positions trunk_master longest_segment
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set trunk_master [$db findMaster sg13g2_buf_16]
+set tap_master [$db findMaster sg13g2_buf_16]
+set taps_per_channel 8
+set longest_segment 1200.0
+
+# Channels
+# The trunks run along the middle of the free band of each channel: between
+# the centre macro row and the north row, and between the south macros and
+# the centre row.
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set middle_y [expr {($core_bottom + $core_top) / 2.0}]
+
+set centre_bottom $core_top
+set centre_top $core_bottom
+set north_bottom $core_top
+set south_top $core_bottom
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set bottom [expr {[$box yMin] / double($dbu)}]
+    set top [expr {[$box yMax] / double($dbu)}]
+    if {$bottom <= $middle_y && $top >= $middle_y - 100.0 && $bottom > $core_bottom + 1.0} {
+        set centre_bottom [expr {min($centre_bottom, $bottom)}]
+        set centre_top [expr {max($centre_top, $top)}]
+    } elseif {$bottom > $middle_y} {
+        set north_bottom [expr {min($north_bottom, $bottom)}]
+    } else {
+        set south_top [expr {max($south_top, $top)}]
+    }
+}
+set channel_y(north) [expr {($centre_top + $north_bottom) / 2.0}]
+set channel_y(south) [expr {($south_top + $centre_bottom) / 2.0}]
+puts [format "clock_trunk: trunks at y = %.1f um (north) and %.1f um (south)" \
+          $channel_y(north) $channel_y(south)]
+
+set width [expr {$core_right - $core_left}]
+set tap_pitch [expr {$width / $taps_per_channel}]
+set split_x [expr {$core_left + $width / 2.0}]
+
+proc micron_point {x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+}
+
+proc place_buffer {name master x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    lassign [micron_point $x $y] px py
+    $inst setLocation $px $py
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# A buffer driven from net, placed at x y, with a new net on its output
+proc add_stage {clock name master net x y} {
+    set block [ord::get_db_block]
+    set inst [place_buffer "${clock}_${name}" $master $x $y]
+    set output [odb::dbNet_create $block "${clock}_${name}_clock"]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    lappend ::trunk_cells [$inst getName]
+    lappend ::trunk_nets [$output getName]
+    return $output
+}
+
+# Repeaters along a straight run from (x0 y) to (x1 y), ending in one at x1
+proc add_run {clock name master net x0 x1 y} {
+    set steps [expr {max(1, int(ceil(abs($x1 - $x0) / $::longest_segment - 1e-6)))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+        set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+        set net [add_stage $clock "${name}_$step" $master $net $x $y]
+    }
+    return $net
+}
+
+# Tap positions: the middle of each of the channel's equal parts
+set tap_positions {}
+for {set index 0} {$index < $taps_per_channel} {incr index} {
+    lappend tap_positions [expr {$core_left + ($index + 0.5) * $tap_pitch}]
+}
+
+# Halving from the split point down to the taps. Returns {tap_x net} pairs
+# for the taps in use only.
+proc add_halves {clock channel net centre half wanted} {
+    set pairs {}
+    if {$half < $::tap_pitch / 2.0 + 1.0} {
+        foreach x $wanted {
+            if {abs($x - $centre) < 1.0} {
+                lappend pairs [list $x $net]
+            }
+        }
+        return $pairs
+    }
+    foreach side {-1 1} {
+        set child [expr {$centre + $side * $half / 2.0}]
+        set used 0
+        foreach x $wanted {
+            if {abs($x - $child) < $half / 2.0} {
+                set used 1
+            }
+        }
+        if {!$used} {
+            continue
+        }
+        set name [format "%s_%d" $channel [expr {round($child)}]]
+        set branch [add_run $clock $name $::trunk_master $net $centre $child $::channel_y($channel)]
+        lappend pairs {*}[add_halves $clock $channel $branch $child [expr {$half / 2.0}] $wanted]
+    }
+    return $pairs
+}
+
+# Sinks of a clock: every load on its port net
+proc port_sinks {clock} {
+    set sinks {}
+    set net [[[ord::get_db_block] findBTerm $clock] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Nearest tap for a sink: its channel by height, its tap by x
+proc nearest_tap {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set channel [expr {$y >= ($::channel_y(north) + $::channel_y(south)) / 2.0 ? "north" : "south"}]
+    set index [expr {int(floor(($x - $::core_left) / $::tap_pitch))}]
+    set index [expr {max(0, min($::taps_per_channel - 1, $index))}]
+    return [list $channel [lindex $::tap_positions $index]]
+}
+
+# The ECO leaves are dont_touch, which also holds their pins
+proc move_sink {iterm net} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    if {$held} {
+        $inst setDoNotTouch 0
+    }
+    $iterm disconnect
+    $iterm connect $net
+    if {$held} {
+        $inst setDoNotTouch 1
+    }
+}
+
+set ::trunk_cells {}
+set ::trunk_nets {}
+set ::tap_nets {}
+
+foreach clock {core_clk axi_clk} {
+    set sinks [port_sinks $clock]
+    set port_net [[$block findBTerm $clock] getNet]
+
+    # Taps that this clock needs
+    set wanted(north) {}
+    set wanted(south) {}
+    set groups [dict create]
+    foreach iterm $sinks {
+        lassign [nearest_tap $iterm] channel x
+        if {$x ni $wanted($channel)} {
+            lappend wanted($channel) $x
+        }
+        dict lappend groups "$channel [expr {round($x)}]" $iterm
+    }
+
+    # Root beside the pin, and a riser into each channel in use
+    set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set root_x [expr {$core_left + 10.0}]
+    set root_net [add_stage $clock root $trunk_master $port_net $root_x $pin_y]
+
+    set tap_count 0
+    foreach channel {north south} {
+        if {[llength $wanted($channel)] == 0} {
+            continue
+        }
+        set spine [add_run $clock "${channel}_spine" $trunk_master $root_net $root_x $split_x $channel_y($channel)]
+        foreach pair [add_halves $clock $channel $spine $split_x [expr {$width / 2.0}] $wanted($channel)] {
+            lassign $pair x net
+            set tap [add_stage $clock "${channel}_tap_[expr {round($x)}]" $tap_master $net $x $channel_y($channel)]
+            set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+            foreach iterm [dict get $groups "$channel [expr {round($x)}]"] {
+                move_sink $iterm $tap
+            }
+            lappend ::tap_nets [$tap getName]
+            incr tap_count
+        }
+    }
+    puts "clock_trunk: $clock has [llength $sinks] loads at the pin, now on $tap_count taps"
+}
+
+foreach name $::trunk_cells {
+    set_dont_touch $name
+}
+foreach name $::trunk_nets {
+    set_dont_touch $name
+}
+
+# Trunk wires at twice the width and spacing
+create_ndr -name clock_trunk -spacing {Metal2:Metal5 0.42} -width {Metal2:Metal5 0.40}
+foreach name $::trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
+}
+puts "clock_trunk: [llength $::trunk_cells] trunk buffers, [llength $::tap_nets] tap nets"
