@@ -123,12 +123,75 @@ proc clock_source {net} {
     return ""
 }
 
+# First places
+# The update puts a new cell near one of its neighbours, which left the
+# reset mux of a new register 1,400 um from it. Each new cell is moved to
+# the mean of the centres of the nets it is on, over a few rounds, before
+# anything else looks at places. Clock, scan and supply pins do not pull,
+# and nor do nets of more than 64 pins.
+set core [$block getCoreArea]
+set new_cells [lmap inst $movable {expr {[dict exists $base_cells [$inst getName]] ? [continue] : $inst}}]
+set pulls [dict create]
+foreach inst $new_cells {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+            || [[$iterm getMTerm] getName] in {CLK SCD SCE}
+            || [llength [$net getITerms]] + [llength [$net getBTerms]] > 64} {
+            continue
+        }
+        lappend nets $net
+    }
+    dict set pulls $inst $nets
+}
+for {set round 0} {$round < 20} {incr round} {
+    dict for {inst nets} $pulls {
+        if {[llength $nets] == 0} {
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach net $nets {
+            set net_x 0.0
+            set net_y 0.0
+            set count 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    lassign [centre [$iterm getInst]] x y
+                    set net_x [expr {$net_x + $x}]
+                    set net_y [expr {$net_y + $y}]
+                    incr count
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                set net_x [expr {$net_x + ([$box xMin] + [$box xMax]) / 2}]
+                set net_y [expr {$net_y + ([$box yMin] + [$box yMax]) / 2}]
+                incr count
+            }
+            if {$count > 0} {
+                set sum_x [expr {$sum_x + $net_x / $count}]
+                set sum_y [expr {$sum_y + $net_y / $count}]
+            }
+        }
+        set box [$inst getBBox]
+        set x [expr {round($sum_x / [llength $nets]) - ([$box xMax] - [$box xMin]) / 2}]
+        set y [expr {round($sum_y / [llength $nets]) - ([$box yMax] - [$box yMin]) / 2}]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - ([$box xMax] - [$box xMin]))}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - ([$box yMax] - [$box yMin]))}]
+        $inst setLocation $x $y
+    }
+}
+
 # Clock leaves
 # A new flop goes on the nearest ECO leaf of its own clock source that
 # drives fewer than eight sinks, the fanout limit of the kit. Where no such
 # leaf lies within reach, which happens to flops outside the ECO regions, it
-# goes on the nearest leaf of the tree with room instead. No buffer is added,
-# so the tree keeps its depth.
+# goes on the nearest leaf of the tree with room. Where that is far too, or
+# every leaf of its clock is full, the nearest leaf buffer is copied beside
+# it on the same input net, so that the copy sits at the same depth of the
+# tree. The tree never gets a level more.
 set leaf_limit 8
 set leaf_reach [expr {100 * $dbu}]
 set leaves [dict create]
@@ -147,7 +210,7 @@ foreach inst [$block getInsts] {
     }
     set buffer [$driver getInst]
     if {[regexp {^sg13g2_buf_\d+$} [[$buffer getMaster] getName]]} {
-        dict set leaves [$net getName] [list $buffer [clock_source $net] [string match eco_leaf_* [$buffer getName]]]
+        dict set leaves [$net getName] [list $buffer [clock_source $net] [string match *eco_leaf_* [$buffer getName]]]
     }
 }
 
@@ -156,44 +219,69 @@ proc sinks {net} {
 }
 
 set report [open $::env(ECO_REPORT) w]
+set copies 0
 foreach flop $new_flops {
     set clock_pin [$flop findITerm CLK]
     set current [$clock_pin getNet]
     set source [clock_source $current]
-    set nearest(eco) ""
-    set nearest(tree) ""
-    set nearest_distance(eco) 1e15
-    set nearest_distance(tree) 1e15
+    foreach kind {eco tree full} {
+        set nearest($kind) ""
+        set nearest_distance($kind) 1e15
+    }
     dict for {name leaf} $leaves {
         lassign $leaf buffer leaf_source eco
-        set net [$block findNet $name]
-        set others [expr {[sinks $net] - ($net eq $current ? 1 : 0)}]
-        if {$leaf_source ne $source || $others >= $leaf_limit} {
+        if {$leaf_source ne $source} {
             continue
         }
+        set net [$block findNet $name]
+        set others [expr {[sinks $net] - ($net eq $current ? 1 : 0)}]
         set here [distance [centre $buffer] [centre $flop]]
-        foreach kind [expr {$eco ? {eco tree} : {tree}}] {
+        set kinds [expr {$others >= $leaf_limit ? {full} : $eco ? {eco tree} : {tree}}]
+        if {$kinds eq "full" && [sinks [[$buffer findITerm A] getNet]] >= $leaf_limit} {
+            continue
+        }
+        foreach kind $kinds {
             if {$here < $nearest_distance($kind)} {
                 set nearest($kind) $name
                 set nearest_distance($kind) $here
             }
         }
     }
-    set kind [expr {$nearest_distance(eco) <= $leaf_reach || $nearest(tree) eq "" ? "eco" : "tree"}]
-    if {$nearest($kind) eq ""} {
-        error "eco: no clock leaf of $source has room for [$flop getName]"
+    if {$nearest_distance(eco) <= $leaf_reach} {
+        set kind eco
+    } elseif {$nearest_distance(tree) <= 2 * $leaf_reach || ($nearest(tree) ne "" && $nearest(full) eq "")} {
+        set kind tree
+    } elseif {$nearest(full) ne ""} {
+        set kind full
+    } else {
+        error "eco: no clock leaf of $source has room for [$flop getName], nor one to copy"
     }
     set leaf_net [$block findNet $nearest($kind)]
+    lassign [dict get $leaves $nearest($kind)] buffer leaf_source eco
+    if {$kind eq "full"} {
+        set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_copy_$copies"]
+        set copy_net [odb::dbNet_create $block "[$buffer getName]_copy_${copies}_clock"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+        [$copy findITerm X] connect $copy_net
+        $copy setLocation [[$flop getBBox] xMin] [[$flop getBBox] yMin]
+        $copy setPlacementStatus PLACED
+        dict set touched [[[$buffer findITerm A] getNet] getName] 1
+        dict set leaves [$copy_net getName] [list $copy $source $eco]
+        lappend movable $copy
+        incr copies
+        set leaf_net $copy_net
+        set buffer $copy
+    }
     if {$current ne $leaf_net} {
         dict set touched [$current getName] 1
         $clock_pin disconnect
         $clock_pin connect $leaf_net
     }
     dict set touched [$leaf_net getName] 1
-    lassign [dict get $leaves $nearest($kind)] buffer leaf_source eco
     puts $report [format "clock %s on %s (%s), %d sinks, %.1f um away" [$flop getName] [$buffer getName] \
-                      [expr {$eco ? "ECO leaf" : "tree leaf"}] [sinks $leaf_net] \
-                      [expr {$nearest_distance($kind) / double($dbu)}]]
+                      [expr {$kind eq "full" ? "new copy of a leaf" : $eco ? "ECO leaf" : "tree leaf"}] \
+                      [sinks $leaf_net] [expr {$nearest_distance($kind) / double($dbu)}]]
 }
 
 # Scan enable
