@@ -124,15 +124,17 @@ proc clock_source {net} {
 }
 
 # First places
-# The update puts a new cell near one of its neighbours, which left the
-# reset mux of a new register 1,400 um from it. Each new cell is moved to
-# the mean of the centres of the nets it is on, over a few rounds, before
+# The update puts a new cell beside one of its neighbours only, which once
+# left a multiplexer 1,400 um from the register it feeds. Each new cell is
+# moved to the mean of the centres of its nets, over twenty rounds, before
 # anything else looks at places. Clock, scan and supply pins do not pull,
 # and nor do nets of more than 64 pins.
 set core [$block getCoreArea]
-set new_cells [lmap inst $movable {expr {[dict exists $base_cells [$inst getName]] ? [continue] : $inst}}]
 set pulls [dict create]
-foreach inst $new_cells {
+foreach inst $movable {
+    if {[dict exists $base_cells [$inst getName]]} {
+        continue
+    }
     set nets {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

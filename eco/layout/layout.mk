@@ -1,6 +1,7 @@
 # Physical ECO stages on the routed database
-# eco-b starts from the routed base and eco-ab from the result of eco-b. Each
-# writes 6_final.* under the base's names in its own results folder.
+# eco-layout-b starts from the routed base and eco-layout-ab from the result
+# of eco-layout-b. Each writes 6_final.* under the base's names in its own
+# results folder.
 
 include tools/eco.mk
 
@@ -27,12 +28,12 @@ ECO_$(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RESULTS_DIR=$$(ECO_$(1)_RESULTS) LOG_DIR=$$(ECO_$(1)_FLOW)/logs REPORTS_DIR=$$(ECO_$(1)_REPORTS) \
 	OBJECTS_DIR=$$(ECO_$(1)_FLOW)/objects NUM_CORES=$(NUM_CORES)
 
-.PHONY: eco-$(1) eco-$(1)-equiv eco-$(1)-chains
+.PHONY: eco-layout-$(1) eco-layout-$(1)-equiv eco-layout-$(1)-chains
 
-eco-$(1): $$(ECO_$(1)_RESULTS)/6_final.gds $$(ECO_$(1)_REPORTS)/6_0_eco_changes.rpt \
-	  $$(ECO_$(1)_REPORTS)/6_0_eco_timing.txt eco-$(1)-chains eco-$(1)-equiv
+eco-layout-$(1): $$(ECO_$(1)_RESULTS)/6_final.gds $$(ECO_$(1)_REPORTS)/6_0_eco_changes.rpt \
+	  $$(ECO_$(1)_REPORTS)/6_0_eco_timing.txt eco-layout-$(1)-chains eco-layout-$(1)-equiv
 
-$$(ECO_$(1)_SYNTH)/$(DESIGN).v: $$(ECO_$(1)_SOURCES) tools/synth.tcl
+$$(ECO_$(1)_SYNTH)/$(DESIGN).v: $$(ECO_$(1)_SOURCES)/.patched tools/synth.tcl
 	$$(call synthesize_eco,$$(ECO_$(1)_SOURCES),$$(ECO_$(1)_SYNTH))
 
 # The stage reads the base's constraints, so the patch must leave them alone.
@@ -86,7 +87,7 @@ $$(ECO_$(1)_REPORTS)/6_0_eco_timing.txt: $$(ECO_$(1)_RESULTS)/6_final.gds eco/la
 	awk '$$$$1 ~ /wns/ && $$$$3 < 0 {bad = 1} END {exit bad}' $$@
 
 # Chains traced on the ECO netlist, then shifted in the simulator
-eco-$(1)-chains: $$(ECO_$(1)_RESULTS)/6_final.gds
+eco-layout-$(1)-chains: $$(ECO_$(1)_RESULTS)/6_final.gds
 	$(PYTHON) scripts/scan_chains.py --netlist $$(ECO_$(1)_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$$(ECO_$(1)_RESULTS)/6_final.v \
 	  CHECKS_DIR=$(BUILD_DIR)/eco_$(1)/checks
@@ -95,7 +96,7 @@ $$(ECO_$(1)_RESULTS)/6_final.equiv.v: $$(ECO_$(1)_RESULTS)/6_final.gds
 	STAGE_ODB=$$(ECO_$(1)_RESULTS)/6_final.odb STAGE_NETLIST=$$@ $(PNR_EXE) -exit -no_init flow/write_netlist.tcl \
 	  > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 
-eco-$(1)-equiv: $$(ECO_$(1)_RESULTS)/6_final.equiv.v
+eco-layout-$(1)-equiv: $$(ECO_$(1)_RESULTS)/6_final.equiv.v
 	$$(call run_eco_equivalence,$$<,$$(ECO_$(1)_SOURCES),$$(realpath $$(ECO_$(1)_SYNTH)),$$(realpath $(BUILD_DIR))/eco_$(1)/equiv)
 endef
 
