@@ -79,3 +79,132 @@ in the repository, and 12 and 17 rest on the reasoning above. Sign-off's own
 equivalence proof of these four does not finish on this design, so the
 score sits exactly at the bar: one more such survivor in another draw would
 fail the check.
+
+Proofs and own checks for the four survivors
+--------------------------------------------
+
+None of the four survivors changes a port, so no bench run can catch them. We
+therefore keep a proof for 11 and 31 and a check on the design rule that each
+of 12 and 17 breaks. With ``formal/formal.mk`` included in the Makefile they
+run as ``make formal``, ``make formal-variants`` and ``make bench-checks``,
+outside sign-off and CI.
+
+Miters for 11 and 31
+~~~~~~~~~~~~~~~~~~~~
+
+``formal/mutate.py`` writes a copy of the unit with the mutant, by text edits
+that must each match once in the RTL. For 11 the credit test takes its
+full-credit value as an argument, and only the ``body_step`` call is given
+the value with bit 2 inverted. For 31 the copy reads ``write_antenna`` through
+an inverter everywhere, its own hold path included, which is what the
+mutant does to the register's output pin. The miter compares the unit with
+its copy (Yosys's ``miter -equiv``) and is proved by k-induction with smtbmc
+and Z3.
+
+Both copies start in the same state, and that state may be any one, so the
+proof also covers every state after a reset. Every register of the two copies
+is compared along with the outputs, because induction cannot close on the
+outputs alone. Each miter needs one more fact:
+
+* In the ingress, a draining half means the unit is aligned at beat 0 with
+  ``tready`` low. The invariant is asserted too, so it is proved with the
+  rest. Without it the base case fails at once from a draining state with
+  ``tready`` high, which no reset leads to.
+* In the sequencer, ``write_antenna`` is left out of the comparison because
+  the mutant's register toggles on every hold edge. The copies start with no
+  reconstruction write pending. Depth 17 is enough because ``write_lag``
+  counts down from at most 15, so every write inside the window follows a
+  load inside it.
+
+Each variant puts the same change where it matters, with only the outputs
+asserted, and must end in a counterexample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miter
+     - Depth
+     - Mutant
+     - Variant
+   * - ``ingress``, 11
+     - 4
+     - proved by k-induction, 2 s
+     - the ``idle_step`` copy: ``slot_ready`` differs at step 1, because a
+       drained half never becomes full
+   * - ``sequencer``, 31
+     - 17
+     - proved by k-induction, 26 s
+     - the read alone: ``v_start`` differs at step 10, because the 8-cycle
+       write lag marks antenna 2 written in place of antenna 0 (6 minutes)
+
+Checks for 12 and 17
+~~~~~~~~~~~~~~~~~~~~
+
+``tb/balkhash_ce_checks.sv`` holds two checks, bound to the kit cells and
+macros because only their instances keep a name in sign-off's flattened
+mutant netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bound to
+     - Rule
+   * - The test enable equals ``scan_en`` at every clock edge
+     - ``sg13g2_slgcp_1``
+     - The specification's section Clocks, resets and modes puts ``scan_en``
+       on the test enable of every clock gate
+   * - ``A_MEN`` is 0 from the fourth core edge of a core reset until the pin
+       rises
+     - the three SRAM macros
+     - Requests come only from the ingress and the passes (the
+       specification's section Slot schedule), and a core reset drops the
+       slot and closes the sample port (the interface document's section
+       Clocks and resets). The synchronized reset clears the request
+       registers at the third edge
+
+Sign-off's bench may not bind into the design. With the file in the bench
+list of ``design.json``, ``signoff run signoff/balkhash_ce.toml --only
+design,bench,mutants -j 4`` caught 12 and 17 in the ``registers`` run (28 of
+30), but the design check failed::
+
+    fail bench/inside: 4 places where the bench reaches inside the design:
+    tb/balkhash_ce_checks.sv:49 bind sg13g2_slgcp_1, ...
+
+The file is therefore not in the bench list, and ``make bench-checks`` runs
+the eleven bench runs with it in the simulator instead. All eleven pass on the
+RTL. We ran sign-off's mutated netlist with ``+test=registers`` and
+``+signoff_mutant=N`` in the simulator, and each check reported the mutant it
+targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Result
+   * - none
+     - BENCH PASS, exit 0
+   * - 12
+     - ``u_correlator.g_cluster[2].u_shadow_gate.u_cell.u_checks: test enable
+       is 1 while scan_en is 0``, exit 1
+   * - 17
+     - ``u_slice3.u_rx_even.u_macro.u_checks: macro enable is 1 during a core
+       reset``, exit 1
+
+Each target was also seen to fail on a bad input. ``make formal`` with the
+``idle_step`` change in place of mutant 11 ends in a base-case counterexample,
+``make formal-variants`` with mutant 11 in place of its variant reports no
+counterexample (the run ends UNKNOWN), and ``make bench-checks`` with the
+reset value of ``enable_q`` inverted in every ``sram_256x32`` fails all eleven
+runs. Each target then exits with an error.
+
+Sign-off's score is unchanged, because it still counts all four as
+survivors. With the committed bench, ``signoff run signoff/balkhash_ce.toml
+--only design,bench,mutants -j 4`` passes design, bench and mutants::
+
+    86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+    100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+
+One more such survivor in another draw would still fail the check. The bound
+checks have not been run on the netlists, and the miters judge each unit with
+free inputs, not inside the block.
