@@ -124,7 +124,7 @@ index d7182b6..9a18069 100644
          .m_res_tuser(m_res_tuser),
          .m_res_tvalid(m_res_tvalid),
 diff --git a/rtl/covariance_unit.sv b/rtl/covariance_unit.sv
-index e11d50c..bd4e17e 100644
+index e11d50c..72f68aa 100644
 --- a/rtl/covariance_unit.sv
 +++ b/rtl/covariance_unit.sv
 @@ -3,7 +3,8 @@
@@ -147,51 +147,56 @@ index e11d50c..bd4e17e 100644
 +    // half}, and the carry out of the low half (0 to 8) goes into the high part with the next
      // accumulate of that sum, and with the write. The low half's upper bits are formed for both
 -    // carries out of its lower nine.
-+    // carries out of its lower nine. The high part has 18 bits because 128 terms of at most 2^25
-+    // reach 2^32, so no sum wraps before it is saturated.
++    // carries out of its lower nine. The high part takes a 17th bit at the top of the sum, which
++    // makes the sums exact over the range they can reach (see the write below).
      logic accumulator_clk;
 -    logic [35:0] accumulator_head_re;
 -    logic [35:0] accumulator_head_im;
 -    logic [35:0] accumulator_re [0:6];
 -    logic [35:0] accumulator_im [0:6];
-+    logic [37:0] accumulator_head_re;
-+    logic [37:0] accumulator_head_im;
-+    logic [37:0] accumulator_re [0:6];
-+    logic [37:0] accumulator_im [0:6];
++    logic [36:0] accumulator_head_re;
++    logic [36:0] accumulator_head_im;
++    logic [36:0] accumulator_re [0:6];
++    logic [36:0] accumulator_im [0:6];
      logic [6:0] insert_at;
      logic last_row;
 -    logic [35:0] base_re;
 -    logic [35:0] base_im;
-+    logic [37:0] base_re;
-+    logic [37:0] base_im;
++    logic [36:0] base_re;
++    logic [36:0] base_im;
      logic [19:0] low_re;
      logic [19:0] low_im;
 -    logic [15:0] high_re;
 -    logic [15:0] high_im;
-+    logic [17:0] high_re;
-+    logic [17:0] high_im;
++    logic [16:0] high_re;
++    logic [16:0] high_im;
      logic [31:0] entry_re;
      logic [31:0] entry_im;
  
-@@ -312,13 +314,13 @@ module covariance_unit (
+@@ -312,16 +314,16 @@ module covariance_unit (
      assign base_im = last_row ? accumulator_head_im : accumulator_im[0];
      assign low_re = low_sum(base_re[15:0], product_re_low);
      assign low_im = low_sum(base_im[15:0], product_im_low);
 -    assign high_re = base_re[31:16] + 16'(product_re_high) + {12'd0, base_re[35:32]};
 -    assign high_im = base_im[31:16] + 16'(product_im_high) + {12'd0, base_im[35:32]};
-+    assign high_re = base_re[33:16] + 18'(product_re_high) + {14'd0, base_re[37:34]};
-+    assign high_im = base_im[33:16] + 18'(product_im_high) + {14'd0, base_im[37:34]};
++    assign high_re = {base_re[36], base_re[31:16]} + 17'(product_re_high) + {13'd0, base_re[35:32]};
++    assign high_im = {base_im[36], base_im[31:16]} + 17'(product_im_high) + {13'd0, base_im[35:32]};
  
      always_ff @(posedge accumulator_clk) begin
          if (write_go || clear_go) begin
 -            accumulator_head_re <= 36'd0;
 -            accumulator_head_im <= 36'd0;
-+            accumulator_head_re <= 38'd0;
-+            accumulator_head_im <= 38'd0;
++            accumulator_head_re <= 37'd0;
++            accumulator_head_im <= 37'd0;
          end else begin
-             accumulator_head_re <= {low_re[19:16], high_re, low_re[15:0]};
-             accumulator_head_im <= {low_im[19:16], high_im, low_im[15:0]};
-@@ -336,9 +338,20 @@ module covariance_unit (
+-            accumulator_head_re <= {low_re[19:16], high_re, low_re[15:0]};
+-            accumulator_head_im <= {low_im[19:16], high_im, low_im[15:0]};
++            accumulator_head_re <= {high_re[16], low_re[19:16], high_re[15:0], low_re[15:0]};
++            accumulator_head_im <= {high_im[16], low_im[19:16], high_im[15:0], low_im[15:0]};
+         end
+         for (int entry = 0; entry < 6; entry++) begin
+             if (insert_at[entry]) begin
+@@ -336,9 +338,24 @@ module covariance_unit (
          accumulator_im[6] <= accumulator_head_im;
      end
  
@@ -199,15 +204,19 @@ index e11d50c..bd4e17e 100644
 -    assign entry_re = {base_re[31:16] + {12'd0, base_re[35:32]}, base_re[15:0]};
 -    assign entry_im = {base_im[31:16] + {12'd0, base_im[35:32]}, base_im[15:0]};
 +    // The sum being written, with its last carry in, saturated to 32 bits
-+    function automatic logic [31:0] saturated_entry(input logic [37:0] sum);
-+        logic [17:0] high;
-+        high = sum[33:16] + {14'd0, sum[37:34]};
-+        if (!high[17] && high[16:15] != 2'b00) begin
-+            return 32'h7FFF_FFFF;
-+        end else if (high[17] && high[16:15] != 2'b11) begin
-+            return 32'h8000_0000;
-+        end
-+        return {high[15:0], sum[15:0]};
++    // A sum lies between -4,294,443,008 and 2^32 and has 33 bits, so only 2^32 itself wraps, when both
++    // antennas' residuals are -4,096 in every chip. It reads as -2^32, which no sum reaches, so a high part
++    // that low is taken as high. Values in range pass through an AND-OR, one gate a bit.
++    function automatic logic [31:0] saturated_entry(input logic [36:0] sum);
++        logic [16:0] high;
++        logic wrapped;
++        logic positive;
++        logic negative;
++        high = {sum[36], sum[31:16]} + {13'd0, sum[35:32]};
++        wrapped = high[16:3] == 14'h2000;
++        positive = (!high[16] && high[15]) || wrapped;
++        negative = high[16] && !high[15] && !wrapped;
++        return ({32{!(positive || negative)}} & {high[15:0], sum[15:0]}) | {negative, {31{positive}}};
 +    endfunction
 +
 +    assign entry_re = saturated_entry(base_re);
