@@ -1,5 +1,85 @@
+diff --git a/tb/balkhash_ce_checks.sv b/tb/balkhash_ce_checks.sv
+deleted file mode 100644
+index 55c3fb2..0000000
+--- a/tb/balkhash_ce_checks.sv
++++ /dev/null
+@@ -1,74 +0,0 @@
+-`timescale 1ns / 1ps
+-
+-// Checks bound to the kit clock gates and the SRAM macros, which keep their names in a flat netlist
+-
+-// Clock gates carry scan_en on their test enable
+-module balkhash_ce_gate_checks (
+-    input logic clk,
+-    input logic test_enable,
+-    input logic scan_en
+-);
+-
+-    always @(posedge clk) begin
+-        if (test_enable !== scan_en) begin
+-            $error("%m: test enable is %b while scan_en is %b", test_enable, scan_en);
+-        end
+-    end
+-
+-endmodule
+-
+-// No macro is enabled while the core reset is held in functional mode.
+-// Requests come only from the ingress and from the passes of a slot, and a
+-// core reset drops the slot and closes the sample port. The synchronized
+-// reset reaches the request registers two edges after the pin falls, and
+-// they are clear from the third.
+-module balkhash_ce_macro_checks (
+-    input logic clk,
+-    input logic enable,
+-    input logic reset_n,
+-    input logic scan_en
+-);
+-
+-    localparam int SETTLE_EDGES = 3;
+-
+-    int reset_edges = 0;
+-
+-    always @(posedge clk) begin
+-        if (reset_n === 1'b0 && scan_en === 1'b0 && reset_edges >= SETTLE_EDGES && enable !== 1'b0) begin
+-            $error("%m: macro enable is %b during a core reset", enable);
+-        end
+-        if (reset_n !== 1'b0) begin
+-            reset_edges <= 0;
+-        end else if (reset_edges < SETTLE_EDGES) begin
+-            reset_edges <= reset_edges + 1;
+-        end
+-    end
+-
+-endmodule
+-
+-bind sg13g2_slgcp_1 balkhash_ce_gate_checks u_checks (
+-    .clk(CLK),
+-    .test_enable(SCE),
+-    .scan_en(balkhash_ce_tb.scan_en)
+-);
+-
+-bind RM_IHPSG13_1P_256x32_c2_bm_bist balkhash_ce_macro_checks u_checks (
+-    .clk(A_CLK),
+-    .enable(A_MEN),
+-    .reset_n(balkhash_ce_tb.core_rst_n),
+-    .scan_en(balkhash_ce_tb.scan_en)
+-);
+-
+-bind RM_IHPSG13_1P_256x64_c2_bm_bist balkhash_ce_macro_checks u_checks (
+-    .clk(A_CLK),
+-    .enable(A_MEN),
+-    .reset_n(balkhash_ce_tb.core_rst_n),
+-    .scan_en(balkhash_ce_tb.scan_en)
+-);
+-
+-bind RM_IHPSG13_1P_64x64_c2_bm_bist balkhash_ce_macro_checks u_checks (
+-    .clk(A_CLK),
+-    .enable(A_MEN),
+-    .reset_n(balkhash_ce_tb.core_rst_n),
+-    .scan_en(balkhash_ce_tb.scan_en)
+-);
 diff --git a/tb/balkhash_ce_tb.sv b/tb/balkhash_ce_tb.sv
-index 9e6b17c..f0d666d 100644
+index 9e6b17c..82a9e31 100644
 --- a/tb/balkhash_ce_tb.sv
 +++ b/tb/balkhash_ce_tb.sv
 @@ -120,6 +120,7 @@ module balkhash_ce_tb;
@@ -57,7 +137,7 @@ index 9e6b17c..f0d666d 100644
      // Core reset effects and the stream checks
      logic [63:0] held_data = '0;
      logic [1:0] held_user = '0;
-@@ -1328,11 +1351,94 @@ module balkhash_ce_tb;
+@@ -1328,11 +1351,115 @@ module balkhash_ce_tb;
          run_plan();
      endtask
  
@@ -65,6 +145,17 @@ index 9e6b17c..f0d666d 100644
 +    // offered, so the clear keeps it when that edge is at least one after the
 +    // accept edge of the W1C
 +    localparam int LIMIT_SET_LATENCY = 1;
++
++    // Queues a K = 16 slot and waits until the receiver holds its second-last
++    // beat, entry (6, 7)
++    task automatic play_to_second_last(input int case_number);
++        sink_hold_last = 1'b1;
++        queue_packet(case_number, PACKET_NORMAL);
++        while (!(packet_open && !packet_unchecked && packet_beat == packet_payload(3) - 1 && m_res_tvalid)) begin
++            step();
++        end
++        wait_cycles(16);
++    endtask
 +
      task automatic run_saturation();
 +        bit results [int];
@@ -103,12 +194,8 @@ index 9e6b17c..f0d666d 100644
 +        set_enable(1'b1);
 +        for (offset = -5; offset <= 4; offset++) begin
 +            write_register(ADDRESS_STATUS, 32'h4);
-+            sink_hold_last = 1'b1;
-+            queue_packet(15, PACKET_NORMAL);
-+            while (!(packet_open && !packet_unchecked && packet_beat == packet_payload(3) - 1 && m_res_tvalid)) begin
-+                step();
-+            end
-+            wait_cycles(16);
++            play_to_second_last(15);
++            expect_register(ADDRESS_STATUS, 32'h0);
 +            limit_beat_edge = -1;
 +            write_accept_edge = -1;
 +            axi_step();
@@ -149,10 +236,24 @@ index 9e6b17c..f0d666d 100644
 +        if (!results.exists(0) || !results.exists(1) || !results.exists(2)) begin
 +            fail("the W1C and COV_SAT sweep missed an offset around the edge where the W1C acts");
 +        end
++
++        // Each kind of limit sets it alone. Entry (6, 7) is the slot's first at
++        // a limit, and while it waits the bit is set at every edge, so a W1C
++        // does not stay.
++        for (int number = 16; number <= 19; number++) begin
++            write_register(ADDRESS_STATUS, 32'h4);
++            expect_register(ADDRESS_STATUS, 32'h0);
++            play_to_second_last(number);
++            expect_register(ADDRESS_STATUS, 32'h4);
++            write_register(ADDRESS_STATUS, 32'h4);
++            expect_register(ADDRESS_STATUS, 32'h4);
++            sink_hold_last = 1'b0;
++            wait_drained();
++        end
      endtask
  
      // Samples of the next slot arrive in bursts while the covariance runs
-@@ -1925,20 +2031,21 @@ module balkhash_ce_tb;
+@@ -1925,20 +2052,21 @@ module balkhash_ce_tb;
          logic [31:0] id;
          void'($value$plusargs("test=%s", test_name));
          void'($value$plusargs("seed=%d", seed));

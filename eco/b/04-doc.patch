@@ -72,7 +72,7 @@ index 893f63e..8acf6a9 100644
  Throughput
  ----------
 diff --git a/doc/specification.rst b/doc/specification.rst
-index dac8eee..6355687 100644
+index dac8eee..30ad63c 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -56,11 +56,13 @@ Units
@@ -81,7 +81,7 @@ index dac8eee..6355687 100644
       - The eight-residual latch, one complex multiply-accumulate in two
 -       multiply stages, eight row accumulators (2 x 32 bits each) and the
 -       covariance SRAM. Drives the covariance read commands.
-+       multiply stages, eight row accumulators (2 x 34 bits each, exact) and
++       multiply stages, eight row accumulators (2 x 33 bits each, exact) and
 +       the covariance SRAM, written with the sums saturated to 32 bits. Drives
 +       the covariance read commands.
     * - Egress
@@ -92,22 +92,27 @@ index dac8eee..6355687 100644
     * - Registers
       - ``axi_registers``
       - AXI4-Lite slave on ``axi_clk`` and the register file.
-@@ -247,8 +249,12 @@ inputs:
+@@ -247,8 +249,17 @@ inputs:
  * A reconstruction sums 128 taps of up to ``2^15``, so 24 bits hold it
    before the shift by 3 and the saturation to 16.
  * A covariance product is at most ``2^24``, a real or imaginary part of one
 -  term ``2^25``, and 128 terms reach ``2^32``, so a full-scale residual can
 -  wrap the 32-bit entries. The base revision wraps.
-+  term ``2^25``, and 128 terms reach ``2^32``. The row sums therefore carry
-+  34 bits and never wrap, and each part is saturated to 32 bits on its way
-+  into ``cov``. A sum is held as a 16-bit low half, an 18-bit high part and
-+  the low half's pending carry, as in the base revision with two more high
-+  bits, so the accumulate path is not longer. The saturation sits on the
-+  write path, after the last carry is added.
++  term ``2^25``, and 128 terms reach ``2^32``. A real sum lies between
++  ``-4,293,918,720`` and ``2^32``, and an imaginary sum between
++  ``-4,294,443,008`` and ``4,294,443,008``, so the row sums carry 33 bits.
++  Only a sum of exactly ``2^32`` (every residual of both antennas at
++  ``-4,096`` in both parts) falls outside. It wraps to ``-2^32``, which no
++  sum reaches, so the write reads that pattern as high. Each part is
++  saturated to 32 bits on its way into ``cov``. A sum is held as a 16-bit
++  low half, a 17-bit high part and the low half's pending carry, as in the
++  base revision with one more high bit, so the accumulate path is not
++  longer. The saturation sits on the write path, after the last carry is
++  added.
  * The censored estimate is an exact floor division of a 38-bit sum by a count
    of 1 to 64. The divider retires two quotient bits a cycle.
  
-@@ -280,7 +286,7 @@ Core-side phase. A one-cycle strobe from ``axi_clk`` is high at two
+@@ -280,7 +291,7 @@ Core-side phase. A one-cycle strobe from ``axi_clk`` is high at two
  ``core_clk`` edges. The register domain toggles a flop on every ``axi_clk``
  edge, and the core samples it, so that the core knows which of its edges
  coincides with an ``axi_clk`` edge. Write strobes for core-domain bits
