@@ -77,6 +77,12 @@ covariance accumulators, on ECO (b)::
     PASS  slack        30 of 30 items passed, 204 s
     figures: period_ns=7.44 setup_slack_ns=0.15046 hold_slack_ns=0.10856
 
+On ECO (b), sign-off's ``routing``, ``antenna`` and ``lvs`` checks passed
+too (20 minutes together). A third trial on a throwaway patch, which gave
+``select_last`` a reset (so synthesis names the flop by another kind) and
+turned ``last_row`` into a wire, kept the base's name and chain place for
+the first, closed the chain over the second, and passed the same checks.
+
 ECO (b) misses the limit on added cells. Of the 329, the netlist update
 brings 291 after tie cells are shared: 35 registers (the sums carry two more
 bits, 32 flops, and three flops of status), their adders and the
@@ -145,9 +151,10 @@ without a partner.
 Not checked
 -----------
 
-Only ``slack`` and ``electrical`` of sign-off were run on the ECO layouts.
-DRC, LVS, antennas by the kit's deck, IR drop, the clock report and the
-``frozen`` check were not run, and the stage counts no rerouted nets. The
+Of sign-off, only ``slack`` and ``electrical`` were run on both ECO
+layouts, and ``routing``, ``antenna`` and ``lvs`` on ECO (b). DRC, IR drop,
+the clock report and the ``frozen`` check were not run, and the stage
+counts no rerouted nets. The
 reset check was not run on the ECO netlists. The trials used run 20 as the
 base. The release base comes from a new run with a new clock tree, so the
 figures above must be measured again on it. A removed register that the
