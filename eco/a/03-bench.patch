@@ -13,7 +13,7 @@ index 8b9dcae..512bde4 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/balkhash_ce_tb.sv b/tb/balkhash_ce_tb.sv
-index f0d666d..87848da 100644
+index 82a9e31..a0190a0 100644
 --- a/tb/balkhash_ce_tb.sv
 +++ b/tb/balkhash_ce_tb.sv
 @@ -22,6 +22,7 @@ module balkhash_ce_tb;
@@ -140,7 +140,7 @@ index f0d666d..87848da 100644
                  end
              end
          end
-@@ -1441,6 +1450,27 @@ module balkhash_ce_tb;
+@@ -1462,6 +1471,27 @@ module balkhash_ce_tb;
          end
      endtask
  
@@ -150,8 +150,8 @@ index f0d666d..87848da 100644
 +    // last slot under a floor of 3.
 +    task automatic run_floor();
 +        // Taps at, just above and just below the floor
-+        plan_slot(16, CODE_ZERO, 3, 8'h10, 16);
-+        plan_slot(16, CODE_ZERO, 3, 8'h10, 15);
++        plan_slot(20, CODE_ZERO, 3, 8'h10, 16);
++        plan_slot(20, CODE_ZERO, 3, 8'h10, 15);
 +
 +        // The floor against the scaled noise at K = 2, 4, 8 and 16
 +        plan_slot(0, CODE_A, 0, 8'hFF, 6);
@@ -168,7 +168,7 @@ index f0d666d..87848da 100644
      // Samples of the next slot arrive in bursts while the covariance runs
      task automatic run_stalls();
          int covariance_start = pass_cycles() + 900;
-@@ -1851,8 +1881,10 @@ module balkhash_ce_tb;
+@@ -1872,8 +1902,10 @@ module balkhash_ce_tb;
          write_register(ADDRESS_CONFIG, 32'h0000_A700, 4'b0010);
          expect_register(ADDRESS_CONFIG, 32'h0000_A703);
          write_register(ADDRESS_CONFIG, 32'hFFFF_0000, 4'b1100);
@@ -180,7 +180,7 @@ index f0d666d..87848da 100644
          expect_register(ADDRESS_CONFIG, 32'h0000_A703);
          write_register(ADDRESS_CODE + 12'h0C, 32'h1122_3344);
          write_register(ADDRESS_CODE + 12'h0C, 32'hAABB_CCDD, 4'b0101);
-@@ -2081,6 +2113,7 @@ module balkhash_ce_tb;
+@@ -2102,6 +2134,7 @@ module balkhash_ce_tb;
              "registers": run_registers();
              "saturation": run_saturation();
              "framing": run_framing();

@@ -43,7 +43,7 @@ index 8acf6a9..8e4fac1 100644
  Pass 1, with ``x = r_a``, gives the taps ``h_a`` and powers ``p_a``. For each
  window the sum ``S = sum of p[k]`` is formed exactly. The censored set is the
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 6355687..5884955 100644
+index 30ad63c..5016e38 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -47,8 +47,8 @@ Units
@@ -80,7 +80,7 @@ index 6355687..5884955 100644
  * Powers are at most ``2 x 2^30``, unsigned 32 bits. A window sum of up to
    64 powers needs 38 bits.
  * A reconstruction sums 128 taps of up to ``2^15``, so 24 bits hold it
-@@ -400,7 +407,7 @@ Threshold unit (``threshold_unit #(LANES)``)
+@@ -405,7 +412,7 @@ Threshold unit (``threshold_unit #(LANES)``)
     * - Signal
       - Dir
       - Meaning
@@ -89,7 +89,7 @@ index 6355687..5884955 100644
       - in
       - The slot's shadow configuration
     * - ``tap_*``
-@@ -518,8 +525,11 @@ Timing plan
+@@ -523,8 +530,11 @@ Timing plan
    then one register per cluster of eight lanes), so no broadcast net spans
    more than one cluster.
  * A wire over about 1 mm crosses a register stage.
