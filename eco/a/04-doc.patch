@@ -43,7 +43,7 @@ index 8acf6a9..8e4fac1 100644
  Pass 1, with ``x = r_a``, gives the taps ``h_a`` and powers ``p_a``. For each
  window the sum ``S = sum of p[k]`` is formed exactly. The censored set is the
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 30ad63c..5016e38 100644
+index 30ad63c..6a857ae 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -47,8 +47,8 @@ Units
@@ -98,8 +98,8 @@ index 30ad63c..5016e38 100644
 +* Multipliers take two stages. The compare-and-zero has a stage of its own,
 +  which holds the threshold and the floor compares side by side. Its powers,
 +  reference and floor all come from registers beside it (the floor from a
-+  copy of the shadow ``FLOOR`` taken one cycle late), and it keeps at least
-+  0.5 ns of slack.
++  copy of the shadow ``FLOOR`` taken one cycle late). Its slack target stays
++  at 0.5 ns.
  * SRAM clock pins are tapped about 0.3 to 0.5 ns ahead of the register
    leaves at the slow corner, which helps the 5.15 ns read path and the SRAM
    input hold.
