@@ -261,6 +261,9 @@ foreach flop $new_flops {
     set leaf_net [$block findNet $nearest($kind)]
     lassign [dict get $leaves $nearest($kind)] buffer leaf_source eco
     if {$kind eq "full"} {
+        while {[$block findInst "[$buffer getName]_copy_$copies"] ne "NULL"} {
+            incr copies
+        }
         set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_copy_$copies"]
         set copy_net [odb::dbNet_create $block "[$buffer getName]_copy_${copies}_clock"]
         $copy_net setSigType CLOCK
