@@ -12,13 +12,10 @@ export OPENROAD_EXE := $(PNR_EXE)
 # below the 150 ps target and no useful skew is allowed.
 export CTS_SKEW_ARGS := -max_skew 0.05 -useful_skew 0
 
-# Clock tree on the routed wires
-# The tree is balanced on placement estimates, which misjudge the routed
-# branches by up to 0.15 ns. After detailed routing, laypnr's
-# repair_clock_tree evens it out on extracted wires and routes each round
-# again. The bound leaves room for sign-off's slower extraction.
-export POST_DETAIL_ROUTE_TCL := $(abspath tools/routed_clock.tcl)
-export ROUTED_CLOCK_SKEW := 0.10
+# Hold on the routed wires
+# The routed hook (flow/post_detail_route.tcl) ends with the router's own
+# repair of the routed design, which extracts and routes each round again.
+export ROUTED_REPAIR_TCL := $(abspath tools/routed_repair.tcl)
 
 # Synthesis
 $(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
