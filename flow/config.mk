@@ -57,8 +57,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # gates and below the taps, with buffers alone, to the kit's fanout limit of
 # 8 and the router's own skew bound (CTS_SKEW_ARGS, from tools/flow.mk). The
 # SRAM clock pins are tapped ahead of their registers, the taps are evened
-# out with delay cells, and the constraints are read again before repair,
-# with port delays at the mean clock arrival.
+# out with delay cells (flow/tap_balance.tcl), and the constraints are read
+# again before repair, with port delays at the mean clock arrival.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -67,11 +67,13 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.3
 
 # Routing
-# Hold is repaired again after the clock tree is evened on the routed wires,
-# with the margin of the clock tree step.
+# The taps are balanced again on the global routes, and branches and taps
+# on the routed wires. Hold is then repaired again with the margin of the
+# clock tree step.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
-export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Stage inputs that the stock rules do not list
@@ -81,4 +83,5 @@ $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/clock_trunk.tcl $(FLOW_SCRIPTS)/tap_balance.tcl
 $(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_SCRIPTS)/tap_balance.tcl
-$(RESULTS_DIR)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL) $(FLOW_SCRIPTS)/kit_resistance.tcl
+$(RESULTS_DIR)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL) $(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/kit_resistance.tcl \
+  $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/tap_balance.tcl

@@ -59,6 +59,49 @@ set_clock_latency -source 0 [all_clocks]
 estimate_parasitics -placement
 report_spread $core_root "as built"
 
+# Fanout of the tap nets
+# The builder can leave more than the kit's eight loads on the root of a
+# tree that it builds below a given net. The loads past seven move to a new
+# buffer on that net, and the balance below evens out the extra level.
+set split_master [$db findMaster sg13g2_buf_16]
+foreach root [list $core_root $axi_root] {
+    foreach record [walk_clock_tree $root] {
+        set net [lindex $record 0]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] <= 8 || $net eq $root} {
+            continue
+        }
+        set moved [lrange $loads 7 end]
+        set name "[$net getName]_split"
+        set buffer [odb::dbInst_create $block $split_master $name]
+        set below [odb::dbNet_create $block "${name}_clock"]
+        $below setSigType CLOCK
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $moved {
+            lassign [iterm_location $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+            set inst [$iterm getInst]
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $below
+            $inst setDoNotTouch $held
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $below
+        $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+        $buffer setPlacementStatus PLACED
+        puts "post_cts: [llength $moved] of the [llength $loads] loads of [$net getName] moved to $name"
+    }
+}
+
 # SRAM clock taps
 # Each SRAM clock pin is fed by a buffer that stands beside a net of its own
 # clock's tree, the ungated core_clk tree or the subtree of its clock gate,
@@ -169,7 +212,7 @@ report_spread $core_root "with the SRAM taps"
 
 # Tap balance, on placement estimates
 source [file join [file dirname [info script]] tap_balance.tcl]
-balance_taps -placement 1
+balance_taps -placement 0
 detailed_placement
 estimate_parasitics -placement
 report_spread $core_root "with the taps balanced"

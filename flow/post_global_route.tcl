@@ -8,15 +8,9 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # The long trunk wires route a little differently by channel, which the
-# placement estimates cannot see. A second round judges the first one's
-# cells on their own routes, at the same aim.
+# placement estimates cannot see.
 global_route -start_incremental
-set aim [balance_taps -global_routing 0]
-detailed_placement
-global_route -end_incremental
-
-global_route -start_incremental
-balance_taps -global_routing 0 $aim
+balance_taps -global_routing 0
 detailed_placement
 global_route -end_incremental
 

@@ -1,32 +1,46 @@
-# Tap balance
+# Tap and branch balance
 # The trees below the taps differ in depth with their gated branches, and
-# the routed trunks differ a little by channel, so each tap but the latest
-# gets delay cells ahead of it until the middle of its registers' arrival
-# range meets the latest tap's. Both clocks are aimed at the same time,
-# which holds axi_clk level with core_clk. The clock tree step balances on
-# placement estimates and the global route step again on its routes; cells
-# put in earlier are kept, resized or taken out.
+# the routed trunks differ a little by channel. Delay cells even them out.
+# Below each tap, from the leaves up, a branch (tree buffer or clock gate)
+# whose latest register comes early gets cells ahead of it until that
+# register meets the latest one of its siblings; then the same is done for
+# the taps. Aligning the latest registers, not the middles, never moves the
+# latest register of all, so every lateness is read once, before any cell
+# goes in, and each branch is padded by its own lateness. What a delay cell
+# cannot reach is left to a smaller tree buffer. Both clocks are aimed at
+# the same time, which holds axi_clk level with core_clk. The clock tree and
+# global route steps balance the taps alone, the routed step the branches
+# too; chains from earlier steps are kept, resized or shortened.
+#
+# A cell put in changes the parasitics of the net that it joins, which the
+# timer then reads as a bare wire. So a chain is judged by the delay from
+# its first cell's input to the output of the branch behind it, never by
+# the arrival behind that.
+#
+# A point is {instance input output}: a tap buffer (A, X), a clock gate
+# (CLK, GCLK) or a tree buffer. Arrivals count from the clock's root buffer,
+# so that the source latency that the constraints give axi_clk does not
+# count.
 
-# Arrival counts from the clock's root buffer, so that the source latency
-# that the constraints give axi_clk does not count.
-proc tap_middle {name estimate} {
-    set tap [[ord::get_db_block] findInst $name]
-    estimate_parasitics $estimate
-    regexp {^(core|axi)_clk} $name clock
-    set root [get_property [sta::find_pin ${clock}_root/A] arrival_max_rise]
-    set arrivals {}
-    foreach record [walk_clock_tree [[$tap findITerm X] getNet]] {
-        foreach iterm [lindex $record 5] {
-            lappend arrivals [late_arrival $iterm]
-        }
-    }
-    return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0 - $root}]
+set ::balance_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+
+# Cells that were added, resized or reconnected, for the routed round
+set ::balance_changed {}
+
+proc pin_arrival {inst pin} {
+    return [get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise]
 }
 
-# Delay cells between the trunk and a tap, nearest the trunk first
-proc tap_delays {tap} {
+proc delay_prefix {name} {
+    return "[regsub -all {[^A-Za-z0-9]+} $name _]_delay"
+}
+
+# Delay cells ahead of a point, nearest the trunk first
+proc point_delays {point} {
+    lassign $point name input
+    set prefix [delay_prefix $name]
     set cells {}
-    set net [[$tap findITerm A] getNet]
+    set net [[[[ord::get_db_block] findInst $name] findITerm $input] getNet]
     while {1} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -34,13 +48,31 @@ proc tap_delays {tap} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![string match "[$tap getName]_delay_*" [$driver getName]]} {
+        if {$driver eq "" || ![string match "${prefix}_*" [$driver getName]]} {
             break
         }
         set cells [linsert $cells 0 $driver]
         set net [[$driver findITerm A] getNet]
     }
     return $cells
+}
+
+# Delay from the entry of a point's chain, or its input where it has none,
+# to its output: the chain and the point's own cell, whose delay the chain's
+# slower edge changes too
+proc point_span {point estimate} {
+    lassign $point name input output
+    if {$estimate ne ""} {
+        estimate_parasitics $estimate
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    set cells [point_delays $point]
+    if {[llength $cells] == 0} {
+        set entry [pin_arrival $inst $input]
+    } else {
+        set entry [pin_arrival [lindex $cells 0] A]
+    }
+    return [expr {[pin_arrival $inst $output] - $entry}]
 }
 
 proc set_held {objects held} {
@@ -50,163 +82,349 @@ proc set_held {objects held} {
 }
 
 proc swap_cell {inst master} {
+    lappend ::balance_changed [$inst getName]
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     $inst swapMaster $master
     $inst setDoNotTouch $held
 }
 
-# Master for a cell ahead of a tap: the latest that does not pass the aim by
-# more than the tolerance, else the earliest. Returns the master and the
-# tap's middle with it.
-proc pick_master {inst masters name estimate aim tolerance} {
+# The last cell of a chain takes the master that brings the span nearest
+# the target.
+proc fit_last_cell {point estimate target} {
     set db [ord::get_db]
+    set last [lindex [point_delays $point] end]
     set best ""
-    set best_middle 0.0
-    set earliest ""
-    set earliest_middle 1e9
-    foreach master_name $masters {
-        swap_cell $inst [$db findMaster $master_name]
-        set middle [tap_middle $name $estimate]
-        if {$middle <= $aim + $tolerance && ($best eq "" || $middle > $best_middle)} {
+    set best_error 1e9
+    foreach master_name $::balance_masters {
+        swap_cell $last [$db findMaster $master_name]
+        set error [expr {abs([point_span $point $estimate] - $target)}]
+        if {$error < $best_error} {
             set best $master_name
-            set best_middle $middle
-        }
-        if {$middle < $earliest_middle} {
-            set earliest $master_name
-            set earliest_middle $middle
+            set best_error $error
         }
     }
-    if {$best eq ""} {
-        set best $earliest
-        set best_middle $earliest_middle
-    }
-    swap_cell $inst [$db findMaster $best]
-    return [list $best $best_middle]
+    swap_cell $last [$db findMaster $best]
+    return [point_span $point $estimate]
 }
 
-proc balance_taps {estimate resize_taps {aim ""}} {
-    set block [ord::get_db_block]
+# Every cell of a chain in turn takes the master that brings the span
+# nearest the target, since one cell alone steps by 30 ps and more.
+proc trim_chain {point estimate target} {
     set db [ord::get_db]
-    set delay_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1}
-    set tap_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
-    set tolerance 0.015
+    set delay [point_span $point $estimate]
+    foreach cell [point_delays $point] {
+        set best [[$cell getMaster] getName]
+        set best_error [expr {abs($delay - $target)}]
+        foreach master_name $::balance_masters {
+            swap_cell $cell [$db findMaster $master_name]
+            set span [point_span $point $estimate]
+            if {abs($span - $target) < $best_error} {
+                set best $master_name
+                set best_error [expr {abs($span - $target)}]
+            }
+        }
+        swap_cell $cell [$db findMaster $best]
+        set delay [point_span $point $estimate]
+    }
+    return $delay
+}
 
-    set tap_names {}
-    foreach inst [$block getInsts] {
-        if {[regexp {^(core|axi)_clk_(north|south)_tap_[0-9]+$} [$inst getName]]} {
-            lappend tap_names [$inst getName]
+proc add_cell {point} {
+    set block [ord::get_db_block]
+    lassign $point name input_pin
+    set inst [$block findInst $name]
+    set input [$inst findITerm $input_pin]
+    set prefix [delay_prefix $name]
+    set step 0
+    while {[$block findInst "${prefix}_$step"] ne "NULL"} {
+        incr step
+    }
+    set feed [$input getNet]
+    set feed_held [$feed isDoNotTouch]
+    set inst_held [$inst isDoNotTouch]
+    set master [[ord::get_db] findMaster [lindex $::balance_masters 0]]
+    set delay [odb::dbInst_create $block $master "${prefix}_$step"]
+    set below [odb::dbNet_create $block "${prefix}_${step}_clock"]
+    $below setSigType CLOCK
+    set box [$inst getBBox]
+    $delay setLocation [$box xMin] [$box yMin]
+    $delay setPlacementStatus PLACED
+    set_held [list $feed $inst] 0
+    [$delay findITerm A] connect $feed
+    $input disconnect
+    $input connect $below
+    [$delay findITerm X] connect $below
+    $feed setDoNotTouch $feed_held
+    $inst setDoNotTouch $inst_held
+    set_held [list $delay $below] 1
+    lappend ::balance_changed $name [$delay getName]
+}
+
+proc remove_last_cell {point} {
+    set block [ord::get_db_block]
+    lassign $point name input_pin
+    set inst [$block findInst $name]
+    set input [$inst findITerm $input_pin]
+    set last [lindex [point_delays $point] end]
+    set feed [[$last findITerm A] getNet]
+    set below [[$last findITerm X] getNet]
+    set feed_held [$feed isDoNotTouch]
+    set inst_held [$inst isDoNotTouch]
+    set_held [list $feed $inst $last $below] 0
+    $input disconnect
+    $input connect $feed
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $below
+    $feed setDoNotTouch $feed_held
+    $inst setDoNotTouch $inst_held
+    lappend ::balance_changed $name
+}
+
+# Sets the span of a point as near the target as the cells allow. Returns
+# the cells added.
+proc set_chain {point estimate target} {
+    set added 0
+    set delay [point_span $point $estimate]
+    if {[llength [point_delays $point]] > 0} {
+        set delay [fit_last_cell $point $estimate $target]
+    }
+
+    # Shorter while a cell less comes nearer
+    while {[llength [point_delays $point]] > 0 && $delay > $target} {
+        set before $delay
+        remove_last_cell $point
+        set delay [point_span $point $estimate]
+        if {[llength [point_delays $point]] > 0} {
+            set delay [fit_last_cell $point $estimate $target]
+        }
+        if {abs($delay - $target) >= abs($before - $target)} {
+            add_cell $point
+            set delay [fit_last_cell $point $estimate $target]
+            break
         }
     }
-    if {[llength $tap_names] == 0} {
+
+    # Longer while a cell more comes nearer
+    while {$target - $delay > 0.01 && [llength [point_delays $point]] < 16} {
+        set before $delay
+        add_cell $point
+        set delay [fit_last_cell $point $estimate $target]
+        if {abs($delay - $target) >= abs($before - $target)} {
+            remove_last_cell $point
+            set delay $before
+            break
+        }
+        incr added
+    }
+    if {[llength [point_delays $point]] > 1 && abs($delay - $target) > 0.008} {
+        set delay [trim_chain $point $estimate $target]
+    }
+    return $added
+}
+
+# Latest register arrival below a point
+proc point_latest {point estimate} {
+    if {$estimate ne ""} {
+        estimate_parasitics $estimate
+    }
+    set latest -1e9
+    foreach record [walk_clock_tree [point_output $point]] {
+        foreach iterm [lindex $record 5] {
+            set latest [expr {max($latest, [late_arrival $iterm])}]
+        }
+    }
+    return $latest
+}
+
+# A tree buffer made smaller delays its registers by a few tens of
+# picoseconds, finer than a delay cell does, and changes no connection, so
+# the timer reads it exactly. Only smaller sizes are tried, which need no
+# room. Returns the delay gained.
+proc trim_size {point estimate need} {
+    lassign $point name
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> size]} {
+        return 0.0
+    }
+    set db [ord::get_db]
+    set base [point_latest $point $estimate]
+    set best $master
+    set best_gain 0.0
+    foreach smaller {8 4 2} {
+        if {$smaller >= $size} {
+            continue
+        }
+        swap_cell $inst [$db findMaster sg13g2_buf_$smaller]
+        set gain [expr {[point_latest $point $estimate] - $base}]
+        if {abs($gain - $need) < abs($best_gain - $need)} {
+            set best sg13g2_buf_$smaller
+            set best_gain $gain
+        }
+    }
+    swap_cell $inst [$db findMaster $best]
+    return $best_gain
+}
+
+proc clock_taps {} {
+    set taps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(core|axi)_clk_(north|south)_tap_[0-9]+$} [$inst getName]]} {
+            lappend taps [$inst getName]
+        }
+    }
+    if {[llength $taps] == 0} {
         error "tap_balance: no clock taps"
     }
+    return $taps
+}
 
-    # The aim is the latest tap, with the delay cells that it has, unless an
-    # earlier round set it
-    if {$aim eq ""} {
-        set aim 0.0
-        foreach name $tap_names {
-            set aim [expr {max($aim, [tap_middle $name $estimate])}]
+# The cell at the end of a chain of balance delay cells
+proc chain_end {inst} {
+    while {[regexp {_delay_[0-9]+$} [$inst getName]]} {
+        set loads {}
+        foreach iterm [[[clock_cell_output $inst] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+    }
+    return $inst
+}
+
+# Branches of a net: the tree buffers and clock gates that it drives, past
+# any balance chain
+proc net_branches {net} {
+    set branches {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [chain_end [$iterm getInst]]
+        switch [clock_cell_kind [[$inst getMaster] getName]] {
+            repeater {
+                lappend branches [list [$inst getName] A [[[clock_cell_output $inst] getMTerm] getName]]
+            }
+            gate {
+                if {[[$iterm getMTerm] getName] eq "CLK" || [$iterm getInst] ne $inst} {
+                    lappend branches [list [$inst getName] CLK GCLK]
+                }
+            }
         }
     }
+    return $branches
+}
 
-    # A change at one tap moves its neighbours on the trunk a little, so the
-    # taps are gone over twice.
+proc point_output {point} {
+    lassign $point name input output
+    return [[[[ord::get_db_block] findInst $name] findITerm $output] getNet]
+}
+
+# Latest register arrival below every net of a tree, from the leaves up
+proc fill_latest {net} {
+    set latest -1e9
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+            && [clock_cell_kind [[[$iterm getInst] getMaster] getName]] eq "register"} {
+            set latest [expr {max($latest, [late_arrival $iterm])}]
+        }
+    }
+    foreach branch [net_branches $net] {
+        set latest [expr {max($latest, [fill_latest [point_output $branch]])}]
+    }
+    set ::latest([$net getName]) $latest
+    return $latest
+}
+
+# The aim among siblings is the latest of those without a chain, which
+# only the tree sets; where every one has a chain, the latest of all. A
+# chain that overshot in an earlier round is shortened again.
+proc branch_aim {branches} {
+    set natural -1e9
+    set all -1e9
+    foreach branch $branches {
+        set latest $::latest([[point_output $branch] getName])
+        set all [expr {max($all, $latest)}]
+        if {[llength [point_delays $branch]] == 0} {
+            set natural [expr {max($natural, $latest)}]
+        }
+    }
+    return [expr {$natural > -1e8 ? $natural : $all}]
+}
+
+proc balance_branches {net estimate} {
     set added 0
-    foreach pass {1 2} {
-        foreach name $tap_names {
-            set tap [$block findInst $name]
-            set input [$tap findITerm A]
-            set box [$tap getBBox]
-            set middle($name) [tap_middle $name $estimate]
-
-            # Last delay cell taken out where the tap is late, else resized
-            set delays [tap_delays $tap]
-            if {$middle($name) - $aim > $tolerance && [llength $delays] > 0} {
-                set last [lindex $delays end]
-                set feed [[$last findITerm A] getNet]
-                set below [[$last findITerm X] getNet]
-                set before [expr {abs($aim - $middle($name))}]
-                set_held [list $feed $tap $last $below] 0
-                $input disconnect
-                $input connect $feed
-                set error [expr {abs($aim - [tap_middle $name $estimate])}]
-                if {$error < $before} {
-                    odb::dbInst_destroy $last
-                    odb::dbNet_destroy $below
-                    set_held [list $feed $tap] 1
-                    set delays [lrange $delays 0 end-1]
-                } else {
-                    $input disconnect
-                    $input connect $below
-                    set_held [list $feed $tap $last $below] 1
-                }
-                set middle($name) [tap_middle $name $estimate]
-            }
-            if {[llength $delays] > 0} {
-                lassign [pick_master [lindex $delays end] $delay_masters $name $estimate $aim $tolerance] \
-                    best middle($name)
-            }
-
-            # New delay cells while the tap is early
-            set step [llength $delays]
-            while {$aim - $middle($name) > $tolerance && $step < 16} {
-                set feed [$input getNet]
-                set delay [odb::dbInst_create $block [$db findMaster [lindex $delay_masters 0]] "${name}_delay_$step"]
-                set below [odb::dbNet_create $block "${name}_delay_${step}_clock"]
-                $below setSigType CLOCK
-                $delay setLocation [$box xMin] [$box yMin]
-                $delay setPlacementStatus PLACED
-                set_held [list $feed $tap] 0
-                [$delay findITerm A] connect $feed
-                $input disconnect
-                $input connect $below
-                [$delay findITerm X] connect $below
-
-                # The cell that keeps the tap nearest below the aim, or none if
-                # none brings the tap nearer than it was
-                set before [expr {abs($aim - $middle($name))}]
-                lassign [pick_master $delay $delay_masters $name $estimate $aim $tolerance] best after
-                set best_error [expr {abs($aim - $after)}]
-                if {$best_error >= $before} {
-                    $input disconnect
-                    $input connect $feed
-                    odb::dbInst_destroy $delay
-                    odb::dbNet_destroy $below
-                    set_held [list $feed $tap] 1
-                    set middle($name) [tap_middle $name $estimate]
-                    break
-                }
-                set_held [list $feed $tap $delay $below] 1
-                set middle($name) [tap_middle $name $estimate]
-                incr step
-                incr added
-            }
-
-            # The tap's own size trims what is left
-            if {!$resize_taps} {
-                continue
-            }
-            set best [[$tap getMaster] getName]
-            set best_error [expr {abs($aim - $middle($name))}]
-            foreach master_name $tap_masters {
-                swap_cell $tap [$db findMaster $master_name]
-                set error [expr {abs($aim - [tap_middle $name $estimate])}]
-                if {$error < $best_error} {
-                    set best $master_name
-                    set best_error $error
-                }
-            }
-            swap_cell $tap [$db findMaster $best]
-            set middle($name) [tap_middle $name $estimate]
+    set branches {}
+    foreach branch [net_branches $net] {
+        incr added [balance_branches [point_output $branch] $estimate]
+        if {$::latest([[point_output $branch] getName]) > -1e8} {
+            lappend branches $branch
         }
     }
-    foreach name $tap_names {
-        set tap [$block findInst $name]
-        puts [format "tap_balance: %s registers centred at %.3f ns, %d delay cells, tap %s (aim %.3f)" \
-                  $name [tap_middle $name $estimate] [llength [tap_delays $tap]] [[$tap getMaster] getName] $aim]
+    if {[llength $branches] < 2} {
+        return $added
     }
-    puts "tap_balance: $added delay cells added"
-    return $aim
+    set aim [branch_aim $branches]
+    foreach branch $branches {
+        set lateness [expr {$aim - $::latest([[point_output $branch] getName])}]
+        set delay [point_span $branch $estimate]
+        if {$lateness > 0.02 || ([llength [point_delays $branch]] > 0 && abs($lateness) > 0.008)} {
+            incr added [set_chain $branch $estimate [expr {$delay + $lateness}]]
+            set lateness [expr {$lateness - ([point_span $branch $estimate] - $delay)}]
+        }
+        if {$lateness > 0.01} {
+            trim_size $branch $estimate $lateness
+        }
+    }
+    return $added
+}
+
+proc balance_taps {estimate branches} {
+    set block [ord::get_db_block]
+    if {$estimate ne ""} {
+        estimate_parasitics $estimate
+    }
+
+    # Every lateness is read before any cell goes in
+    array unset ::latest
+    set aim -1e9
+    set natural -1e9
+    foreach name [clock_taps] {
+        regexp {^(core|axi)_clk} $name clock
+        set root [pin_arrival [$block findInst ${clock}_root] A]
+        set tap_latest($name) [expr {[fill_latest [point_output [list $name A X]]] - $root}]
+        set aim [expr {max($aim, $tap_latest($name))}]
+        if {[llength [point_delays [list $name A X]]] == 0} {
+            set natural [expr {max($natural, $tap_latest($name))}]
+        }
+    }
+    if {$natural > -1e8} {
+        set aim $natural
+    }
+
+    set added 0
+    if {$branches} {
+        foreach name [clock_taps] {
+            incr added [balance_branches [point_output [list $name A X]] $estimate]
+        }
+    }
+    foreach name [clock_taps] {
+        set point [list $name A X]
+        set lateness [expr {$aim - $tap_latest($name)}]
+        set delay [point_span $point $estimate]
+        if {$lateness > 0.015 || ([llength [point_delays $point]] > 0 && abs($lateness) > 0.008)} {
+            incr added [set_chain $point $estimate [expr {$delay + $lateness}]]
+            set lateness [expr {$lateness - ([point_span $point $estimate] - $delay)}]
+        }
+        if {$lateness > 0.01} {
+            trim_size $point $estimate $lateness
+        }
+    }
+    puts [format "tap_balance: %d delay cells added, latest register at %.3f ns" $added $aim]
+    return $added
 }
