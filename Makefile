@@ -47,6 +47,7 @@ PICTURE ?= doc/images/$(DESIGN)_placed.png
 include tools/flow.mk
 include scripts/checks.mk
 include scripts/reports.mk
+include formal/formal.mk
 
 .DEFAULT_GOAL := place
 
