@@ -19,7 +19,7 @@ ran on a copy of run 20, with the ECO makefiles given to make by hand::
 Results
 -------
 
-These are the patch sets of commit d9a41cd (ECO (b) with 33-bit row sums).
+These are the patch sets of commit c87ef58 (ECO (b) with 33-bit row sums).
 Timing is the router's extraction with the kit's resistances, setup at the
 slow corner and hold at the fast corner. Cells are counted from the DEFs of
 the base and the ECO. Fill cells are counted apart, because they are taken
@@ -62,8 +62,8 @@ out before placement and put back after routing.
      - +0.161, +0.113
    * - Stage time, wall
      -
-     - 75 s
-     - 85 s
+     - 83 s
+     - 79 s
 
 Each stage proved its netlist equal to its RTL, and each flush passed all
 16 chains. ECO (b) adds 13 flops to chain 6, 3 to chain 5, 2 to chain 7 and
