@@ -68,12 +68,14 @@ export SETUP_SLACK_MARGIN = 0.3
 
 # Routing
 # The taps are balanced again on the global routes, and branches and taps
-# on the routed wires. Hold is then repaired again with the margin of the
-# clock tree step.
+# on the routed wires. Hold is then repaired again, with half the margin of
+# the clock tree step: the SRAM inputs, which need the 0.1 ns, are mended
+# before routing, and on the trunk placement 0.05 ns here left sign-off's
+# fast-corner hold at +0.086 ns with 1,407 buffers, against 2,272 at 0.1 ns.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
-export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTED_HOLD_MARGIN = 0.05
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Stage inputs that the stock rules do not list
