@@ -48,6 +48,8 @@ include tools/flow.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include formal/formal.mk
+include eco/eco.mk
+include eco/layout/layout.mk
 
 .DEFAULT_GOAL := place
 
@@ -123,6 +125,10 @@ cts route: $(FLOW_INPUTS)
 final: $(FLOW_INPUTS)
 	$(ORFS) finish
 
+# The routed database that the ECO stages start from
+$(RESULTS)/6_final.odb: $(FLOW_INPUTS)
+	$(ORFS) finish
+
 include flow/views.mk
 
 # Own checks on the final layout
@@ -168,6 +174,58 @@ signoff: final
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory release-views || status=1; \
+	exit $$status
+
+# ECO revisions
+# Each ECO stage starts from the routed database before it: ECO (b) from the
+# base, ECO (a) from ECO (b). Each revision then gets the whole sign-off run
+# against that start, and the own checks on its netlist and layout.
+ECO_REVISIONS := b ab
+ECO_START_b := $(BUILD_DIR)/flow/results
+ECO_START_ab := $(BUILD_DIR)/eco_b/flow/results
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+ECO_MACROS := $(SRAM_MACROS)
+
+.PHONY: eco-signoff $(addprefix eco-signoff-,$(ECO_REVISIONS)) check-eco-frozen release-views
+
+eco-signoff: $(addprefix eco-signoff-,$(ECO_REVISIONS))
+
+$(addprefix eco-signoff-,$(ECO_REVISIONS)): eco-signoff-%: eco-layout-% $(ECO_DIR)/%/design.json
+	status=0; rev=eco_$*; \
+	signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD_DIR) -D rev=$$rev -D patches=$* \
+	  -D start=$(ECO_START_$*) --out $(BUILD_DIR)/$$rev/signoff/$(DESIGN) $(if $(filter ab,$*),$(ECO_SIGNOFF_ARGS)) || status=1; \
+	$(MAKE) --no-print-directory clock-report FINAL_DEF=$(BUILD_DIR)/$$rev/flow/results/6_final.def \
+	  SIGNOFF_DIR=$(BUILD_DIR)/$$rev/signoff/$(DESIGN) REPORTS=$(abspath $(BUILD_DIR))/$$rev/flow/reports \
+	  LOGS=$(abspath $(BUILD_DIR))/$$rev/flow/logs || status=1; \
+	$(MAKE) --no-print-directory check-eco-skew ECO_REPORT=$(BUILD_DIR)/$$rev/flow/reports/clock_report.txt || status=1; \
+	$(MAKE) --no-print-directory check-eco-frozen ECO_START=$(ECO_START_$*) ECO_DEF=$(BUILD_DIR)/$$rev/flow/results/6_final.def || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck CHECKS_DIR=$(BUILD_DIR)/$$rev/checks \
+	  RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/$*/design.json"))["files"]))')" \
+	  RESET_NETLIST=$(BUILD_DIR)/$$rev/synth/$(DESIGN).v || status=1; \
+	exit $$status
+
+# Macros and supply nets as they were before the ECO
+check-eco-frozen:
+	$(PYTHON) scripts/check_eco_frozen.py --start $(ECO_START)/6_final.def --eco $(ECO_DEF) --macro $(ECO_MACROS)
+
+# The ECO's register skew, no worse than the base's at any corner and mode.
+# Only awk's own exit passes: a report without skew lines fails.
+check-eco-skew:
+	awk 'FNR == 1 {file++} /core_clk registers .* skew/ {match($$0, /skew [0-9.]+/); key = $$1 " " $$2; \
+	  value = substr($$0, RSTART + 5, RLENGTH - 5); if (file == 1) base[key] = value; else if (key in base) { \
+	  seen++; printf "%s core_clk skew base %s ns, ECO %s ns\n", key, base[key], value; if (value > base[key] + 0.0005) worse++ } } \
+	  END {exit (seen == 0 || worse > 0)}' $(REPORTS)/clock_report.txt $(ECO_REPORT)
+
+# Hand-off views of every revision, and the stack trial on each
+RELEASE_RUN ?=
+release-views:
+	status=0; \
+	for revision in base eco_b eco_ab; do \
+	  $(MAKE) --no-print-directory views REVISION=$$revision REVISION_RUN=$(RELEASE_RUN) || status=1; \
+	  $(MAKE) --no-print-directory stack-trial REVISION=$$revision || status=1; \
+	done; \
 	exit $$status
 
 # The rendered picture is about 1 MB, and 32 colors bring it under 200 kB.
