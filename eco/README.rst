@@ -1,0 +1,193 @@
+Functional ECOs
+===============
+
+Balkhash-CE is frozen, so two functional changes arrive as patch sets on the
+base sources. ECO (b) saturates the covariance entries and reports it in
+``STATUS.COV_SAT``. ECO (a) adds a tap floor in ``CONFIG[23:16]``. The ECO
+revision is base + (b) + (a), applied in that order, and base + (b) alone also
+builds, in case (a) is not approved. The interface and specification patches
+of each set give the full rules. This page says what each set holds, how the
+revisions are built and how they were checked.
+
+Patch sets
+----------
+
+Each set is a list of unified diffs, applied with ``patch -p1`` from the
+repository root in name order. ``eco/b`` is made against the base tree and
+``eco/a`` against base + (b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Changes
+   * - ``b/01-rtl.patch``
+     - The covariance row sums get one more high bit, which makes them exact
+       over their reachable range, and each part is saturated to 32 bits on
+       the write into ``cov``. The egress
+       flags a covariance beat on ``m_res`` with a part at a limit, the
+       sequencer holds ``COV_SAT`` and clears it by the ``FRAME_ERR`` rule,
+       and the registers send the clear strobe and read the bit
+   * - ``b/02-tests.patch``
+     - The model saturates the entries, its checks follow, and five cases
+       are added: ``R[7][7]`` saturating alone, and ``R[6][7]`` at each of the
+       four limits before it. The case files are regenerated
+   * - ``b/03-bench.patch``
+     - The ``saturation`` run checks ``COV_SAT``, and the bench reads its
+       cases from ``+cases=FOLDER`` (default ``tests/cases``)
+   * - ``b/04-doc.patch``
+     - ``STATUS[2]``, the saturated reading, when the bit is set and what
+       each reset does to it
+   * - ``a/01-rtl.patch``
+     - ``FLOOR`` in the registers (read-write, reset 0), its shadow in the
+       sequencer, a copy beside the compare stage and the floor compare on
+       both taps of a word
+   * - ``a/02-tests.patch``
+     - The model takes the floor, with its own checks, the floor-edge case
+       is added and every expected packet carries its floor
+   * - ``a/03-bench.patch``
+     - The ``floor`` run, the floor in the bench's settings, and the
+       ``CONFIG`` reads of the register run
+   * - ``a/04-doc.patch``
+     - ``CONFIG.FLOOR``, its scale against the tap power, the keep rule and
+       the passes it acts in
+
+The floor patch leaves every expected packet of the base runs as it was (the
+case files only gain lines), because a floor of 0 zeroes only taps of power
+0, which are zero already.
+
+Building the revisions
+----------------------
+
+The Makefile includes ``eco/eco.mk``. For each revision it copies the tracked
+sources (``rtl``, ``tb``, ``tests``, ``doc``, ``design.json`` and
+``constraints``) into the build folder and applies the patches with
+``--forward``. A rejected hunk stops the build and leaves the copy in
+``src.failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco-b``
+     - ``build/eco/b/src`` (base + b) and ``build/eco/b/design.json``
+   * - ``make eco-ab``
+     - ``build/eco/ab/src`` (base + b + a) and ``build/eco/ab/design.json``
+   * - ``make eco-bench-b``, ``make eco-bench-ab``
+     - The bench of the revision, built and run inside its copy
+
+A revision's design file is its patched ``design.json`` with every path
+leading into the copy, so that sign-off can read it from the repository root
+(``design = "build/eco/ab/design.json"``). The bench also runs from the root
+there, so each run gets ``+cases=`` with the copy's case folder.
+
+Bench runs
+----------
+
+(b) adds no run, because the bench may have twelve at most. The
+``saturation`` run carries the new checks after its three base slots:
+
+* a slot without saturation leaves ``COV_SAT`` at 0, and the next slot sets it,
+* two reads, a write of 0 to bit 2, a write without byte 0 and a register
+  reset alone leave it set, and a core reset alone clears it,
+* a W1C swept against the only saturated beat of a slot (entry (7, 7)). The
+  receiver holds entry (6, 7) and lets go at a chosen edge, and the bench
+  records the set edge minus the W1C's accept edge. The bit must be kept
+  exactly when that difference is at least 1, and the sweep must cover 0, 1
+  and 2, so the clear is tried at both ``core_clk`` edges of the
+  ``axi_clk`` period and just before them,
+* entry (6, 7) at each of the four limits (real and imaginary, high and
+  low) sets the bit alone while the receiver holds it, and a W1C in that
+  time does not stay.
+
+The expected packets cover both limits of both parts on the off-diagonal
+entries and the high limit on the diagonal, the only one a diagonal entry
+can reach.
+
+(a) adds ``+test=floor``: taps at the floor, just above it and at the nearest
+power below it that a tap can have, the floor against the scaled noise at
+K = 2, 4, 8 and 16, and a last slot with a floor of 0 that must give the
+base packet. Each slot's floor is written while the slot before it runs, and
+``tests/gen_cases.py`` checks that the packets concerned change with the
+floor, so a floor taken from the wrong slot fails.
+
+Results
+-------
+
+Sign-off's design, bench, coverage and mutant checks ran on each revision
+with a configuration that differs from ``signoff/balkhash_ce.toml`` only in
+its ``design`` key, which named the revision's design file::
+
+    make -f Makefile -f eco/eco.mk eco BUILD_DIR=build/eco_function
+    signoff run CONFIG --only design,bench,coverage,mutants -j 4 --out build/eco_function/so_REVISION
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Bench runs
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - base + b
+     - 11 of 11
+     - 100% (1,510)
+     - 100% (521)
+     - 26 of 30 (86.7%)
+     - 20 of 20
+   * - base + b + a
+     - 12 of 12
+     - 100% (1,516)
+     - 100% (523)
+     - 26 of 30 (86.7%)
+     - 20 of 20
+
+The survivors are the four of the base revision (11, 12, 17 and 31), which
+the mutant record explains, and the draw put no mutant into the ECO logic::
+
+    PASS  mutants      2 of 2 items passed, 488 s
+    86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+
+The new checks were therefore also run against faults put by hand into a
+scratch copy of base + b + a, each behind a plusarg so that one build serves
+all. Without a plusarg all twelve runs pass, and each fault fails its run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - First failure
+   * - ``COV_SAT`` clear acts at the second core edge of its strobe
+     - ``saturation``
+     - set 1 edge after the W1C's accept edge, read 0
+   * - Core reset leaves ``COV_SAT`` set
+     - ``saturation``
+     - ``STATUS`` read 4 after the core reset
+   * - Limit flag blind to ``0x80000000`` in the real part
+     - ``saturation``
+     - ``STATUS`` read 0 while entry (6, 7) was held
+   * - Negative saturation writes ``0x80000001``
+     - ``saturation``
+     - covariance entry 2 of the second slot
+   * - Wrapped ``2^32`` read as low
+     - ``saturation``
+     - covariance entry 21 of the second slot
+   * - ``FLOOR`` taken live instead of from the shadow
+     - ``floor``
+     - noise beat 0 of the first slot
+   * - Floor compare inclusive
+     - ``floor``
+     - noise beat 0 of the first slot
+
+Physical ECO size. The layout stage, run on a copy of the routed release
+layout with these patches, adds 248 cells for (b) and 174 for (a) on top of
+it, against a limit of 300 each. The first form of (b), with two extra bits
+in each sum and a select-based saturation, added 329.
+
+Not checked here: the unit benches in ``tests/unit`` were not run on the
+patched sources (the threshold-unit bench leaves the new ``floor`` input
+unconnected), nor were gate-level simulation, equivalence or timing, which
+belong to the layout stages.
