@@ -56,6 +56,110 @@ foreach inst [$block getInsts] {
 # pins change.
 remove_fillers
 global_route -start_incremental
+
+# Registers in and out, ahead of the update
+# Left to itself, the update hangs a new register on some clock net of the
+# same signal, often a trunk or tap net, and takes that net's wires off,
+# which moved the clocks of thousands of registers. So every new register
+# is made here first, on the clock net of a register that shares its clock
+# in the new netlist, and every register that goes leaves its clock net
+# here. The update then finds the clock nets as they should be.
+set target_flops [dict create]
+set stream [open $::env(ECO_TARGET_NETLIST)]
+set current ""
+while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*(sg13g2_sdf\w+)\s+\\?(\S+)} $line -> master name]} {
+        set current [list $master $name]
+    }
+    if {$current ne "" && [regexp {\.CLK\s*\(\s*\\?([^\s)]+)} $line -> clock]} {
+        lassign $current master name
+        dict set target_flops $name [list $master $clock]
+        set current ""
+    }
+}
+close $stream
+if {[dict size $target_flops] == 0} {
+    error "eco: no scan registers read from $::env(ECO_TARGET_NETLIST)"
+}
+set by_clock [dict create]
+dict for {name entry} $target_flops {
+    if {[$block findInst $name] ne "NULL"} {
+        dict lappend by_clock [lindex $entry 1] $name
+    }
+}
+
+proc with_net_free {net script} {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    uplevel 1 $script
+    $net setDoNotTouch $held
+}
+
+set gone 0
+foreach inst [$block getInsts] {
+    # The database escapes brackets in names, and the netlist does not
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]
+        && ![dict exists $target_flops [string map {\\ {}} [$inst getName]]]} {
+        set pin [$inst findITerm CLK]
+        if {[$pin getNet] ne "NULL"} {
+            with_net_free [$pin getNet] {$pin disconnect}
+        }
+        incr gone
+    }
+}
+set made 0
+dict for {name entry} $target_flops {
+    if {[$block findInst $name] ne "NULL"} {
+        continue
+    }
+    lassign $entry master_name clock
+    if {![dict exists $by_clock $clock]} {
+        error "eco: no register of the base shares the clock $clock of $name"
+    }
+    # The peer whose name shares the longest start, so the same unit
+    set peer_name ""
+    set shared -1
+    foreach candidate [dict get $by_clock $clock] {
+        set length 0
+        while {$length < [string length $name] && [string index $name $length] eq [string index $candidate $length]} {
+            incr length
+        }
+        if {$length > $shared} {
+            set peer_name $candidate
+            set shared $length
+        }
+    }
+    set peer [$block findInst $peer_name]
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] [string map {[ \\[ ] \\]} $name]]
+    set box [$peer getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    set net [[$peer findITerm CLK] getNet]
+    with_net_free $net {[$inst findITerm CLK] connect $net}
+    incr made
+}
+puts "eco: $made registers made on their clock nets, $gone taken off theirs, ahead of the update"
+
+# The update keeps the tree builder's and the repairs' cells, which are
+# marked as timing cells, and takes any other buffer that the new netlist
+# lacks for spare: it took out the axi_clk trunk and the delay cells ahead
+# of the taps. The flow's own clock cells (trunks, taps, delay cells, ECO
+# leaves, SRAM clock drivers) are marked the same way first.
+set marked 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [$inst getSourceType] eq "NONE"
+            && [regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+            $inst setSourceType TIMING
+            incr marked
+        }
+    }
+}
+puts "eco: $marked clock cells of the flow marked as timing cells"
 source $::env(ECO_NETLIST_TCL)
 puts "eco: netlist updated after [elapsed]"
 
@@ -104,7 +208,8 @@ proc clock_port {iterm} {
     return ""
 }
 
-# First cell above a clock net that is no buffer (a clock gate or the port)
+# First cell above a clock net that is no buffer or delay cell (a clock gate
+# or the port)
 proc clock_source {net} {
     for {set depth 0} {$depth < 40} {incr depth} {
         if {[llength [$net getBTerms]] > 0} {
@@ -115,7 +220,7 @@ proc clock_source {net} {
             return ""
         }
         set inst [$driver getInst]
-        if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
             return [$inst getName]
         }
         set net [[$inst findITerm A] getNet]

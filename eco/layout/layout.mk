@@ -9,10 +9,13 @@ ECO_MAX_ADDED ?= 300
 ECO_MAX_MOVED ?= 300
 
 # Repair aims at the flow's setup margin, which covers the gap between the
-# router's extraction and sign-off's, and at 0.03 ns of hold. The base meets
-# both everywhere, so only paths that the ECO touched are repaired.
+# router's extraction and sign-off's. Hold is repaired to 0 ns only: the
+# base's routed repair left every endpoint 0.05 ns clear, and the quick
+# extraction of an ECO round, a few percent off, put hundreds of them under
+# a margin of 0.03 ns, which then took 597 buffers for 8 endpoints that the
+# ECO had broken.
 ECO_SETUP_MARGIN ?= 0.3
-ECO_HOLD_MARGIN ?= 0.03
+ECO_HOLD_MARGIN ?= 0.0
 ECO_PHYSICAL_CELLS := sg13g2_fill_* sg13g2_decap_*
 
 # Stage rules: $(call eco_stage,NAME,BASE_FLOW_FOLDER)
@@ -49,7 +52,7 @@ $$(ECO_$(1)_RESULTS)/scan_order.txt: $$(ECO_$(1)_BASE)/results/6_final.odb eco/l
 
 $$(ECO_$(1)_RESULTS)/6_0_target.v: $$(ECO_$(1)_SYNTH)/$(DESIGN).v $$(ECO_$(1)_RESULTS)/scan_order.txt eco/layout/scan_netlist.tcl
 	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/scan_netlist.tcl) RUN_LOG_NAME_STEM=6_0_scan_netlist \
-	  ECO_SYNTH_NETLIST=$(abspath $$<) ECO_SCAN_ORDER=$$(ECO_$(1)_RESULTS)/scan_order.txt \
+	  ECO_SYNTH_NETLIST=$$(abspath $$<) ECO_SCAN_ORDER=$$(ECO_$(1)_RESULTS)/scan_order.txt \
 	  ECO_NEW_FLOPS=$$(ECO_$(1)_RESULTS)/new_flops.txt ECO_TARGET_NETLIST=$$@ > /dev/null \
 	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_scan_netlist.log; exit 1; }
 
@@ -57,7 +60,7 @@ $$(ECO_$(1)_RESULTS)/6_1_fill.odb: $$(ECO_$(1)_RESULTS)/6_0_target.v eco/layout/
 	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE_ODB=$$(ECO_$(1)_BASE)/results/6_final.odb ECO_BASE_SDC=$$(ECO_$(1)_BASE)/results/6_final.sdc \
 	  ECO_TARGET_NETLIST=$$< ECO_REPORT=$$(ECO_$(1)_REPORTS)/6_0_eco.rpt \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null \
 	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_eco.log; exit 1; }
 	cp $$(ECO_$(1)_BASE)/results/6_final.sdc $$(ECO_$(1)_RESULTS)/6_1_fill.sdc
 
@@ -102,3 +105,7 @@ endef
 
 $(eval $(call eco_stage,b,$(FLOW_WORK)))
 $(eval $(call eco_stage,ab,$(BUILD_DIR)/eco_b/flow))
+
+# ECO (a) starts from the database that the stage of ECO (b) writes
+$(ECO_b_RESULTS)/6_final.odb $(ECO_b_RESULTS)/6_final.def: $(ECO_b_RESULTS)/6_final.gds
+	test -f $@
