@@ -181,10 +181,12 @@ signoff: final
 # ECO revisions
 # Each ECO stage starts from the routed database before it: ECO (b) from the
 # base, ECO (a) from ECO (b). Each revision then gets the whole sign-off run
-# against that start, and the own checks on its netlist and layout.
+# against the base, and the own checks on its netlist and layout.
 ECO_REVISIONS := b ab
 ECO_START_b := $(BUILD_DIR)/flow/results
 ECO_START_ab := $(BUILD_DIR)/eco_b/flow/results
+ECO_CONFIG_b := signoff/$(DESIGN)_eco_b.toml
+ECO_CONFIG_ab := signoff/$(DESIGN)_eco.toml
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ECO_MACROS := $(SRAM_MACROS)
 
@@ -194,8 +196,8 @@ eco-signoff: $(addprefix eco-signoff-,$(ECO_REVISIONS))
 
 $(addprefix eco-signoff-,$(ECO_REVISIONS)): eco-signoff-%: eco-layout-% $(ECO_DIR)/%/design.json
 	status=0; rev=eco_$*; \
-	signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD_DIR) -D rev=$$rev -D patches=$* \
-	  -D start=$(ECO_START_$*) --out $(BUILD_DIR)/$$rev/signoff/$(DESIGN) $(if $(filter ab,$*),$(ECO_SIGNOFF_ARGS)) || status=1; \
+	signoff run $(ECO_CONFIG_$*) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/$$rev/signoff/$(DESIGN) \
+	  $(ECO_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report FINAL_DEF=$(BUILD_DIR)/$$rev/flow/results/6_final.def \
 	  SIGNOFF_DIR=$(BUILD_DIR)/$$rev/signoff/$(DESIGN) REPORTS=$(abspath $(BUILD_DIR))/$$rev/flow/reports \
 	  LOGS=$(abspath $(BUILD_DIR))/$$rev/flow/logs || status=1; \

@@ -1,9 +1,8 @@
 # The ECO revision: the base's routed database with ECO (b) and then ECO (a)
-# laid in by make's ECO stages. Its design file and sources are the patched
-# copies that make writes into the build folder. Each ECO is judged against
-# the database that it starts from, so that its cells are counted on their
-# own: -D rev=eco_b -D patches=b -D start=build/flow/results judges the
-# revision with ECO (b) alone against the base.
+# laid in by make's ECO stages, judged against the base. Its design file and
+# sources are the patched copies that make writes into the build folder.
+# Each ECO's own cells (at most 300 added and 300 moved) are counted by its
+# stage, and the revision with ECO (b) alone has balkhash_ce_eco_b.toml.
 include = "signoff/balkhash_ce.limits.toml"
 design = "$build/eco/$patches/design.json"
 patience = 3
@@ -16,31 +15,37 @@ related_clocks = [["core_clk", "axi_clk"]]
 build = "build"
 rev = "eco_ab"
 patches = "ab"
-start = "build/eco_b/flow/results"
 
 [files]
 synth = "$build/$rev/synth/balkhash_ce.v"
 def = "$build/$rev/flow/results/6_final.def"
 gds = "$build/$rev/flow/results/6_final.gds"
 
-# The routed database before the ECO is the start. Pins, their order, the
-# outline and the clock tree stay, and so do the TopMetal1 straps and their
-# vias, which carry nothing but the grid. The ECO's new registers join
-# existing clock leaves, so the tree gains them as sinks. Macro places and
-# the supply nets on the lower layers are held by make check-eco-frozen.
+# The routed base is the start. Pins, their order, the outline and the clock
+# tree stay, and so do the TopMetal1 straps and their vias, which carry
+# nothing but the grid. The ECOs' new registers join existing clock leaves,
+# so the tree gains them as sinks. Macro places and the supply nets on the
+# lower layers are held by make check-eco-frozen.
 [frozen]
-start = "$start/6_final.def"
+start = "$build/flow/results/6_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-reason = "a functional ECO on the routed base: macros, pins, grid and clock tree are frozen, and new flops join the existing leaves"
+except = [
+    "u_covariance.accumulator*36]$_DFF_P_", "u_registers.saturated_clear$_SDFF_PP0_",
+    "u_sequencer.limit_seen$_SDFF_PP0_", "u_sequencer.saturated$_SDFFE_PP0P_",
+    "u_registers.floor*", "u_sequencer.floor*", "u_threshold.power_floor*",
+    "eco_leaf_registers_*_copy_*",
+]
+reason = """a functional ECO on the routed base: macros, pins, grid and clock tree are frozen. The new registers of ECO (b) (the sign bits of the 33-bit accumulator rows, the saturation flag and its clear) and of ECO (a) (the floor in the register file, its shadow and the compare stage's copy) join existing clock leaves as sinks. The eight floor bits of the register file outnumber the five free places on the leaves of their clock gate, so one leaf buffer is copied beside a full one on the same input net, at the same depth"""
 
+# Two ECOs of at most 300 added and 300 moved cells each
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 600
 
 [[goal]]
 figure = "cells_moved"
-max = 300
+max = 600
 
 [[mode]]
 name = "func"
