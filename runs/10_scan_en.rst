@@ -147,3 +147,25 @@ so the chip's own delay from the tester to ``scan_en`` and to ``core_clk``,
 and any skew between the two, come on top. The three hold buffers at the
 input are the layout's choice and move with every rebuild, so the figures
 must be taken again on the final layout.
+
+Run 21
+------
+
+On run 21, the layout that the ECOs start from, the slow corner sets every
+figure again (worst of the scan flops and the clock gates, with the clock
+uncertainty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge of ``scan_en``
+     - Before the next clock edge
+     - After the clock edge before it
+   * - Falling, into capture
+     - 3.05 ns (clock gates; 2.86 ns for the flops)
+     - 1.53 ns
+   * - Rising, back to shift
+     - 3.08 ns
+     - 1.49 ns
+
+These are the figures that the specification and the integration notes give.

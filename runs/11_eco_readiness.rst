@@ -119,3 +119,38 @@ Only setup at the slow corner was measured. A free place counts fanout
 alone, not the drive of the leaf buffer nor the room to place a flop near
 it. The figures are from run 20 and must be taken again on the final
 layout.
+
+Run 21
+------
+
+On run 21, the layout that the ECOs start from (``make measure``), at the
+slow corner with sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Worst setup slack (ns)
+     - Free places up to 8
+     - Free places up to 6
+   * - Compare-and-zero
+     - +2.346 (0.5 required, met)
+     - 92
+     - 50
+   * - Covariance accumulators
+     - +1.046
+     - 448
+     - 192
+   * - Shadow registers
+     - +2.712
+     - 14
+     - 8
+   * - AXI register file
+     - +0.497 (from ``s_axi_wvalid``)
+     - 310
+     - 144
+
+No ECO leaf has a tree below it on this layout, because the tree builder
+now works only below the taps and gates. The leaves of the register file's
+control gate have five free places, fewer than ECO (a)'s eight floor bits,
+so ECO (a) copies one leaf buffer (runs, the ECO stage record).

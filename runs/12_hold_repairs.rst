@@ -209,3 +209,48 @@ buffer. A buffer that serves several endpoints is sorted by the worst one.
 The removal check ran on placement estimates, not on routed wires, because
 the routed parasitics do not fit the nets once the buffers are gone. Why the
 routed repair buffers so many paths that have room stays open.
+
+Run 21
+------
+
+On run 21, the trunk layout that the ECOs start from, the same report
+(``make measure BUILD_DIR=...``) gives 2,799, 1,749 and 1,407 hold buffers at
+the clock tree, global route and routed steps (36,771, 16,018 and
+10,295 um2). The routed repair now works to 0.05 ns (flow/config.mk), which
+took the routed count from 2,201 to 1,407. By endpoint pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Clock tree
+     - Global route
+     - Routed
+   * - Register ``SCD`` (scan shift)
+     - 1,214
+     - 911
+     - 1,159
+   * - Register ``D``
+     - 310
+     - 749
+     - 155
+   * - SRAM ``A_DIN``, ``A_ADDR`` and controls
+     - 1,200
+     - 32
+     - 23
+   * - Output ports
+     - 73
+     - 55
+     - 70
+
+Crossings between the clocks took 6, 122 and 0 buffers, so with the trunks
+balanced the crossing repairs are nearly gone. The scan shift paths are the
+largest class at every step. They are timed with hold in the flow because
+``flow/flow.sdc`` leaves ``scan_en`` free, and sign-off's shift mode holds
+them to 0.05 ns of uncertainty too. The clock tree step's margin of 0.1 ns
+stays, because the SRAM data inputs need it (1,200 buffers there, review
+note N4). The extra 0.25 ns on ``axi_clk`` hold checks stays too, with the
+reason given in tools/README.rst (the router credits the source latency
+window back as common-path pessimism, and sign-off does not); it accounts
+for 434, 236 and 24 buffers on ``axi_clk`` paths. The global route step's
+1,749 buffers, against run 20's 551, are not explained.
