@@ -47,3 +47,19 @@ and are not kept in the repository.
    * - Reference model tests (``tests/model/test_model.py``)
      - Five changes to the model's arithmetic
      - failures in each case
+   * - Supply feed points (``make check-power-sources``)
+     - ``flow/pdn.tcl`` with the TopMetal1 pitch changed from 75.6 to 75.0 um,
+       against run 20's DEF and the committed configuration
+     - the configuration and the routed straps reported as differing, exit 1
+   * - Clock tree comparison (``scripts/clock_tree_digest.py``)
+     - The routed DEFs of runs 19 and 20
+     - ``the trees differ in 44163 lines``, exit 1
+   * - Macros and supply nets of an ECO (``make check-eco-frozen``)
+     - An ECO DEF with one SRAM moved by 0.48 um; then one with a
+       TopMetal1 strap of ``VDD`` moved
+     - ``FAIL macro u_slice0.u_recon.u_macro ...``, then ``FAIL supply net
+       VDD: 2 wiring statements differ``, exit 1 on each
+   * - ECO skew against the base (``make check-eco-skew``)
+     - Run 20's clock report as the base against run 21's as the ECO, where
+       run 21 is worse at every corner; then an empty ECO report
+     - exit 1 on each
