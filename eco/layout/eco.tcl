@@ -542,6 +542,58 @@ foreach flop $new_flops {
     lappend chained $flop
 }
 
+# Long nets of new cells
+# A new cell goes to the middle of its nets, which for a cell between two
+# units can leave a weak gate driving a millimetre of wire: ECO (b) once had
+# a 2.6 ns edge into a sequencer register, which the router's repair did not
+# see. A buffer beside the driver takes every net of a new cell that reaches
+# more than 300 um.
+set long_reach [expr {300 * $dbu}]
+set buffer_master [$db findMaster sg13g2_buf_8]
+set long_nets 0
+foreach inst $movable {
+    if {[dict exists $base_cells [$inst getName]]} {
+        continue
+    }
+    set output [output_of $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set net [$output getNet]
+    set here [centre $inst]
+    set farthest 0
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $output} {
+            set farthest [expr {max($farthest, [distance [centre [$iterm getInst]] $here])}]
+        }
+    }
+    if {$farthest <= $long_reach} {
+        continue
+    }
+    set name "eco_drive_$long_nets"
+    while {[$block findInst $name] ne "NULL"} {
+        incr long_nets
+        set name "eco_drive_$long_nets"
+    }
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set driven [odb::dbNet_create $block "${name}_net"]
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $output} {
+            $iterm disconnect
+            $iterm connect $driven
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    $buffer setLocation [lindex $here 0] [lindex $here 1]
+    $buffer setPlacementStatus PLACED
+    lappend movable $buffer
+    dict set touched [$net getName] 1
+    dict set touched [$driven getName] 1
+    incr long_nets
+}
+puts $report "long nets: $long_nets buffers beside their new drivers"
+
 # Placement
 # Only the new and resized cells move. Every other cell is locked while the
 # detailed placer legalizes them, and gets its own status back after.
