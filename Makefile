@@ -192,13 +192,18 @@ ECO_MACROS := $(SRAM_MACROS)
 
 .PHONY: eco-signoff $(addprefix eco-signoff-,$(ECO_REVISIONS)) check-eco-frozen release-views
 
-eco-signoff: $(addprefix eco-signoff-,$(ECO_REVISIONS))
+eco-signoff:
+	status=0; \
+	for revision in $(ECO_REVISIONS); do \
+	  $(MAKE) --no-print-directory eco-signoff-$$revision || status=1; \
+	done; \
+	exit $$status
 
 $(addprefix eco-signoff-,$(ECO_REVISIONS)): eco-signoff-%: eco-layout-% $(ECO_DIR)/%/design.json
 	status=0; rev=eco_$*; \
 	signoff run $(ECO_CONFIG_$*) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/$$rev/signoff/$(DESIGN) \
 	  $(ECO_SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory clock-report FINAL_DEF=$(BUILD_DIR)/$$rev/flow/results/6_final.def \
+	$(MAKE) --no-print-directory clock-report CLOCK_LEAF_LIMIT=8 FINAL_DEF=$(BUILD_DIR)/$$rev/flow/results/6_final.def \
 	  SIGNOFF_DIR=$(BUILD_DIR)/$$rev/signoff/$(DESIGN) REPORTS=$(abspath $(BUILD_DIR))/$$rev/flow/reports \
 	  LOGS=$(abspath $(BUILD_DIR))/$$rev/flow/logs || status=1; \
 	$(MAKE) --no-print-directory check-eco-skew ECO_REPORT=$(BUILD_DIR)/$$rev/flow/reports/clock_report.txt || status=1; \

@@ -6,7 +6,9 @@ set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set skew_limit 0.150
 set fanout_limit 8
-set eco_limit 6
+# ECO leaves hold at most six sinks on the base, and the kit's eight once an
+# ECO has hung its registers on them
+set eco_limit [expr {[info exists ::env(CLOCK_LEAF_LIMIT)] ? $::env(CLOCK_LEAF_LIMIT) : 6}]
 set eco_regions {
     registers {u_registers.*}
     shadow {u_sequencer.ksel* u_sequencer.alpha*}
