@@ -153,3 +153,53 @@ the base. The release base comes from a new run with a new clock tree, so
 the figures above must be measured again on it. A removed register that the
 base constraints name as a reference pin would stop the stage when it reads
 them, and the stage refuses a patch that changes the constraints.
+
+On the trunk base (run 21)
+--------------------------
+
+The stages were then run on run 21, whose clock tree the flow builds from
+trunks, taps and delay cells of its own. Three more causes showed, all in
+the netlist update, and the stage now works round each:
+
+* The update took the flow's trunk, tap and delay cells for spare buffers,
+  because only the cells of the tree builder and the repairs are marked as
+  timing cells, and removed the ``axi_clk`` trunk and the delay chains ahead
+  of eight taps. Where they were ``dont_touch`` it stopped instead. The
+  stage marks the flow's clock cells as timing cells first.
+* It hung new registers on trunk and tap nets and took their wires off.
+  Rerouted, those nets moved the clocks of thousands of registers, and the
+  repair then put in 545 hold buffers for ECO (a) and 3,784 for ECO (b). The
+  stage now makes every new register before the update, on the clock leaf
+  of a register that shares its clock in the new netlist, under the
+  database's escaped name.
+* A new ``nor3_1`` between the covariance unit and the sequencer drove
+  1,050 um of wire, a 2.6 ns edge that left sign-off's setup at -0.19 ns,
+  while the router's repair saw +0.37 ns. A buffer now goes beside every new
+  driver whose net reaches over 300 um (36 for ECO (b), 71 for ECO (a)).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO (b)
+     - ECO (a), on ECO (b)
+   * - Cells added / removed / resized / moved
+     - 284 / 2 / 0 / 1
+     - 191 / 5 / 3 / 1
+   * - Setup WNS, slow, router extraction (ns)
+     - +0.304
+     - +0.316
+   * - Hold WNS, fast, router extraction (ns)
+     - +0.037
+     - +0.023
+   * - Sign-off slack, setup and hold (ns)
+     - +0.135, +0.086
+     - +0.151, +0.087
+
+These are the trial runs on run 21's database (``make eco-layout-b`` and
+``eco-layout-ab`` with ``BUILD_DIR`` at that build, then
+``signoff run ... --only slack,electrical``); the release run (run 22,
+``14_release.rst``) repeats them from a clean checkout. Both netlists were
+proved equal to their RTL and all 16 chains flushed. ECO (a)'s eight floor
+bits still need the one copied leaf buffer described above, which the
+sign-off configuration lists under ``[frozen]`` with its reason.
