@@ -182,12 +182,31 @@ all. Without a plusarg all twelve runs pass, and each fault fails its run:
      - ``floor``
      - noise beat 0 of the first slot
 
-Physical ECO size. The layout stage, run on a copy of the routed release
-layout with these patches, adds 248 cells for (b) and 174 for (a) on top of
+Physical ECO size. The layout stage, run on a copy of run 20's routed
+layout with these patches, added 248 cells for (b) and 174 for (a) on top of
 it, against a limit of 300 each. The first form of (b), with two extra bits
-in each sum and a select-based saturation, added 329.
+in each sum and a select-based saturation, added 329. On the trunk base of
+run 21 it adds 284 and 191, with the long-net buffers of the stage.
 
-Not checked here: the unit benches in ``tests/unit`` were not run on the
-patched sources (the threshold-unit bench leaves the new ``floor`` input
-unconnected), nor were gate-level simulation, equivalence or timing, which
-belong to the layout stages.
+Layout stages and sign-off
+--------------------------
+
+``eco/layout/layout.mk`` lays each ECO into the routed database before it:
+``make eco-layout-b`` from the base and ``make eco-layout-ab`` from the
+result of (b), each into ``build/eco_b`` or ``build/eco_ab`` with the base's
+file names. A stage synthesizes the patched sources, updates the routed
+netlist in place, places the new cells with every other cell locked, routes
+only the nets that changed, repairs the timing it broke and fills. It then
+counts added and moved cells against its start (at most 300 each), compares
+timing, traces and flushes the chains and proves the ECO netlist equal to
+its RTL. ``make eco-signoff`` runs sign-off on each revision
+(``signoff/balkhash_ce_eco_b.toml`` and ``signoff/balkhash_ce_eco.toml``,
+both judged against the base with ``[frozen]``) and the own checks: the
+clock report, the ECO's skew against the base's, macros and supply nets
+against the base, and the four-state reset check. ``runs/09_eco_layout.rst``
+records the stages and ``runs/14_release.rst`` the release.
+
+Not checked: the unit benches in ``tests/unit`` were not run on the patched
+sources (the threshold-unit bench leaves the new ``floor`` input
+unconnected). Gate-level simulation, equivalence and timing belong to the
+layout stages and the revisions' sign-off runs.
