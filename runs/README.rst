@@ -178,6 +178,26 @@ over by run 17, and only its skew was kept.
      - 1,686,900
      - 182
      - ``07_release_final.rst``
+   * - 21
+     - GDS, sign-off (clock trunks; the ECOs' base)
+     - +0.445
+     - 0
+     - +0.086
+     - 2
+     - 0
+     - 1,761,543
+     - 186
+     - ``13_clock_trunk.rst``
+   * - 22
+     - GDS, sign-off (release 1.0: base, ECO (b), ECO (b) and (a))
+     - +0.445
+     - 0
+     - +0.086
+     - 2
+     - 0
+     - 1,761,543
+     - 186
+     - ``14_release.rst``
 
 The flow's hold figures include a 0.25 ns pad on ``axi_clk`` checks that
 sign-off does not ask for (``01_first_route.rst``), so a small negative value
@@ -197,4 +217,7 @@ Other records
 * ``10_scan_en.rst``: the ``scan_en`` window at every scan flop of run 20.
 * ``11_eco_readiness.rst``: slack into the ECO regions and free leaf places
   on run 20.
-* ``12_hold_repairs.rst``: run 20's hold buffers by stage and path class.
+* ``12_hold_repairs.rst``: run 20's hold buffers by stage and path class,
+  and run 21's.
+* ``09_eco_layout.rst``: the ECO stages, first on a copy of run 20 and then
+  on run 21.
