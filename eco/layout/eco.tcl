@@ -252,53 +252,61 @@ foreach inst $movable {
     }
     dict set pulls $inst $nets
 }
-for {set round 0} {$round < 20} {incr round} {
-    dict for {inst nets} $pulls {
-        if {[llength $nets] == 0} {
-            continue
-        }
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach net $nets {
-            set net_x 0.0
-            set net_y 0.0
-            set count 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm getInst] ne $inst} {
-                    lassign [centre [$iterm getInst]] x y
-                    set net_x [expr {$net_x + $x}]
-                    set net_y [expr {$net_y + $y}]
+
+proc pull_to_nets {pulls core} {
+    for {set round 0} {$round < 20} {incr round} {
+        dict for {inst nets} $pulls {
+            if {[llength $nets] == 0} {
+                continue
+            }
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach net $nets {
+                set net_x 0.0
+                set net_y 0.0
+                set count 0
+                foreach iterm [$net getITerms] {
+                    if {[$iterm getInst] ne $inst} {
+                        lassign [centre [$iterm getInst]] x y
+                        set net_x [expr {$net_x + $x}]
+                        set net_y [expr {$net_y + $y}]
+                        incr count
+                    }
+                }
+                foreach bterm [$net getBTerms] {
+                    set box [$bterm getBBox]
+                    set net_x [expr {$net_x + ([$box xMin] + [$box xMax]) / 2}]
+                    set net_y [expr {$net_y + ([$box yMin] + [$box yMax]) / 2}]
                     incr count
                 }
+                if {$count > 0} {
+                    set sum_x [expr {$sum_x + $net_x / $count}]
+                    set sum_y [expr {$sum_y + $net_y / $count}]
+                }
             }
-            foreach bterm [$net getBTerms] {
-                set box [$bterm getBBox]
-                set net_x [expr {$net_x + ([$box xMin] + [$box xMax]) / 2}]
-                set net_y [expr {$net_y + ([$box yMin] + [$box yMax]) / 2}]
-                incr count
-            }
-            if {$count > 0} {
-                set sum_x [expr {$sum_x + $net_x / $count}]
-                set sum_y [expr {$sum_y + $net_y / $count}]
-            }
+            set box [$inst getBBox]
+            set x [expr {round($sum_x / [llength $nets]) - ([$box xMax] - [$box xMin]) / 2}]
+            set y [expr {round($sum_y / [llength $nets]) - ([$box yMax] - [$box yMin]) / 2}]
+            set x [expr {min(max($x, [$core xMin]), [$core xMax] - ([$box xMax] - [$box xMin]))}]
+            set y [expr {min(max($y, [$core yMin]), [$core yMax] - ([$box yMax] - [$box yMin]))}]
+            $inst setLocation $x $y
         }
-        set box [$inst getBBox]
-        set x [expr {round($sum_x / [llength $nets]) - ([$box xMax] - [$box xMin]) / 2}]
-        set y [expr {round($sum_y / [llength $nets]) - ([$box yMax] - [$box yMin]) / 2}]
-        set x [expr {min(max($x, [$core xMin]), [$core xMax] - ([$box xMax] - [$box xMin]))}]
-        set y [expr {min(max($y, [$core yMin]), [$core yMax] - ([$box yMax] - [$box yMin]))}]
-        $inst setLocation $x $y
     }
 }
 
+pull_to_nets $pulls $core
+
 # Clock leaves
-# A new flop goes on the nearest ECO leaf of its own clock source that
-# drives fewer than eight sinks, the fanout limit of the kit. Where no such
-# leaf lies within reach, which happens to flops outside the ECO regions, it
-# goes on the nearest leaf of the tree with room. Where that is far too, or
-# every leaf of its clock is full, the nearest leaf buffer is copied beside
-# it on the same input net, so that the copy sits at the same depth of the
-# tree. The tree never gets a level more.
+# A new register joins a leaf of its own clock source that drives fewer than
+# eight sinks, the kit's fanout limit, and lies within 100 um of the
+# register's place among its data nets: an ECO leaf first, else any leaf of
+# the tree. It is then placed beside that leaf, because its data nets can take
+# a buffer and its clock pin cannot. A leaf 150 um from its register once gave
+# a 155 ps clock edge at the typical corner. Where no leaf with room lies
+# within reach, the nearest leaf buffer whose input net has room is copied
+# beside the register, on that same input net, so that the copy sits at the
+# same depth of the tree and later registers nearby join it. The tree never
+# gets a level more.
 set leaf_limit 8
 set leaf_reach [expr {100 * $dbu}]
 set leaves [dict create]
@@ -317,7 +325,7 @@ foreach inst [$block getInsts] {
     }
     set buffer [$driver getInst]
     if {[regexp {^sg13g2_buf_\d+$} [[$buffer getMaster] getName]]} {
-        dict set leaves [$net getName] [list $buffer [clock_source $net] [string match *eco_leaf_* [$buffer getName]]]
+        dict set leaves [$net getName] [list $buffer [clock_source $net] [string match *eco_leaf_* [$buffer getName]] $buffer]
     }
 }
 
@@ -331,21 +339,24 @@ foreach flop $new_flops {
     set clock_pin [$flop findITerm CLK]
     set current [$clock_pin getNet]
     set source [clock_source $current]
-    foreach kind {eco tree full} {
+    foreach kind {eco tree copy} {
         set nearest($kind) ""
         set nearest_distance($kind) 1e15
     }
     dict for {name leaf} $leaves {
-        lassign $leaf buffer leaf_source eco
+        lassign $leaf buffer leaf_source eco origin
         if {$leaf_source ne $source} {
             continue
         }
         set net [$block findNet $name]
         set others [expr {[sinks $net] - ($net eq $current ? 1 : 0)}]
         set here [distance [centre $buffer] [centre $flop]]
-        set kinds [expr {$others >= $leaf_limit ? {full} : $eco ? {eco tree} : {tree}}]
-        if {$kinds eq "full" && [sinks [[$buffer findITerm A] getNet]] >= $leaf_limit} {
-            continue
+        set kinds {}
+        if {$others < $leaf_limit} {
+            set kinds [expr {$eco ? {eco tree} : {tree}}]
+        }
+        if {[sinks [[$buffer findITerm A] getNet]] < $leaf_limit} {
+            lappend kinds copy
         }
         foreach kind $kinds {
             if {$here < $nearest_distance($kind)} {
@@ -356,32 +367,34 @@ foreach flop $new_flops {
     }
     if {$nearest_distance(eco) <= $leaf_reach} {
         set kind eco
-    } elseif {$nearest_distance(tree) <= 2 * $leaf_reach || ($nearest(tree) ne "" && $nearest(full) eq "")} {
+    } elseif {$nearest_distance(tree) <= $leaf_reach} {
         set kind tree
-    } elseif {$nearest(full) ne ""} {
-        set kind full
+    } elseif {$nearest(copy) ne ""} {
+        set kind copy
     } else {
         error "eco: no clock leaf of $source has room for [$flop getName], nor one to copy"
     }
     set leaf_net [$block findNet $nearest($kind)]
-    lassign [dict get $leaves $nearest($kind)] buffer leaf_source eco
-    if {$kind eq "full"} {
-        while {[$block findInst "[$buffer getName]_copy_$copies"] ne "NULL"} {
+    lassign [dict get $leaves $nearest($kind)] buffer leaf_source eco origin
+    set from_data [expr {$nearest_distance($kind) / double($dbu)}]
+    if {$kind eq "copy"} {
+        while {[$block findInst "[$origin getName]_copy_$copies"] ne "NULL"} {
             incr copies
         }
-        set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_copy_$copies"]
-        set copy_net [odb::dbNet_create $block "[$buffer getName]_copy_${copies}_clock"]
+        set copy [odb::dbInst_create $block [$origin getMaster] "[$origin getName]_copy_$copies"]
+        set copy_net [odb::dbNet_create $block "[$origin getName]_copy_${copies}_clock"]
         $copy_net setSigType CLOCK
         [$copy findITerm A] connect [[$buffer findITerm A] getNet]
         [$copy findITerm X] connect $copy_net
         $copy setLocation [[$flop getBBox] xMin] [[$flop getBBox] yMin]
         $copy setPlacementStatus PLACED
         dict set touched [[[$buffer findITerm A] getNet] getName] 1
-        dict set leaves [$copy_net getName] [list $copy $source $eco]
+        dict set leaves [$copy_net getName] [list $copy $source $eco $origin]
         lappend movable $copy
         incr copies
         set leaf_net $copy_net
         set buffer $copy
+        set from_data 0.0
     }
     if {$current ne $leaf_net} {
         dict set touched [$current getName] 1
@@ -389,10 +402,20 @@ foreach flop $new_flops {
         $clock_pin connect $leaf_net
     }
     dict set touched [$leaf_net getName] 1
-    puts $report [format "clock %s on %s (%s), %d sinks, %.1f um away" [$flop getName] [$buffer getName] \
-                      [expr {$kind eq "full" ? "new copy of a leaf" : $eco ? "ECO leaf" : "tree leaf"}] \
-                      [sinks $leaf_net] [expr {$nearest_distance($kind) / double($dbu)}]]
+    set box [$buffer getBBox]
+    $flop setLocation [$box xMin] [$box yMin]
+    puts $report [format "clock %s on %s (%s), %d sinks, %.1f um from its data nets" [$flop getName] [$buffer getName] \
+                      [expr {$kind eq "copy" ? "new copy of a leaf" : $eco ? "ECO leaf" : "tree leaf"}] \
+                      [sinks $leaf_net] $from_data]
 }
+
+# The rest of the new logic follows the registers to their leaves
+dict for {inst nets} $pulls {
+    if {$inst in $new_flops} {
+        dict unset pulls $inst
+    }
+}
+pull_to_nets $pulls $core
 
 # Scan enable
 # The update hangs the scan enable of a new flop on any net of the scan_en
@@ -610,6 +633,30 @@ dict for {name placement} $status {
 }
 check_placement
 puts "eco: [llength $movable] cells placed after [elapsed]"
+
+# Register to leaf distances
+# Each new register's clock pin is measured to the leaf that drives it, from
+# centre to centre along x and y, once the registers are legal.
+set leaf_limit_um [expr {[info exists ::env(ECO_LEAF_DISTANCE_UM)] ? $::env(ECO_LEAF_DISTANCE_UM) : 100}]
+set farthest 0.0
+set farthest_name ""
+foreach flop $new_flops {
+    set driver [[driver_of [[$flop findITerm CLK] getNet]] getInst]
+    set here [expr {[distance [centre $driver] [centre $flop]] / double($dbu)}]
+    puts $report [format "leaf distance %s from %s %.1f um" [$flop getName] [$driver getName] $here]
+    if {$here > $farthest} {
+        set farthest $here
+        set farthest_name [$flop getName]
+    }
+}
+set summary [format "largest register to leaf distance %.1f um (%s), %d registers, limit %s um" \
+                 $farthest $farthest_name [llength $new_flops] $leaf_limit_um]
+puts $report $summary
+puts "eco: $summary"
+if {[llength $new_flops] == 0 || $farthest > $leaf_limit_um} {
+    close $report
+    error "eco: a new register lies over $leaf_limit_um um from its clock leaf, or none was made"
+}
 
 # Routing
 foreach inst $movable {
