@@ -26,12 +26,11 @@ reset-xcheck: $(RESET_NETLIST)
 	  scripts/reset_xcheck.sh $(CHECKS_DIR)/reset_xcheck/netlist $(RESET_NETLIST) || status=1; \
 	exit $$status
 
-# Supply feed points in the sign-off configurations
+# Supply feed points in the sign-off configurations' shared part
 # They are generated from the outline, the grid script and the assumed
 # TopMetal2 pitch. The check also holds the routed TopMetal1 straps to the
 # plan where a routed DEF is given.
-POWER_CONFIGS := $(wildcard signoff/$(DESIGN)*.toml)
-POWER_CONFIGS := $(filter-out %.limits.toml,$(POWER_CONFIGS))
+POWER_CONFIGS := signoff/$(DESIGN).common.toml
 POWER_DEF ?=
 
 .PHONY: power-sources check-power-sources

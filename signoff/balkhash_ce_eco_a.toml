@@ -1,0 +1,41 @@
+# ECO (a) alone: the ECO revision judged against the routed database of ECO
+# (b), from which make's stage of ECO (a) starts, so that its own cells are
+# counted. balkhash_ce_eco.toml judges the same layout against the base.
+include = ["signoff/balkhash_ce.limits.toml", "signoff/balkhash_ce.common.toml"]
+design = "$build/eco/$patches/design.json"
+patience = 3
+
+# axi_clk is core_clk divided by two outside the block, 0 to 0.25 ns late
+related_clocks = [["core_clk", "axi_clk"]]
+
+# The build folder; a trial build elsewhere is judged with -D build=FOLDER
+[vars]
+build = "build"
+rev = "eco_ab"
+patches = "ab"
+
+[files]
+synth = "$build/$rev/synth/balkhash_ce.v"
+def = "$build/$rev/flow/results/6_final.def"
+gds = "$build/$rev/flow/results/6_final.gds"
+
+# The routed ECO (b) revision is the start, with the same keeps as the
+# revision's own configuration
+[frozen]
+start = "$build/eco_b/flow/results/6_final.def"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopMetal1", "TopVia1"]
+except = [
+    "u_registers.floor*", "u_sequencer.floor*", "u_threshold.power_floor*",
+    "eco_leaf_*_copy_*", "clkbuf_leaf_*_copy_*",
+]
+reason = """a functional ECO on the routed ECO (b) revision: macros, pins, grid and clock tree are frozen. The new registers of ECO (a) (the floor in the register file, its shadow and the compare stage's copy) join existing clock leaves within 100 um as sinks. Where no leaf with room lies that near, a leaf buffer is copied beside the new registers on the same input net, at the same depth of the tree"""
+
+# One ECO of at most 300 added and 300 moved cells
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 300
