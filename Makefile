@@ -161,48 +161,77 @@ check-final:
 	  --lef $(LAYOUT_LEFS) --outline $(FLOW_WORK)/outline.mk
 
 # Sign-off
-# Every stage is rebuilt where its inputs changed, then the whole sign-off
-# run and the own checks, which all run even when one fails. The sign-off
-# reports go beside the layout they judge (SIGNOFF_ARGS=--record for a
-# recorded run).
+# Every stage is rebuilt where its inputs changed. The ECO stages take a
+# minute each, so both revisions are laid before the sign-off runs, which
+# then go side by side, one for each configuration, and all the own checks
+# run even when one fails. The sign-off reports go beside the layout they
+# judge (SIGNOFF_ARGS=--record for a recorded run).
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CONFIGS := base eco_b eco_ab eco_a
 
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-layout-b eco-layout-ab $(ECO_DIR)/b/design.json $(ECO_DIR)/ab/design.json || status=1; \
+	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_CONFIGS)) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-compare-report || status=1; \
 	$(MAKE) --no-print-directory release-views || status=1; \
 	exit $$status
 
-# ECO revisions
+# One sign-off run for each configuration
+# The base and the two revisions each get the whole run. ECO (a)'s layout is
+# judged twice: against the base (balkhash_ce_eco) and against ECO (b)'s
+# database, which counts ECO (a)'s own cells (balkhash_ce_eco_a).
+SIGNOFF_CONFIG_base := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG_eco_b := signoff/$(DESIGN)_eco_b.toml
+SIGNOFF_CONFIG_eco_ab := signoff/$(DESIGN)_eco.toml
+SIGNOFF_CONFIG_eco_a := signoff/$(DESIGN)_eco_a.toml
+SIGNOFF_OUT_base := $(SIGNOFF_DIR)
+SIGNOFF_OUT_eco_b := $(BUILD_DIR)/eco_b/signoff/$(DESIGN)
+SIGNOFF_OUT_eco_ab := $(BUILD_DIR)/eco_ab/signoff/$(DESIGN)
+SIGNOFF_OUT_eco_a := $(BUILD_DIR)/eco_ab/signoff/$(DESIGN)_eco_a
+
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) release-bars
+
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
+	signoff run $(SIGNOFF_CONFIG_$*) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT_$*) $(SIGNOFF_ARGS) \
+	  > $(BUILD_DIR)/signoff_$*.log 2>&1; status=$$?; tail -4 $(BUILD_DIR)/signoff_$*.log; exit $$status
+
+# The release bars on every configuration, after make signoff
+RELEASE_BARS_DIR := $(BUILD_DIR)/release_bars
+
+release-bars:
+	mkdir -p $(RELEASE_BARS_DIR)
+	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_CONFIGS)) $(addprefix release-bars-,$(SIGNOFF_CONFIGS))
+
+release-bars-%:
+	signoff run $(SIGNOFF_CONFIG_$*) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_BARS_DIR)/$* \
+	  > $(RELEASE_BARS_DIR)/$*.log 2>&1; status=$$?; tail -4 $(RELEASE_BARS_DIR)/$*.log; exit $$status
+
+# Own checks of the ECO revisions
 # Each ECO stage starts from the routed database before it: ECO (b) from the
-# base, ECO (a) from ECO (b). Each revision then gets the whole sign-off run
-# against the base, and the own checks on its netlist and layout.
+# base, ECO (a) from ECO (b).
 ECO_REVISIONS := b ab
 ECO_START_b := $(BUILD_DIR)/flow/results
 ECO_START_ab := $(BUILD_DIR)/eco_b/flow/results
-ECO_CONFIG_b := signoff/$(DESIGN)_eco_b.toml
-ECO_CONFIG_ab := signoff/$(DESIGN)_eco.toml
-ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ECO_MACROS := $(SRAM_MACROS)
 
-.PHONY: eco-signoff $(addprefix eco-signoff-,$(ECO_REVISIONS)) check-eco-frozen release-views
+.PHONY: eco-checks $(addprefix eco-checks-,$(ECO_REVISIONS)) check-eco-frozen eco-compare-report release-views
 
-eco-signoff:
+eco-checks:
 	status=0; \
 	for revision in $(ECO_REVISIONS); do \
-	  $(MAKE) --no-print-directory eco-signoff-$$revision || status=1; \
+	  $(MAKE) --no-print-directory eco-checks-$$revision || status=1; \
 	done; \
 	exit $$status
 
-$(addprefix eco-signoff-,$(ECO_REVISIONS)): eco-signoff-%: eco-layout-% $(ECO_DIR)/%/design.json
+$(addprefix eco-checks-,$(ECO_REVISIONS)): eco-checks-%: eco-layout-% $(ECO_DIR)/%/design.json
 	status=0; rev=eco_$*; \
-	signoff run $(ECO_CONFIG_$*) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/$$rev/signoff/$(DESIGN) \
-	  $(ECO_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_LEAF_LIMIT=8 FINAL_DEF=$(BUILD_DIR)/$$rev/flow/results/6_final.def \
 	  SIGNOFF_DIR=$(BUILD_DIR)/$$rev/signoff/$(DESIGN) REPORTS=$(abspath $(BUILD_DIR))/$$rev/flow/reports \
 	  LOGS=$(abspath $(BUILD_DIR))/$$rev/flow/logs || status=1; \
@@ -224,6 +253,12 @@ check-eco-skew:
 	  value = substr($$0, RSTART + 5, RLENGTH - 5); if (file == 1) base[key] = value; else if (key in base) { \
 	  seen++; printf "%s core_clk skew base %s ns, ECO %s ns\n", key, base[key], value; if (value > base[key] + 0.0005) worse++ } } \
 	  END {exit (seen == 0 || worse > 0)}' $(REPORTS)/clock_report.txt $(ECO_REPORT)
+
+# The compare-and-zero stage with ECO (a)'s floor compare in, func mode at
+# the slow corner on the revision's sign-off parasitics
+eco-compare-report:
+	$(MAKE) --no-print-directory eco-report ECO_REPORT_STAGE=after FINAL_DEF=$(BUILD_DIR)/eco_ab/flow/results/6_final.def \
+	  SPEF_slow=$(SIGNOFF_OUT_eco_ab)/parasitics/slow_1p08V_125C.spef MEASURE_DIR=$(BUILD_DIR)/eco_ab/measure
 
 # Hand-off views of every revision, and the stack trial on each
 RELEASE_RUN ?=
@@ -257,6 +292,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
 
 ci:
+	for config in $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_CONFIG_$(config))); do signoff validate $$config || exit 1; done
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES)
 	BUILD_DIR=$(BUILD_DIR)/smoke tests/unit/top/run.sh
 	$(MAKE) --no-print-directory ci-flow

@@ -196,14 +196,24 @@ Layout stages and sign-off
 result of (b), each into ``build/eco_b`` or ``build/eco_ab`` with the base's
 file names. A stage synthesizes the patched sources, updates the routed
 netlist in place, places the new cells with every other cell locked, routes
-only the nets that changed, repairs the timing it broke and fills. It then
-counts added and moved cells against its start (at most 300 each), compares
-timing, traces and flushes the chains and proves the ECO netlist equal to
-its RTL. ``make eco-signoff`` runs sign-off on each revision
-(``signoff/balkhash_ce_eco_b.toml`` and ``signoff/balkhash_ce_eco.toml``,
-both judged against the base with ``[frozen]``) and the own checks: the
-clock report, the ECO's skew against the base's, macros and supply nets
-against the base, and the four-state reset check. ``runs/09_eco_layout.rst``
+only the nets that changed, repairs the timing it broke and fills. Each new
+register joins a clock leaf of its own clock within 100 um of its data and
+is placed beside it, or a leaf buffer is copied beside it where no leaf with
+room is that near. The stage log and ``6_0_eco.rpt`` give every new
+register's distance to its leaf, and the stage fails above 100 um. It then
+compares timing, traces and flushes the chains and proves the ECO netlist
+equal to its RTL.
+
+Sign-off counts each ECO's cells. ``make signoff`` runs four
+configurations side by side: the base, ``balkhash_ce_eco_b`` (ECO (b)
+against the base), ``balkhash_ce_eco`` (both ECOs against the base, with the
+base's clock tree, pins and outline frozen) and ``balkhash_ce_eco_a`` (the
+same layout against ECO (b)'s database, which counts ECO (a) alone). Each
+ECO may add and move at most 300 cells. ``make eco-checks`` then runs the
+own checks on each revision: the clock report, the ECO's skew against the
+base's, macros and supply nets against the stage's start, and the
+four-state reset check. ``make eco-compare-report`` reports the
+compare-and-zero stage with the floor compare in. ``runs/09_eco_layout.rst``
 records the stages and ``runs/14_release.rst`` the release.
 
 Not checked: the unit benches in ``tests/unit`` were not run on the patched

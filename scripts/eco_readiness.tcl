@@ -23,6 +23,7 @@ set ::clock_tree_built 1
 read_sdc $::env(MEASURE_SDC)
 set_propagated_clock [all_clocks]
 
+set stage [expr {[info exists ::env(MEASURE_ECO_STAGE)] ? $::env(MEASURE_ECO_STAGE) : "before"}]
 set compare_margin 0.5
 set fanout_limit 8
 set eco_limit 6
@@ -103,6 +104,56 @@ foreach {region patterns} $regions {
         lappend failures [format "compare-and-zero slack %+.3f ns under the %.1f ns kept for the tap-floor change" \
                               $slack $compare_margin]
     }
+}
+
+# Cells on the data side of a path, from the startpoint's output to the endpoint
+# The path's pins run from the clock source, so counting starts at the
+# startpoint's output.
+proc logic_levels {end} {
+    set start [get_full_name [$end startpoint]]
+    set levels -1
+    foreach pin [[$end path] pins] {
+        if {$levels < 0} {
+            if {[get_full_name $pin] eq $start} {
+                set levels 0
+            }
+        } elseif {[get_property $pin direction] eq "output"} {
+            incr levels
+        }
+    }
+    return $levels
+}
+
+proc describe {label end} {
+    say [format "floor %-8s %+.3f ns  %s -> %s  %d logic levels" $label [expr {[$end slack] * 1e9}] \
+             [get_full_name [$end startpoint]] [get_full_name [$end pin]] [logic_levels $end]]
+}
+
+# Paths through the floor compare
+# ECO (a) feeds the copy of the floor in the compare stage into the
+# compare-and-zero logic, so the worst path out of those registers and the
+# worst path into the stage's registers are given, with their logic levels.
+if {$stage eq "after"} {
+    set floor [get_cells -quiet u_threshold.power_floor*]
+    if {[llength $floor] == 0} {
+        lappend failures "no u_threshold.power_floor registers: ECO (a) is not in this layout"
+    } else {
+        set ends [sta::find_timing_paths -from $floor -path_delay max -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends] == 0} {
+            lappend failures "no timed path out of the floor registers"
+        } else {
+            describe "from" [lindex $ends 0]
+        }
+        set compare [get_cells [lmap inst [dict get $members compare] {$inst getName}]]
+        set ends [sta::find_timing_paths -to $compare -path_delay max -group_path_count 1 -endpoint_path_count 1]
+        describe "into" [lindex $ends 0]
+    }
+    close $table
+    foreach failure $failures {
+        say "FAIL $failure"
+    }
+    close $report
+    exit [expr {[llength $failures] > 0}]
 }
 
 # Leaf buffers of each region

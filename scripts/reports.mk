@@ -25,13 +25,17 @@ scan-en-report:
 	done; \
 	exit $$status
 
-# Slack and free leaf places of the ECO regions, func mode at the slow corner
+# Slack and free leaf places of the ECO regions, func mode at the slow corner.
+# With ECO_REPORT_STAGE=after, on a revision with the ECOs in, the leaves are
+# full by design and the paths through ECO (a)'s floor compare are reported.
+ECO_REPORT_STAGE ?= before
+
 eco-report:
 	@mkdir -p $(MEASURE_DIR)
 	@$(MEASURE_INPUTS) MEASURE_LIBS="$(LIBS_slow)" MEASURE_SPEF=$(SPEF_slow) MEASURE_SDC=$(FUNC_SDC) \
-	  MEASURE_REPORT=$(MEASURE_DIR)/eco_readiness.txt \
-	  $(MEASURE_SESSION) scripts/eco_readiness.tcl > $(MEASURE_DIR)/eco_readiness.log 2>&1; status=$$?; \
-	  grep -E '^(FAIL|slack|leaves)' $(MEASURE_DIR)/eco_readiness.log; test $$status -eq 0
+	  MEASURE_ECO_STAGE=$(ECO_REPORT_STAGE) MEASURE_REPORT=$(MEASURE_DIR)/eco_$(ECO_REPORT_STAGE).txt \
+	  $(MEASURE_SESSION) scripts/eco_readiness.tcl > $(MEASURE_DIR)/eco_$(ECO_REPORT_STAGE).log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|slack|leaves|floor)' $(MEASURE_DIR)/eco_$(ECO_REPORT_STAGE).log; test $$status -eq 0
 
 # Hold buffers of each repair, by path class
 # Each stage database gives the buffers that stage added. Every buffer's

@@ -5,9 +5,6 @@
 
 include tools/eco.mk
 
-ECO_MAX_ADDED ?= 300
-ECO_MAX_MOVED ?= 300
-
 # Repair aims at the flow's setup margin, which covers the gap between the
 # router's extraction and sign-off's. Hold is repaired to 0 ns only: the
 # base's routed repair left every endpoint 0.05 ns clear, and the quick
@@ -16,7 +13,6 @@ ECO_MAX_MOVED ?= 300
 # ECO had broken.
 ECO_SETUP_MARGIN ?= 0.3
 ECO_HOLD_MARGIN ?= 0.0
-ECO_PHYSICAL_CELLS := sg13g2_fill_* sg13g2_decap_*
 
 # Stage rules: $(call eco_stage,NAME,BASE_FLOW_FOLDER)
 define eco_stage
@@ -33,8 +29,7 @@ ECO_$(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: eco-layout-$(1) eco-layout-$(1)-equiv eco-layout-$(1)-chains
 
-eco-layout-$(1): $$(ECO_$(1)_RESULTS)/6_final.gds $$(ECO_$(1)_REPORTS)/6_0_eco_changes.rpt \
-	  $$(ECO_$(1)_REPORTS)/6_0_eco_timing.txt eco-layout-$(1)-chains eco-layout-$(1)-equiv
+eco-layout-$(1): $$(ECO_$(1)_RESULTS)/6_final.gds $$(ECO_$(1)_REPORTS)/6_0_eco_timing.txt eco-layout-$(1)-chains eco-layout-$(1)-equiv
 
 $$(ECO_$(1)_SYNTH)/$(DESIGN).v: $$(ECO_$(1)_SOURCES)/.patched tools/synth.tcl
 	$$(call synthesize_eco,$$(ECO_$(1)_SOURCES),$$(ECO_$(1)_SYNTH))
@@ -68,12 +63,6 @@ $$(ECO_$(1)_RESULTS)/6_1_fill.odb: $$(ECO_$(1)_RESULTS)/6_0_target.v eco/layout/
 $$(ECO_$(1)_RESULTS)/6_final.gds: $$(ECO_$(1)_RESULTS)/6_1_fill.odb
 	$$(ECO_$(1)_ORFS) do-6_report do-gds
 	cp $$(ECO_$(1)_RESULTS)/6_1_fill.sdc $$(ECO_$(1)_RESULTS)/6_final.sdc
-
-$$(ECO_$(1)_REPORTS)/6_0_eco_changes.rpt: $$(ECO_$(1)_RESULTS)/6_final.gds eco/layout/count_changes.py
-	$(PYTHON) eco/layout/count_changes.py --base $$(ECO_$(1)_BASE)/results/6_final.def \
-	  --eco $$(ECO_$(1)_RESULTS)/6_final.def --physical $(foreach cell,$(ECO_PHYSICAL_CELLS),'$(cell)') \
-	  --max-added $(ECO_MAX_ADDED) --max-moved $(ECO_MAX_MOVED) --report $$@.new
-	mv $$@.new $$@
 
 $$(ECO_$(1)_REPORTS)/6_0_eco_timing.txt: $$(ECO_$(1)_RESULTS)/6_final.gds eco/layout/timing.tcl
 	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/timing.tcl) RUN_LOG_NAME_STEM=6_0_timing_base \
