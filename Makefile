@@ -109,9 +109,14 @@ ci-flow: $(FLOW_INPUTS)
 	  --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) --outline $(FLOW_WORK)/outline.mk
 	$(MAKE) --no-print-directory check-power-sources
 
-$(RESULTS)/3_3_place_gp.equiv.v: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/%.equiv.v: $(RESULTS)/%.odb
 	STAGE_ODB=$< STAGE_NETLIST=$@ $(PNR_EXE) -exit -no_init flow/write_netlist.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
+
+# The routed netlist against the RTL, as the ECO stages prove theirs
+.PHONY: final-equiv
+final-equiv: $(RESULTS)/6_final.equiv.v
+	$(call run_equivalence,$<)
 
 # Back end
 # The stock stages after placement: clock tree, routes, fill cells, the
@@ -178,6 +183,7 @@ signoff: final
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory final-equiv || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-compare-report || status=1; \
 	$(MAKE) --no-print-directory release-views || status=1; \
