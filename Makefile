@@ -184,6 +184,7 @@ signoff: final
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory final-equiv || status=1; \
+	$(MAKE) --no-print-directory power-groups || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-compare-report || status=1; \
 	$(MAKE) --no-print-directory release-views || status=1; \

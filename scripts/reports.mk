@@ -1,4 +1,4 @@
-# Measurements on a routed build: scan_en window, ECO readiness, hold repairs
+# Measurements on a routed build: scan_en window, ECO readiness, hold repairs, power by group
 
 MEASURE_DIR ?= $(BUILD_DIR)/measure
 MEASURE_THREADS ?= 2
@@ -76,3 +76,8 @@ hold-removal-check:
 	  MEASURE_TABLE=$(MEASURE_DIR)/hold_removal.tsv \
 	  $(MEASURE_SESSION) scripts/hold_repairs_removal.tcl > $(MEASURE_DIR)/hold_removal.log 2>&1; status=$$?; \
 	  tail -1 $(MEASURE_DIR)/hold_removal.log; test $$status -eq 0
+
+# Workload power at the typical corner by group, from sign-off's power table
+.PHONY: power-groups
+power-groups:
+	$(PYTHON) scripts/power_groups.py $(SIGNOFF_DIR)/power/instances.tsv --report $(REPORTS)/power_groups.txt
