@@ -1,5 +1,7 @@
-# Own checks for the mutants that sign-off's bench cannot reach: equivalence
-# miters, and bench runs with checks bound to the kit cells and macros
+# Own checks that sign-off's bench cannot reach: equivalence miters, and bench
+# runs with checks bound to the kit cells and macros
+
+include tools/formal.mk
 
 BUILD_DIR ?= build
 PYTHON ?= python3
@@ -46,6 +48,35 @@ formal-variants: $(FORMAL_MUTANTS)/ingress_idle.sv $(FORMAL_MUTANTS)/sequencer_r
 	  fi; \
 	done; \
 	exit $$status
+
+# Saturation of ECO (b)
+# saturated_entry is cut out of the patched covariance unit and proved equal
+# to the form it replaced, for every 37-bit sum. The variant leaves out the
+# wrapped sum for a carry of 1, which no bench run reaches, and must end in a
+# difference.
+SATURATION_DIR := $(FORMAL_DIR)/saturation
+SATURATION_WORK = $(realpath $(SATURATION_DIR))
+SATURATION_FUNCTION := /function automatic logic \[31:0\] saturated_entry/,/endfunction/p
+
+.PHONY: formal-saturation formal-saturation-variant
+
+$(SATURATION_DIR)/rtl/saturated_entry.svh: $(BUILD_DIR)/eco/b/src/.patched
+	mkdir -p $(@D)
+	sed -n '$(SATURATION_FUNCTION)' $(BUILD_DIR)/eco/b/src/rtl/covariance_unit.sv > $@.new
+	grep -q endfunction $@.new
+	mv $@.new $@
+
+$(SATURATION_DIR)/variant_rtl/saturated_entry.svh: $(SATURATION_DIR)/rtl/saturated_entry.svh
+	mkdir -p $(@D)
+	sed 's/ || wrapped_1;/;/' $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^>')" -eq 1
+	mv $@.new $@
+
+formal-saturation: $(SATURATION_DIR)/rtl/saturated_entry.svh
+	$(call prove_miter,saturation_check,formal/saturation_check.sv,$(SATURATION_DIR)/rtl,formal/saturation_quiet.v,$(SATURATION_WORK)/proof)
+
+formal-saturation-variant: $(SATURATION_DIR)/variant_rtl/saturated_entry.svh
+	$(call refute_miter,saturation_check,formal/saturation_check.sv,$(SATURATION_DIR)/variant_rtl,formal/saturation_quiet.v,$(SATURATION_WORK)/variant)
 
 # Bench runs with tb/balkhash_ce_checks.sv
 # Sign-off's bench may not reach inside the design, so these checks run here,
