@@ -335,7 +335,14 @@ proc sinks {net} {
 
 set report [open $::env(ECO_REPORT) w]
 set copies 0
-foreach flop $new_flops {
+
+# Joins a new register to the nearest leaf of its clock source with room,
+# within leaf_reach, or else to a new copy of the nearest leaf buffer whose
+# input net has room, placed at the register. Returns the leaf buffer, its
+# kind and its distance from the register.
+proc join_leaf {flop} {
+    upvar #0 block block leaves leaves leaf_limit leaf_limit leaf_reach leaf_reach copies copies \
+        touched touched movable movable
     set clock_pin [$flop findITerm CLK]
     set current [$clock_pin getNet]
     set source [clock_source $current]
@@ -376,7 +383,7 @@ foreach flop $new_flops {
     }
     set leaf_net [$block findNet $nearest($kind)]
     lassign [dict get $leaves $nearest($kind)] buffer leaf_source eco origin
-    set from_data [expr {$nearest_distance($kind) / double($dbu)}]
+    set here $nearest_distance($kind)
     if {$kind eq "copy"} {
         while {[$block findInst "[$origin getName]_copy_$copies"] ne "NULL"} {
             incr copies
@@ -394,7 +401,7 @@ foreach flop $new_flops {
         incr copies
         set leaf_net $copy_net
         set buffer $copy
-        set from_data 0.0
+        set here 0
     }
     if {$current ne $leaf_net} {
         dict set touched [$current getName] 1
@@ -402,11 +409,23 @@ foreach flop $new_flops {
         $clock_pin connect $leaf_net
     }
     dict set touched [$leaf_net getName] 1
-    set box [$buffer getBBox]
-    $flop setLocation [$box xMin] [$box yMin]
+    return [list $buffer [expr {$kind eq "copy" ? "new copy of a leaf" : $eco ? "ECO leaf" : "tree leaf"}] $here]
+}
+
+# A register goes towards its leaf until it is within leaf_near of it, so
+# that the legalizer finds it a place near both.
+set leaf_near [expr {30 * $dbu}]
+foreach flop $new_flops {
+    lassign [join_leaf $flop] buffer kind from_data
+    lassign [centre $buffer] leaf_x leaf_y
+    lassign [centre $flop] flop_x flop_y
+    set span [expr {hypot($flop_x - $leaf_x, $flop_y - $leaf_y)}]
+    set share [expr {$span > $leaf_near ? $leaf_near / $span : 1.0}]
+    set box [$flop getBBox]
+    $flop setLocation [expr {round($leaf_x + ($flop_x - $leaf_x) * $share) - ([$box xMax] - [$box xMin]) / 2}] \
+        [expr {round($leaf_y + ($flop_y - $leaf_y) * $share) - ([$box yMax] - [$box yMin]) / 2}]
     puts $report [format "clock %s on %s (%s), %d sinks, %.1f um from its data nets" [$flop getName] [$buffer getName] \
-                      [expr {$kind eq "copy" ? "new copy of a leaf" : $eco ? "ECO leaf" : "tree leaf"}] \
-                      [sinks $leaf_net] $from_data]
+                      $kind [sinks [[$flop findITerm CLK] getNet]] [expr {$from_data / double($dbu)}]]
 }
 
 # The rest of the new logic follows the registers to their leaves
@@ -636,8 +655,36 @@ puts "eco: [llength $movable] cells placed after [elapsed]"
 
 # Register to leaf distances
 # Each new register's clock pin is measured to the leaf that drives it, from
-# centre to centre along x and y, once the registers are legal.
+# centre to centre along x and y, once the registers are legal. Where the
+# rows near a leaf are full, the legalizer can put a register further off:
+# such a register gets a copy of a leaf beside it, which alone is legalized.
 set leaf_limit_um [expr {[info exists ::env(ECO_LEAF_DISTANCE_UM)] ? $::env(ECO_LEAF_DISTANCE_UM) : 100}]
+set far_copies {}
+foreach flop $new_flops {
+    set driver [[driver_of [[$flop findITerm CLK] getNet]] getInst]
+    if {[distance [centre $driver] [centre $flop]] > $leaf_limit_um * $dbu} {
+        set leaf_reach 0
+        lassign [join_leaf $flop] buffer
+        lappend far_copies $buffer
+        puts $report [format "clock %s on %s (new copy of a leaf), placed %.1f um from its first leaf" [$flop getName] \
+                          [$buffer getName] [expr {[distance [centre $driver] [centre $flop]] / double($dbu)}]]
+    }
+}
+if {[llength $far_copies] > 0} {
+    set held [dict create]
+    foreach inst [$block getInsts] {
+        if {$inst ni $far_copies && [$inst getPlacementStatus] ne "LOCKED"} {
+            dict set held [$inst getName] [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    dict for {name placement} $held {
+        [$block findInst $name] setPlacementStatus $placement
+    }
+    check_placement
+    puts "eco: [llength $far_copies] leaf copies made beside registers that the legalizer put far from their leaves"
+}
 set farthest 0.0
 set farthest_name ""
 foreach flop $new_flops {
