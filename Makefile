@@ -168,17 +168,21 @@ check-final:
 # Sign-off
 # Every stage is rebuilt where its inputs changed. The ECO stages take a
 # minute each, so both revisions are laid before the sign-off runs, which
-# then go side by side, one for each configuration, and all the own checks
+# then go two at a time, one for each configuration, and all the own checks
 # run even when one fails. The sign-off reports go beside the layout they
 # judge (SIGNOFF_ARGS=--record for a recorded run).
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 7
 SIGNOFF_CONFIGS := base eco_b eco_ab eco_a
+
+# A whole sign-off run holds up to 11 GB, and four side by side ran out of
+# the machine's 47 GB, so two go at a time.
+SIGNOFF_PARALLEL ?= 2
 
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory eco-layout-b eco-layout-ab $(ECO_DIR)/b/design.json $(ECO_DIR)/ab/design.json || status=1; \
-	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_CONFIGS)) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
@@ -214,7 +218,7 @@ RELEASE_BARS_DIR := $(BUILD_DIR)/release_bars
 
 release-bars:
 	mkdir -p $(RELEASE_BARS_DIR)
-	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_CONFIGS)) $(addprefix release-bars-,$(SIGNOFF_CONFIGS))
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(addprefix release-bars-,$(SIGNOFF_CONFIGS))
 
 release-bars-%:
 	signoff run $(SIGNOFF_CONFIG_$*) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_BARS_DIR)/$* \

@@ -205,7 +205,7 @@ compares timing, traces and flushes the chains and proves the ECO netlist
 equal to its RTL.
 
 Sign-off counts each ECO's cells. ``make signoff`` runs four
-configurations side by side: the base, ``balkhash_ce_eco_b`` (ECO (b)
+configurations, two at a time: the base, ``balkhash_ce_eco_b`` (ECO (b)
 against the base), ``balkhash_ce_eco`` (both ECOs against the base, with the
 base's clock tree, pins and outline frozen) and ``balkhash_ce_eco_a`` (the
 same layout against ECO (b)'s database, which counts ECO (a) alone). Each
