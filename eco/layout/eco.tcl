@@ -298,17 +298,19 @@ pull_to_nets $pulls $core
 
 # Clock leaves
 # A new register joins a leaf of its own clock source that drives fewer than
-# eight sinks, the kit's fanout limit, and lies within 100 um of the
-# register's place among its data nets: an ECO leaf first, else any leaf of
-# the tree. It is then placed beside that leaf, because its data nets can take
-# a buffer and its clock pin cannot. A leaf 150 um from its register once gave
-# a 155 ps clock edge at the typical corner. Where no leaf with room lies
-# within reach, the nearest leaf buffer whose input net has room is copied
-# beside the register, on that same input net, so that the copy sits at the
-# same depth of the tree and later registers nearby join it. The tree never
-# gets a level more.
+# eight sinks, the kit's fanout limit: an ECO leaf within 100 um of the
+# register's place among its data nets, else the nearest leaf with room. It
+# is then placed beside that leaf, because its data nets can take a buffer
+# and its clock pin cannot. A leaf 150 um from its register once gave a 155 ps
+# clock edge at the typical corner. Where no leaf of the source has room,
+# the nearest leaf buffer whose input net has room is copied beside
+# itself, on that same input net, so that the copy sits at the same depth of
+# the tree with the same wire from its parent, and the register goes beside
+# the copy. A copy placed at its registers instead, 300 um from its parent,
+# made them 86 ps late. The tree never gets a level more.
 set leaf_limit 8
 set leaf_reach [expr {100 * $dbu}]
+set join_reach 1e15
 set leaves [dict create]
 foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
@@ -336,13 +338,14 @@ proc sinks {net} {
 set report [open $::env(ECO_REPORT) w]
 set copies 0
 
-# Joins a new register to the nearest leaf of its clock source with room,
-# within leaf_reach, or else to a new copy of the nearest leaf buffer whose
-# input net has room, placed at the register. Returns the leaf buffer, its
-# kind and its distance from the register.
+# Joins a new register to an ECO leaf of its clock source with room within
+# leaf_reach, else to the nearest such leaf within join_reach, or else to a new copy
+# of the nearest leaf buffer whose input net has room, placed beside that
+# buffer. Returns the leaf buffer, its kind and its distance from the
+# register.
 proc join_leaf {flop} {
-    upvar #0 block block leaves leaves leaf_limit leaf_limit leaf_reach leaf_reach copies copies \
-        touched touched movable movable
+    upvar #0 block block leaves leaves leaf_limit leaf_limit leaf_reach leaf_reach join_reach join_reach \
+        copies copies touched touched movable movable
     set clock_pin [$flop findITerm CLK]
     set current [$clock_pin getNet]
     set source [clock_source $current]
@@ -374,7 +377,7 @@ proc join_leaf {flop} {
     }
     if {$nearest_distance(eco) <= $leaf_reach} {
         set kind eco
-    } elseif {$nearest_distance(tree) <= $leaf_reach} {
+    } elseif {$nearest(tree) ne "" && $nearest_distance(tree) <= $join_reach} {
         set kind tree
     } elseif {$nearest(copy) ne ""} {
         set kind copy
@@ -393,7 +396,7 @@ proc join_leaf {flop} {
         $copy_net setSigType CLOCK
         [$copy findITerm A] connect [[$buffer findITerm A] getNet]
         [$copy findITerm X] connect $copy_net
-        $copy setLocation [[$flop getBBox] xMin] [[$flop getBBox] yMin]
+        $copy setLocation [[$buffer getBBox] xMin] [[$buffer getBBox] yMin]
         $copy setPlacementStatus PLACED
         dict set touched [[[$buffer findITerm A] getNet] getName] 1
         dict set leaves [$copy_net getName] [list $copy $source $eco $origin]
@@ -401,7 +404,6 @@ proc join_leaf {flop} {
         incr copies
         set leaf_net $copy_net
         set buffer $copy
-        set here 0
     }
     if {$current ne $leaf_net} {
         dict set touched [$current getName] 1
@@ -657,17 +659,22 @@ puts "eco: [llength $movable] cells placed after [elapsed]"
 # Each new register's clock pin is measured to the leaf that drives it, from
 # centre to centre along x and y, once the registers are legal. Where the
 # rows near a leaf are full, the legalizer can put a register further off:
-# such a register gets a copy of a leaf beside it, which alone is legalized.
+# such a register gets a copy of a leaf, both go beside that leaf, and they
+# alone are legalized.
 set leaf_limit_um [expr {[info exists ::env(ECO_LEAF_DISTANCE_UM)] ? $::env(ECO_LEAF_DISTANCE_UM) : 100}]
 set far_copies {}
 foreach flop $new_flops {
     set driver [[driver_of [[$flop findITerm CLK] getNet]] getInst]
     if {[distance [centre $driver] [centre $flop]] > $leaf_limit_um * $dbu} {
+        set far [expr {[distance [centre $driver] [centre $flop]] / double($dbu)}]
         set leaf_reach 0
+        set join_reach 0
         lassign [join_leaf $flop] buffer
-        lappend far_copies $buffer
+        set box [$buffer getBBox]
+        $flop setLocation [$box xMin] [$box yMin]
+        lappend far_copies $buffer $flop
         puts $report [format "clock %s on %s (new copy of a leaf), placed %.1f um from its first leaf" [$flop getName] \
-                          [$buffer getName] [expr {[distance [centre $driver] [centre $flop]] / double($dbu)}]]
+                          [$buffer getName] $far]
     }
 }
 if {[llength $far_copies] > 0} {
@@ -683,7 +690,7 @@ if {[llength $far_copies] > 0} {
         [$block findInst $name] setPlacementStatus $placement
     }
     check_placement
-    puts "eco: [llength $far_copies] leaf copies made beside registers that the legalizer put far from their leaves"
+    puts "eco: [expr {[llength $far_copies] / 2}] leaf copies made for registers that the legalizer put far from their leaves"
 }
 set farthest 0.0
 set farthest_name ""
