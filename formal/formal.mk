@@ -51,9 +51,9 @@ formal-variants: $(FORMAL_MUTANTS)/ingress_idle.sv $(FORMAL_MUTANTS)/sequencer_r
 
 # Saturation of ECO (b)
 # saturated_entry is cut out of the patched covariance unit and proved equal
-# to the form it replaced, for every 37-bit sum. The variant leaves out the
-# wrapped sum for a carry of 1, which no bench run reaches, and must end in a
-# difference.
+# to the form it replaced, for every 37-bit sum. The variant drops bit 3 of
+# the 4-bit add from the wrapped test, which no bench run reaches, and must
+# end in a difference.
 SATURATION_DIR := $(FORMAL_DIR)/saturation
 SATURATION_WORK = $(realpath $(SATURATION_DIR))
 SATURATION_FUNCTION := /function automatic logic \[31:0\] saturated_entry/,/endfunction/p
@@ -68,7 +68,7 @@ $(SATURATION_DIR)/rtl/saturated_entry.svh: $(BUILD_DIR)/eco/b/src/.patched
 
 $(SATURATION_DIR)/variant_rtl/saturated_entry.svh: $(SATURATION_DIR)/rtl/saturated_entry.svh
 	mkdir -p $(@D)
-	sed 's/ || wrapped_1;/;/' $< > $@.new
+	sed 's/ \&\& !lower\[3\];$$/;/' $< > $@.new
 	test "$$(diff $< $@.new | grep -c '^>')" -eq 1
 	mv $@.new $@
 

@@ -124,7 +124,7 @@ index d7182b6..9a18069 100644
          .m_res_tuser(m_res_tuser),
          .m_res_tvalid(m_res_tvalid),
 diff --git a/rtl/covariance_unit.sv b/rtl/covariance_unit.sv
-index e11d50c..735fb3a 100644
+index e11d50c..83397c4 100644
 --- a/rtl/covariance_unit.sv
 +++ b/rtl/covariance_unit.sv
 @@ -3,7 +3,8 @@
@@ -196,7 +196,7 @@ index e11d50c..735fb3a 100644
          end
          for (int entry = 0; entry < 6; entry++) begin
              if (insert_at[entry]) begin
-@@ -336,9 +338,53 @@ module covariance_unit (
+@@ -336,9 +338,43 @@ module covariance_unit (
          accumulator_im[6] <= accumulator_head_im;
      end
  
@@ -208,8 +208,8 @@ index e11d50c..735fb3a 100644
 +    // antennas' residuals are -4,096 in every chip. It reads as -2^32, which no sum reaches, so a high part
 +    // that low is taken as high. Values in range pass through an AND-OR, one gate a bit.
 +    // The limit flags come from the sum bits, not from the top of the add. The carry field reaches bit 20
-+    // only as the one carry out of bits 19:16, so we form the flags for both values of that carry with
-+    // wide ANDs and let the 4-bit add pick one. Flags taken from the top of the add waited for its whole
++    // only as the one carry out of bits 19:16, so we form the flags from that carry, the 4-bit add's
++    // bit 3 and wide ANDs of bits 30:20. Flags taken from the top of the add waited for its whole
 +    // carry chain before fanning out to all 32 bits, which was the worst setup path of the routed ECO.
 +    // Bit 31 of an entry in range is read from high[16], which equals high[15] there. That keeps the
 +    // 17-bit add whole, and synthesis shares it with the accumulate. With high[15], synthesis built a
@@ -220,31 +220,21 @@ index e11d50c..735fb3a 100644
 +        logic [1:0] top;
 +        logic ones;
 +        logic zeros;
-+        logic wrapped_0;
-+        logic wrapped_1;
-+        logic positive_0;
-+        logic positive_1;
-+        logic negative_0;
-+        logic negative_1;
++        logic through;
++        logic cleared;
 +        logic positive;
 +        logic negative;
 +
 +        high = {sum[36], sum[31:16]} + {13'd0, sum[35:32]};
 +        lower = {1'b0, sum[19:16]} + {1'b0, sum[35:32]};
 +
-+        // Flags for a carry of 0 and of 1
 +        top = {sum[36], sum[31]};
 +        ones = &sum[30:20];
 +        zeros = ~|sum[30:20];
-+        wrapped_0 = top == 2'b10 && zeros && !lower[3];
-+        wrapped_1 = top == 2'b01 && ones && !lower[3];
-+        positive_0 = top == 2'b01 || wrapped_0;
-+        negative_0 = top == 2'b10 && !wrapped_0;
-+        positive_1 = (ones ? top == 2'b00 : top == 2'b01) || wrapped_1;
-+        negative_1 = (ones ? top == 2'b01 : top == 2'b10) && !wrapped_1;
-+
-+        positive = lower[4] ? positive_1 : positive_0;
-+        negative = lower[4] ? negative_1 : negative_0;
++        through = lower[4] && ones;
++        cleared = (lower[4] ? ones : zeros) && !lower[3];
++        positive = through ? top == 2'b00 || (top == 2'b01 && !lower[3]) : top == 2'b01 || (top == 2'b10 && cleared);
++        negative = through ? top == 2'b01 && lower[3] : top == 2'b10 && !cleared;
 +        return ({32{!(positive || negative)}} & {high[16], high[14:0], sum[15:0]}) | {negative, {31{positive}}};
 +    endfunction
 +
