@@ -186,7 +186,13 @@ Physical ECO size. The layout stage, run on a copy of run 20's routed
 layout with these patches, added 248 cells for (b) and 174 for (a) on top of
 it, against a limit of 300 each. The first form of (b), with two extra bits
 in each sum and a select-based saturation, added 329. On the trunk base of
-run 21 it adds 284 and 191, with the long-net buffers of the stage.
+run 21 it added 284 and 191 by the stage's own count, with the long-net
+buffers of the stage. Release 1.1 moved the saturation flags of (b) off the
+sum's carry chain (the flags come from the carry out of bits 19:16 and wide
+ANDs of bits 30:20), and sign-off now counts each ECO: on run 23, (b) adds
+293 cells and moves 1 against the base, and (a) adds 196 and moves none
+against (b). ``make formal-saturation`` proves the new saturation equal to
+the old one for every 37-bit sum.
 
 Layout stages and sign-off
 --------------------------

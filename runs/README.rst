@@ -198,6 +198,16 @@ over by run 17, and only its skew was kept.
      - 1,761,543
      - 186
      - ``14_release.rst``
+   * - 23
+     - GDS, sign-off (release 1.1: base, ECO (b), ECO (b) and (a))
+     - +0.445
+     - 0
+     - +0.086
+     - 2
+     - 0
+     - 1,761,543
+     - 186
+     - ``15_release_1_1.rst``
 
 The flow's hold figures include a 0.25 ns pad on ``axi_clk`` checks that
 sign-off does not ask for (``01_first_route.rst``), so a small negative value

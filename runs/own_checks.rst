@@ -63,3 +63,19 @@ and are not kept in the repository.
      - Run 20's clock report as the base against run 21's as the ECO, where
        run 21 is worse at every corner; then an empty ECO report
      - exit 1 on each
+   * - Distance from a new register to its clock leaf, in the ECO stage
+       (``eco/layout/eco.tcl``)
+     - ECO (a) on run 22's databases with the limit set to 10 um
+       (``ECO_LEAF_DISTANCE_UM=10``)
+     - ``a new register lies over 10 um from its clock leaf``, exit 1
+   * - Compare stage after ECO (a) (``make eco-compare-report``)
+     - Run 23's base, which has no ECO (a)
+     - ``FAIL no u_threshold.power_floor registers``, exit 1
+   * - Saturation proof (``make formal-saturation``)
+     - The saturation with bit 3 of the 4-bit add left out of the wrapped
+       test (``make formal-saturation-variant``)
+     - ``NOT-EQUIVALENT``, with a sum as counterexample; the variant target
+       passes only on that verdict
+   * - Power by group (``scripts/power_groups.py``)
+     - An empty table
+     - ``unexpected header``, exit 1
