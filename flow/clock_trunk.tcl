@@ -5,6 +5,8 @@
 # Every way from the pin to a tap has the same cells and the same wire
 # lengths, so the taps are matched by construction and stay matched at every
 # corner. The builder works only below the taps and below the clock gates.
+# The channels, the tap regions and the clock gates' copies come from
+# flow/clock_regions.tcl, which pre_cts.tcl sources first.
 #
 # axi_clk follows the same cells and wire lengths as core_clk down to the
 # taps that serve its registers, so the two clocks arrive together without
@@ -20,48 +22,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 set trunk_master [$db findMaster sg13g2_buf_16]
 set tap_master [$db findMaster sg13g2_buf_16]
-set taps_per_channel 8
 set longest_segment 1200.0
-
-# Channels
-# The trunks run along the middle of the free band of each channel: between
-# the centre macro row and the north row, and between the south macros and
-# the centre row.
-set core [$block getCoreArea]
-set core_left [expr {[$core xMin] / double($dbu)}]
-set core_right [expr {[$core xMax] / double($dbu)}]
-set core_bottom [expr {[$core yMin] / double($dbu)}]
-set core_top [expr {[$core yMax] / double($dbu)}]
-set middle_y [expr {($core_bottom + $core_top) / 2.0}]
-
-set centre_bottom $core_top
-set centre_top $core_bottom
-set north_bottom $core_top
-set south_top $core_bottom
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set bottom [expr {[$box yMin] / double($dbu)}]
-    set top [expr {[$box yMax] / double($dbu)}]
-    if {$bottom <= $middle_y && $top >= $middle_y - 100.0 && $bottom > $core_bottom + 1.0} {
-        set centre_bottom [expr {min($centre_bottom, $bottom)}]
-        set centre_top [expr {max($centre_top, $top)}]
-    } elseif {$bottom > $middle_y} {
-        set north_bottom [expr {min($north_bottom, $bottom)}]
-    } else {
-        set south_top [expr {max($south_top, $top)}]
-    }
-}
-set channel_y(north) [expr {($centre_top + $north_bottom) / 2.0}]
-set channel_y(south) [expr {($south_top + $centre_bottom) / 2.0}]
-puts [format "clock_trunk: trunks at y = %.1f um (north) and %.1f um (south)" \
-          $channel_y(north) $channel_y(south)]
-
-set width [expr {$core_right - $core_left}]
-set tap_pitch [expr {$width / $taps_per_channel}]
-set split_x [expr {$core_left + $width / 2.0}]
 
 proc micron_point {x y} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -98,12 +59,6 @@ proc add_run {clock name master net x0 x1 y} {
         set net [add_stage $clock "${name}_$step" $master $net $x $y]
     }
     return $net
-}
-
-# Tap positions: the middle of each of the channel's equal parts
-set tap_positions {}
-for {set index 0} {$index < $taps_per_channel} {incr index} {
-    lappend tap_positions [expr {$core_left + ($index + 0.5) * $tap_pitch}]
 }
 
 # Halving from the split point down to the taps. Returns {tap_x net} pairs
@@ -146,23 +101,6 @@ proc port_sinks {clock} {
         }
     }
     return $sinks
-}
-
-# Nearest tap for a sink: its channel by height, its tap by x
-proc nearest_tap {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set x [expr {$x / double($dbu)}]
-    set y [expr {$y / double($dbu)}]
-    set channel [expr {$y >= ($::channel_y(north) + $::channel_y(south)) / 2.0 ? "north" : "south"}]
-    set index [expr {int(floor(($x - $::core_left) / $::tap_pitch))}]
-    set index [expr {max(0, min($::taps_per_channel - 1, $index))}]
-    return [list $channel [lindex $::tap_positions $index]]
 }
 
 # The ECO leaves are dont_touch, which also holds their pins

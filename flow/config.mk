@@ -66,6 +66,12 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.3
 
+# Clock gates split by tap region (flow/clock_regions.tcl), off in the
+# released base. With the two routing settings below, a trial of it gave
+# 130 ps of register skew (runs/16_clock_regions.rst), but the equivalence
+# checker does not yet prove the gate copies.
+export CLOCK_GATE_REGIONS ?= 0
+
 # Routing
 # The taps are balanced again on the global routes, and branches and taps
 # on the routed wires. Hold is then repaired again, with half the margin of
@@ -73,9 +79,16 @@ export SETUP_SLACK_MARGIN = 0.3
 # before routing, and on the trunk placement 0.05 ns here left sign-off's
 # fast-corner hold at +0.086 ns with 1,407 buffers, against 2,272 at 0.1 ns.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/trunk_routing.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
 export ROUTED_HOLD_MARGIN = 0.05
+
+# Trunk nets on Metal4 and Metal5, matched in length by clock and level
+# (flow/trunk_routing.tcl), and rounds of trimming the routed tree's
+# outlying branches by sizes; both off in the released base.
+export TRUNK_MATCHED_ROUTING ?= 0
+export ROUTED_TRIM_ROUNDS ?= 0
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Stage inputs that the stock rules do not list
@@ -83,7 +96,9 @@ $(RESULTS_DIR)/1_synth.odb: $(SYNTH_NETLIST_FILES) $(DESIGN_CONFIG) $(SDC_FILE) 
 $(RESULTS_DIR)/2_1_floorplan.odb: $(MAKE_TRACKS) $(FASTROUTE_TCL) $(POST_FLOORPLAN_TCL)
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/clock_trunk.tcl $(FLOW_SCRIPTS)/tap_balance.tcl
-$(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_SCRIPTS)/tap_balance.tcl
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/clock_trunk.tcl $(FLOW_SCRIPTS)/clock_regions.tcl \
+  $(FLOW_SCRIPTS)/tap_balance.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FLOW_SCRIPTS)/tap_balance.tcl \
+  $(FLOW_SCRIPTS)/trunk_routing.tcl
 $(RESULTS_DIR)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL) $(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/kit_resistance.tcl \
   $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/tap_balance.tcl

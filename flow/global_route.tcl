@@ -1,3 +1,6 @@
+# Trunk nets first, then the global routing capacity
+source [file join [file dirname [info script]] trunk_routing.tcl]
+
 # Global routing capacity
 # Pin access crowds Metal2 and Metal3, so they are derated harder than the
 # upper layers. The placer keeps the flat figure of flow/layers.tcl.

@@ -1,4 +1,5 @@
-# Branches and taps balanced on the routed wires, then hold repaired again
+# Branches and taps balanced on the routed wires, outliers trimmed, then
+# hold repaired again
 #
 # Estimates before routing put the clock pins of the gates, which hang on
 # the long upper wires of each tap's tree, 0.03 to 0.16 ns earlier than the
@@ -7,7 +8,9 @@
 # cells are added, resized or taken out and tree buffers made smaller, with
 # every other cell locked, and their nets are routed again. A second such
 # round made the skew worse in trials, because each reroute moves the
-# neighbours of the changed cells by tens of picoseconds.
+# neighbours of the changed cells by tens of picoseconds. The branches left
+# outside the rest can then be trimmed by sizes alone, which a reroute
+# barely moves (ROUTED_TRIM_ROUNDS).
 
 source [file join [file dirname [info script]] kit_resistance.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
@@ -45,55 +48,70 @@ proc extract_slow {} {
 extract_slow
 routed_spread "as routed"
 
-set ::balance_changed {}
-balance_taps "" 1
-set changed {}
-foreach name [lsort -unique $::balance_changed] {
-    if {[$block findInst $name] ne "NULL"} {
-        lappend changed $name
-    }
-}
-
-# Only the changed cells may move
-array unset movable
-foreach name $changed {
-    set movable($name) 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists movable([$inst getName])]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-global_route -start_incremental
-set nets {}
-foreach name $changed {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend nets $net
+# The changed cells are legalized with every other cell locked, and their
+# nets routed again
+proc reroute_changed {} {
+    set block [ord::get_db_block]
+    set changed {}
+    foreach name [lsort -unique $::balance_changed] {
+        if {[$block findInst $name] ne "NULL"} {
+            lappend changed $name
         }
     }
-}
-set nets [lsort -unique $nets]
-foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    array unset movable
+    foreach name $changed {
+        set movable($name) 1
     }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![info exists movable([$inst getName])]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    global_route -start_incremental
+    set nets {}
+    foreach name $changed {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets $net
+            }
+        }
+    }
+    set nets [lsort -unique $nets]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route {*}$::all_args
+    puts "post_detail_route: [llength $changed] cells changed and [llength $nets] nets routed again"
 }
-global_route -end_incremental
-detailed_route {*}$::all_args
-puts "post_detail_route: [llength $changed] cells changed and [llength $nets] nets routed again"
+
+set ::balance_changed {}
+balance_taps "" 1
+reroute_changed
 
 extract_slow
 routed_spread "balanced"
+
+# Outliers trimmed by sizes, each round routed and extracted again
+for {set round 1} {$round <= $::env(ROUTED_TRIM_ROUNDS)} {incr round} {
+    if {[trim_outliers core_clk 40] == 0} {
+        break
+    }
+    reroute_changed
+    extract_slow
+    routed_spread "trimmed, round $round"
+}
 
 # Hold, with the flow's margin
 source $::env(ROUTED_REPAIR_TCL)

@@ -30,6 +30,9 @@ foreach inst [$block getInsts] {
 }
 puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off their clock nets"
 
+# Tap regions and clock gates split by region
+source [file join [file dirname [info script]] clock_regions.tcl]
+
 # Leaves over the ECO regions
 # Their flops are cut into clusters of at most six, and at most 120 um
 # across, by halving along the longer side, and each cluster gets a buffer of its own, so that later

@@ -428,3 +428,168 @@ proc balance_taps {estimate branches} {
     puts [format "tap_balance: %d delay cells added, latest register at %.3f ns" $added $aim]
     return $added
 }
+
+# Sizes on the routed wires
+# A cell that only changes its size keeps its nets and their parasitics, so
+# the timer reads a trial as it will be, within the pin moves. A size that
+# gives any clock pin below it an edge over size_slew_limit is not taken.
+set ::size_slew_limit 0.17
+
+# Worst edge at the loads of a cell's output
+proc output_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[clock_cell_output $inst] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set worst [expr {max($worst, [get_property [sta::find_pin [iterm_name $iterm]] slew_max_rise])}]
+        }
+    }
+    return $worst
+}
+
+# Outliers of the routed tree
+# After the balance, whole branches (a gate's registers, a leaf's) can stand
+# 20 to 40 ps outside the rest, while the smallest delay cell adds about
+# 100 ps. Each round takes the earliest and the latest register, tries every
+# size of each buffer on its way up to the tap, a gate's buffers together,
+# and keeps the one size that narrows the register spread of its clock most.
+# Rounds end when none does. Aligning every branch by sizes instead, from the
+# leaves up, moved each branch's siblings through their shared parent and
+# widened the spread.
+proc clock_register_pins {clock} {
+    set pins {}
+    foreach record [walk_clock_tree [[[ord::get_db_block] findBTerm $clock] getNet]] {
+        foreach iterm [lindex $record 5] {
+            set pin [sta::find_pin [iterm_name $iterm]]
+            set ::pin_iterm($pin) $iterm
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Spread of the arrivals, the registers at its two ends, and a score that
+# also counts the registers within 3 ps of either end, a picosecond for a
+# thousand, so that a round can move one of several branches that tie at an
+# end
+proc pins_spread {pins {ends 1}} {
+    set arrivals {}
+    foreach pin $pins {
+        lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set low [lindex $arrivals 0 0]
+    set high [lindex $arrivals end 0]
+    set near 0
+    foreach entry $arrivals {
+        if {[lindex $entry 0] < $low + 0.003 || [lindex $entry 0] > $high - 0.003} {
+            incr near
+        }
+    }
+    set low_pins [lmap entry [lrange $arrivals 0 [expr {$ends - 1}]] {lindex $entry 1}]
+    set high_pins [lmap entry [lrange $arrivals end-[expr {$ends - 1}] end] {lindex $entry 1}]
+    return [list [expr {$high - $low}] $low_pins $high_pins [expr {$high - $low + 0.000001 * $near}]]
+}
+
+# Buffers, or a gate's buffers together, on the way from a register up to its tap
+proc path_handles {pin} {
+    set block [ord::get_db_block]
+    set handles {}
+    set net [$::pin_iterm($pin) getNet]
+    for {set depth 0} {$depth < 6} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [regexp {_tap_[0-9]+$} [$driver getName]]} {
+            break
+        }
+        set kind [clock_cell_kind [[$driver getMaster] getName]]
+        if {$kind eq "repeater"} {
+            lappend handles [list $driver]
+            set net [[$driver findITerm A] getNet]
+        } elseif {$kind eq "gate"} {
+            set below {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend below [$iterm getInst]
+                }
+            }
+            if {[llength $below] > 1} {
+                lappend handles $below
+            }
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    return $handles
+}
+
+proc trim_outliers {clock rounds} {
+    set db [ord::get_db]
+    set pins [clock_register_pins $clock]
+    set before [lindex [pins_spread $pins] 0]
+    array unset start
+    for {set round 0} {$round < $rounds} {incr round} {
+        lassign [pins_spread $pins 40] spread low_pins high_pins score
+        set handles {}
+        foreach pin [concat $low_pins $high_pins] {
+            foreach handle [path_handles $pin] {
+                if {$handle ni $handles} {
+                    lappend handles $handle
+                }
+            }
+        }
+        set best ""
+        set best_score [expr {$score - 0.000002}]
+        foreach cells $handles {
+            set originals [lmap cell $cells {$cell getMaster}]
+            set masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+            if {[regexp {_delay_[0-9]+$} [[lindex $cells 0] getName]]} {
+                lappend masters sg13g2_buf_1 sg13g2_dlygate4sd1_1
+            }
+            foreach master_name $masters {
+                if {[llength $cells] == 1 && $master_name eq [[lindex $originals 0] getName]} {
+                    continue
+                }
+                foreach cell $cells {
+                    swap_cell $cell [$db findMaster $master_name]
+                }
+                lassign [pins_spread $pins] trial_spread - - trial
+                set slew 0.0
+                foreach cell $cells {
+                    set slew [expr {max($slew, [output_slew $cell])}]
+                }
+                if {$trial < $best_score && $trial_spread <= $spread + 0.0002 && $slew <= $::size_slew_limit} {
+                    set best [list $cells $master_name]
+                    set best_score $trial
+                }
+                foreach cell $cells original $originals {
+                    swap_cell $cell $original
+                }
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        lassign $best cells master_name
+        foreach cell $cells {
+            if {![info exists start([$cell getName])]} {
+                set start([$cell getName]) [[$cell getMaster] getName]
+            }
+            swap_cell $cell [$db findMaster $master_name]
+        }
+    }
+    set changed {}
+    foreach name [array names start] {
+        if {[[[[ord::get_db_block] findInst $name] getMaster] getName] ne $start($name)} {
+            lappend changed $name
+        }
+    }
+    set ::balance_changed $changed
+    puts [format "tap_balance: %s register spread %.3f to %.3f ns in %d rounds, %d cells resized" $clock \
+              $before [lindex [pins_spread $pins] 0] $round [llength $changed]]
+    return [llength $changed]
+}
