@@ -209,7 +209,8 @@ proc clock_port {iterm} {
 }
 
 # First cell above a clock net that is no buffer or delay cell (a clock gate
-# or the port)
+# or the port). The flow's copies of a gate by region share its enable, so
+# they count as the gate.
 proc clock_source {net} {
     for {set depth 0} {$depth < 40} {incr depth} {
         if {[llength [$net getBTerms]] > 0} {
@@ -221,7 +222,12 @@ proc clock_source {net} {
         }
         set inst [$driver getInst]
         if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
-            return [$inst getName]
+            set name [$inst getName]
+            if {[regexp {^(.*)_(north|south)_[0-9]+$} $name -> gate]
+                && [[ord::get_db_block] findInst $gate] ne "NULL"} {
+                return $gate
+            }
+            return $name
         }
         set net [[$inst findITerm A] getNet]
     }

@@ -42,12 +42,13 @@ $$(ECO_$(1)_FLOW)/outline.mk: $$(ECO_$(1)_BASE)/results/6_final.odb
 
 $$(ECO_$(1)_RESULTS)/scan_order.txt: $$(ECO_$(1)_BASE)/results/6_final.odb eco/layout/scan_order.tcl $$(ECO_$(1)_FLOW)/outline.mk
 	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/scan_order.tcl) RUN_LOG_NAME_STEM=6_0_scan_order \
-	  ECO_BASE_ODB=$$< ECO_SCAN_ORDER=$$@ > /dev/null \
+	  ECO_BASE_ODB=$$< ECO_SCAN_ORDER=$$@ ECO_GATE_COPIES=$$(ECO_$(1)_RESULTS)/gate_copies.txt > /dev/null \
 	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_scan_order.log; exit 1; }
 
 $$(ECO_$(1)_RESULTS)/6_0_target.v: $$(ECO_$(1)_SYNTH)/$(DESIGN).v $$(ECO_$(1)_RESULTS)/scan_order.txt eco/layout/scan_netlist.tcl
 	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/scan_netlist.tcl) RUN_LOG_NAME_STEM=6_0_scan_netlist \
 	  ECO_SYNTH_NETLIST=$$(abspath $$<) ECO_SCAN_ORDER=$$(ECO_$(1)_RESULTS)/scan_order.txt \
+	  ECO_GATE_COPIES=$$(ECO_$(1)_RESULTS)/gate_copies.txt \
 	  ECO_NEW_FLOPS=$$(ECO_$(1)_RESULTS)/new_flops.txt ECO_TARGET_NETLIST=$$@ > /dev/null \
 	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_scan_netlist.log; exit 1; }
 

@@ -140,6 +140,41 @@ dict for {chain members} $chains {
     $scan_out connect $net
 }
 
+# Clock gate copies
+# The flow splits a clock gate by region into copies on the gate's own
+# inputs. Without them here, the update would move every clock pin below a
+# copy back to the gate.
+set stream [open $::env(ECO_GATE_COPIES)]
+set moved 0
+while {[gets $stream line] >= 0} {
+    lassign $line copy_name gate_name sinks
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+        error "scan_netlist: the ECO netlist has no clock gate $gate_name"
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] $copy_name]
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    set net [odb::dbNet_create $block "${copy_name}_clock"]
+    [$copy findITerm GCLK] connect $net
+    foreach sink $sinks {
+        lassign $sink inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set pin [$inst findITerm $pin_name]
+        $pin disconnect
+        $pin connect $net
+        incr moved
+    }
+}
+close $stream
+puts "scan_netlist: $moved clock pins moved to the base's clock gate copies"
+
 set stream [open $::env(ECO_NEW_FLOPS) w]
 foreach name $new_flops {
     puts $stream $name

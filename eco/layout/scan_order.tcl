@@ -65,3 +65,39 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]]
 }
 close $stream
 puts "scan_order: $flops flops on $chains chains"
+
+# Clock gates that the flow split by region, with the clock pins below each
+# copy, so that the ECO netlist can hang the same pins on the same copies
+set stream [open $::env(ECO_GATE_COPIES) w]
+set copies 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]
+        || ![regexp {^(.*)_(north|south)_[0-9]+$} $name -> gate] || [$block findInst $gate] eq "NULL"} {
+        continue
+    }
+    set sinks {}
+    set pending [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$load getMaster] getName]]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } else {
+                lappend sinks [list [$load getName] [[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    puts $stream [list $name $gate $sinks]
+    incr copies
+}
+close $stream
+puts "scan_order: $copies clock gate copies"
