@@ -231,3 +231,6 @@ Other records
   and run 21's.
 * ``09_eco_layout.rst``: the ECO stages, first on a copy of run 20 and then
   on run 21.
+* ``16_clock_regions.rst``: trials of clock gates split by region, matched
+  trunk routing and a routed outlier trim on release 1.1's base, with the
+  power by group and the hold buffers per step.
