@@ -21,6 +21,17 @@ Verdicts::
     SIGNOFF PASS balkhash_ce_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS balkhash_ce_eco_a: 30 passed; not applicable: rebuilt, levels, faults, record
 
+With ``--release`` (``make release-bars``), where no item may be open::
+
+    SIGNOFF PASS balkhash_ce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS balkhash_ce_eco_b: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS balkhash_ce_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS balkhash_ce_eco_a: 31 passed; not applicable: rebuilt, levels, faults
+
+The release bars add the record check, which compared each run's figures
+with those that run 23 wrote to ``runs/signoff.csv``. The project's own
+clock-report row is not sign-off's item, so it opens none of them.
+
 Every own check passed but the clock report, which fails on ``core_clk``
 register skew at the slow corner on all three revisions (186, 186 and
 176 ps against 150 ps), as listed in ``signoff/pending``.
