@@ -58,3 +58,18 @@ define run_equivalence
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	  tail -5 equiv.log; test $$status -eq 0
 endef
+
+# Equivalence of a routed netlist with an earlier netlist of the same build:
+# $(call run_copies_equivalence,NETLIST,EARLIER_NETLIST,WORK)
+# The earlier netlist is proved against the RTL by run_equivalence or
+# run_eco_equivalence; this proof adds the clock tree, the clock gates'
+# copies by region and the repairs, register by register.
+define run_copies_equivalence
+	rm -rf $(3) && mkdir -p $(3)/gold $(3)/net
+	cp $(2) $(3)/gold/gold.v
+	cp $(1) $(3)/net/net.v
+	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@DESIGN@|$(DESIGN)|' -e 's|@THREADS@|$(NUM_CORES)|' \
+	  tools/equiv_copies.yaml.in > $(3)/job.yaml
+	cd $(3) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  tail -3 equiv.log; test $$status -eq 0
+endef
