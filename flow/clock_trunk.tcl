@@ -22,7 +22,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 set trunk_master [$db findMaster sg13g2_buf_16]
 set tap_master [$db findMaster sg13g2_buf_16]
-set longest_segment 1200.0
+# Repeaters along the spines at most 800 um apart. At 1200 um the input of
+# the first spine repeater saw a 356 ps edge at the slow corner, and the
+# mean register insertion was 2.863 ns; at 800 um it was 2.813 ns with the
+# register skew 15 ps lower (runs/17_release_1_2.rst).
+set longest_segment 800.0
 
 proc micron_point {x y} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]

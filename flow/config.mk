@@ -66,29 +66,38 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.3
 
-# Clock gates split by tap region (flow/clock_regions.tcl), off in the
-# released base. With the two routing settings below, a trial of it gave
-# 130 ps of register skew (runs/16_clock_regions.rst), but the equivalence
-# checker does not yet prove the gate copies.
-export CLOCK_GATE_REGIONS ?= 0
+# Clock gates split by tap region (flow/clock_regions.tcl): a gate whose
+# registers span more than one tap's region gets a copy for each further
+# region, fed from that region's tap and sharing the gate's enables
+# (runs/16_clock_regions.rst).
+export CLOCK_GATE_REGIONS ?= 1
 
 # Routing
 # The taps are balanced again on the global routes, and branches and taps
-# on the routed wires. Hold is then repaired again, with half the margin of
-# the clock tree step: the SRAM inputs, which need the 0.1 ns, are mended
-# before routing, and on the trunk placement 0.05 ns here left sign-off's
-# fast-corner hold at +0.086 ns with 1,407 buffers, against 2,272 at 0.1 ns.
+# on the routed wires. Hold is then repaired again. On the trunk tree of
+# release 1.1, 0.05 ns here left sign-off's fast-corner hold at +0.086 ns
+# with 1,407 buffers, against 2,272 at 0.1 ns. With the gates split by
+# region the routed balance moves more registers' clocks, and 0.05 ns left
+# +0.054 ns at sign-off. At 0.095 ns, mending only the ends under it
+# (tools/routed_repair.tcl), the step took 73 buffers and sign-off read
+# +0.092 ns (runs/17_release_1_2.rst).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/trunk_routing.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
-export ROUTED_HOLD_MARGIN = 0.05
+export ROUTED_HOLD_MARGIN = 0.095
+# The SRAM inputs get a margin of their own on the routed wires
+# (flow/sram_hold.tcl). Their clocks leave the register tree well ahead of
+# the registers that feed them, and sign-off's 5% on-chip variation on that
+# stretch took up to 21 ps off the flow's hold figure: an input that the
+# flow read at 0.1 ns came out at +0.079 ns. So 0.125 ns here.
+export SRAM_HOLD_MARGIN = 0.125
 
 # Trunk nets on Metal4 and Metal5, matched in length by clock and level
-# (flow/trunk_routing.tcl), and rounds of trimming the routed tree's
-# outlying branches by sizes; both off in the released base.
-export TRUNK_MATCHED_ROUTING ?= 0
-export ROUTED_TRIM_ROUNDS ?= 0
+# (flow/trunk_routing.tcl), and two rounds of trimming the routed tree's
+# outlying branches by sizes.
+export TRUNK_MATCHED_ROUTING ?= 1
+export ROUTED_TRIM_ROUNDS ?= 2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Stage inputs that the stock rules do not list
@@ -101,4 +110,4 @@ $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SCRIPTS)/clock
 $(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FLOW_SCRIPTS)/tap_balance.tcl \
   $(FLOW_SCRIPTS)/trunk_routing.tcl
 $(RESULTS_DIR)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL) $(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/kit_resistance.tcl \
-  $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/tap_balance.tcl
+  $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/tap_balance.tcl $(FLOW_SCRIPTS)/sram_hold.tcl

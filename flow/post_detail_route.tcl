@@ -113,5 +113,7 @@ for {set round 1} {$round <= $::env(ROUTED_TRIM_ROUNDS)} {incr round} {
     routed_spread "trimmed, round $round"
 }
 
-# Hold, with the flow's margin
+# Hold, with the flow's margin, and the SRAM inputs with the clock tree
+# step's
 source $::env(ROUTED_REPAIR_TCL)
+source [file join [file dirname [info script]] sram_hold.tcl]
