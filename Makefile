@@ -113,10 +113,14 @@ $(RESULTS)/%.equiv.v: $(RESULTS)/%.odb
 	STAGE_ODB=$< STAGE_NETLIST=$@ $(PNR_EXE) -exit -no_init flow/write_netlist.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 
-# The routed netlist against the RTL, as the ECO stages prove theirs
+# The routed netlist against the RTL, as the ECO stages prove theirs, in two
+# proofs: the placed netlist against the RTL, with registers free, and the
+# routed netlist against the placed one, register by register, where the
+# clock gates' copies by region are taken to power up with their gate.
 .PHONY: final-equiv
-final-equiv: $(RESULTS)/6_final.equiv.v
-	$(call run_equivalence,$<)
+final-equiv: $(RESULTS)/6_final.equiv.v $(RESULTS)/3_3_place_gp.equiv.v
+	$(call run_equivalence,$(RESULTS)/3_3_place_gp.equiv.v)
+	$(call run_copies_equivalence,$(RESULTS)/6_final.equiv.v,$(RESULTS)/3_3_place_gp.equiv.v,$(realpath $(BUILD_DIR))/equiv_final)
 
 # Back end
 # The stock stages after placement: clock tree, routes, fill cells, the
@@ -294,7 +298,7 @@ picture: $(RESULTS)/3_place.def
 	  PICTURE_DEF=$< PICTURE=$(PICTURE) openroad -exit -no_splash flow/picture.tcl
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(BUILD_DIR)/equiv
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(BUILD_DIR)/equiv $(BUILD_DIR)/equiv_final
 
 # CI: the sign-off checks that need only the sources (lock, design, bench,
 # coverage and mutants), the smoke runs, then the flow through global

@@ -27,9 +27,8 @@ keep = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
 except = [
     "u_registers.floor*", "u_sequencer.floor*", "u_threshold.power_floor*",
-    "eco_leaf_registers_*_copy_*",
 ]
-reason = """a functional ECO on the routed ECO (b) revision: macros, pins, grid and clock tree are frozen. The new registers of ECO (a) (the floor in the register file, its shadow and the compare stage's copy) join existing clock leaves and are placed within 100 um of them. The eight floor bits of the register file outnumber the free places on the leaves of their clock gate, so a leaf buffer of that gate is copied beside itself, on the same input net and at the same depth of the tree, and the remaining floor bits join the copy"""
+reason = """a functional ECO on the routed ECO (b) revision: macros, pins, grid and clock tree are frozen. The new registers of ECO (a) (the floor in the register file, its shadow and the compare stage's copy) join existing clock leaves and are placed within 100 um of them"""
 
 # One ECO of at most 300 added and 300 moved cells
 [[goal]]

@@ -332,6 +332,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set buffer [$driver getInst]
+    # A net that the flow holds (the tap balance's own nets) takes no new pins
+    if {[$net isDoNotTouch]} {
+        continue
+    }
     if {[regexp {^sg13g2_buf_\d+$} [[$buffer getMaster] getName]]} {
         dict set leaves [$net getName] [list $buffer [clock_source $net] [string match *eco_leaf_* [$buffer getName]] $buffer]
     }
@@ -371,7 +375,8 @@ proc join_leaf {flop} {
         if {$others < $leaf_limit} {
             set kinds [expr {$eco ? {eco tree} : {tree}}]
         }
-        if {[sinks [[$buffer findITerm A] getNet]] < $leaf_limit} {
+        set parent [[$buffer findITerm A] getNet]
+        if {[sinks $parent] < $leaf_limit && ![$parent isDoNotTouch]} {
             lappend kinds copy
         }
         foreach kind $kinds {

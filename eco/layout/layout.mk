@@ -6,13 +6,17 @@
 include tools/eco.mk
 
 # Repair aims at the flow's setup margin, which covers the gap between the
-# router's extraction and sign-off's. Hold is repaired to 0 ns only: the
-# base's routed repair left every endpoint 0.05 ns clear, and the quick
-# extraction of an ECO round, a few percent off, put hundreds of them under
-# a margin of 0.03 ns, which then took 597 buffers for 8 endpoints that the
-# ECO had broken.
+# router's extraction and sign-off's. Hold: on release 1.1's base, which
+# the routed repair had left 0.05 ns clear, the quick extraction of an ECO
+# round, a few percent off, put hundreds of endpoints under a margin of
+# 0.03 ns, which then took 597 buffers for 8 endpoints that the ECO had
+# broken, so the margin was 0 ns. On the base with the gates split by
+# region, a margin of 0 ns still padded 472 endpoints that met it narrowly
+# (385 buffers in ECO (b)). The base's routed repair now leaves every end
+# 0.095 ns clear, and the ECO repair mends only the ends under 0.05 ns,
+# with no padding of those that meet it (tools/eco_repair.tcl).
 ECO_SETUP_MARGIN ?= 0.3
-ECO_HOLD_MARGIN ?= 0.0
+ECO_HOLD_MARGIN ?= 0.05
 
 # Stage rules: $(call eco_stage,NAME,BASE_FLOW_FOLDER)
 define eco_stage
@@ -49,7 +53,8 @@ $$(ECO_$(1)_RESULTS)/6_0_target.v: $$(ECO_$(1)_SYNTH)/$(DESIGN).v $$(ECO_$(1)_RE
 	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/scan_netlist.tcl) RUN_LOG_NAME_STEM=6_0_scan_netlist \
 	  ECO_SYNTH_NETLIST=$$(abspath $$<) ECO_SCAN_ORDER=$$(ECO_$(1)_RESULTS)/scan_order.txt \
 	  ECO_GATE_COPIES=$$(ECO_$(1)_RESULTS)/gate_copies.txt \
-	  ECO_NEW_FLOPS=$$(ECO_$(1)_RESULTS)/new_flops.txt ECO_TARGET_NETLIST=$$@ > /dev/null \
+	  ECO_NEW_FLOPS=$$(ECO_$(1)_RESULTS)/new_flops.txt ECO_TARGET_NETLIST=$$@ \
+	  ECO_TARGET_PLAIN_ODB=$$(ECO_$(1)_RESULTS)/6_0_target_plain.odb > /dev/null \
 	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_scan_netlist.log; exit 1; }
 
 $$(ECO_$(1)_RESULTS)/6_1_fill.odb: $$(ECO_$(1)_RESULTS)/6_0_target.v eco/layout/eco.tcl $(ECO_NETLIST_TCL) $(ECO_REPAIR_TCL)
@@ -89,8 +94,19 @@ $$(ECO_$(1)_RESULTS)/6_final.equiv.v: $$(ECO_$(1)_RESULTS)/6_final.gds
 	STAGE_ODB=$$(ECO_$(1)_RESULTS)/6_final.odb STAGE_NETLIST=$$@ $(PNR_EXE) -exit -no_init flow/write_netlist.tcl \
 	  > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 
-eco-layout-$(1)-equiv: $$(ECO_$(1)_RESULTS)/6_final.equiv.v
-	$$(call run_eco_equivalence,$$<,$$(ECO_$(1)_SOURCES),$$(realpath $$(ECO_$(1)_SYNTH)),$$(realpath $(BUILD_DIR))/eco_$(1)/equiv)
+# The stage's netlist before the base's clock gate copies go in, for the
+# proof against the RTL
+$$(ECO_$(1)_RESULTS)/6_0_target_plain.equiv.v: $$(ECO_$(1)_RESULTS)/6_0_target.v
+	STAGE_ODB=$$(ECO_$(1)_RESULTS)/6_0_target_plain.odb STAGE_NETLIST=$$@ STAGE_OPEN_SCAN_DATA=1 \
+	  $(PNR_EXE) -exit -no_init flow/write_netlist.tcl \
+	  > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+
+# Two proofs, as make final-equiv gives the base: the stage's netlist without
+# the clock gate copies against the ECO's RTL, with registers free, and the
+# routed netlist against that netlist, register by register.
+eco-layout-$(1)-equiv: $$(ECO_$(1)_RESULTS)/6_final.equiv.v $$(ECO_$(1)_RESULTS)/6_0_target_plain.equiv.v
+	$$(call run_eco_equivalence,$$(ECO_$(1)_RESULTS)/6_0_target_plain.equiv.v,$$(ECO_$(1)_SOURCES),$$(realpath $$(ECO_$(1)_SYNTH)),$$(realpath $(BUILD_DIR))/eco_$(1)/equiv)
+	$$(call run_copies_equivalence,$$(ECO_$(1)_RESULTS)/6_final.equiv.v,$$(ECO_$(1)_RESULTS)/6_0_target_plain.equiv.v,$$(realpath $(BUILD_DIR))/eco_$(1)/equiv_final)
 endef
 
 $(eval $(call eco_stage,b,$(FLOW_WORK)))

@@ -140,6 +140,9 @@ dict for {chain members} $chains {
     $scan_out connect $net
 }
 
+# The netlist without the copies, for the equivalence proof against the RTL
+write_db $::env(ECO_TARGET_PLAIN_ODB)
+
 # Clock gate copies
 # The flow splits a clock gate by region into copies on the gate's own
 # inputs. Without them here, the update would move every clock pin below a
