@@ -193,6 +193,7 @@ signoff: final
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory final-equiv || status=1; \
 	$(MAKE) --no-print-directory power-groups || status=1; \
+	$(MAKE) --no-print-directory clock-gate-spans || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-compare-report || status=1; \
 	$(MAKE) --no-print-directory release-views || status=1; \

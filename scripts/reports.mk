@@ -5,9 +5,17 @@ MEASURE_THREADS ?= 2
 MEASURE_SESSION = $(PNR_EXE) -threads $(MEASURE_THREADS) -no_splash -exit -no_init
 MEASURE_INPUTS = MEASURE_LEFS="$(LAYOUT_LEFS)" MEASURE_DEF=$(FINAL_DEF)
 
-.PHONY: measure scan-en-report eco-report hold-report hold-removal-check
+.PHONY: measure scan-en-report eco-report hold-report hold-removal-check clock-gate-spans
 
 measure: scan-en-report eco-report hold-report
+
+# Clock gates per unit, their copies included, and the widest box of the
+# registers behind one gate (runs/17_release_1_2.rst)
+clock-gate-spans:
+	@mkdir -p $(MEASURE_DIR)
+	@$(MEASURE_INPUTS) MEASURE_REPORT=$(MEASURE_DIR)/clock_gate_spans.txt \
+	  $(MEASURE_SESSION) scripts/clock_gate_spans.tcl > $(MEASURE_DIR)/clock_gate_spans.log 2>&1; status=$$?; \
+	  cat $(MEASURE_DIR)/clock_gate_spans.txt; test $$status -eq 0
 
 # scan_en at every SCE pin, slow and fast corner
 scan-en-report:
