@@ -78,14 +78,15 @@ export CLOCK_GATE_REGIONS ?= 1
 # release 1.1, 0.05 ns here left sign-off's fast-corner hold at +0.086 ns
 # with 1,407 buffers, against 2,272 at 0.1 ns. With the gates split by
 # region the routed balance moves more registers' clocks, and 0.05 ns left
-# +0.054 ns at sign-off. At 0.095 ns, mending only the ends under it
-# (tools/routed_repair.tcl), the step took 73 buffers and sign-off read
-# +0.092 ns (runs/17_release_1_2.rst).
+# +0.054 ns at sign-off. Mending only the ends under the margin
+# (tools/routed_repair.tcl), 0.095 ns took 110 buffers and left scan paths
+# between branches at +0.085 ns at sign-off, whose on-chip variation the
+# flow does not apply; so 0.11 ns (runs/17_release_1_2.rst).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/trunk_routing.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
-export ROUTED_HOLD_MARGIN = 0.095
+export ROUTED_HOLD_MARGIN = 0.11
 # The SRAM inputs get a margin of their own on the routed wires
 # (flow/sram_hold.tcl). Their clocks leave the register tree well ahead of
 # the registers that feed them, and sign-off's 5% on-chip variation on that

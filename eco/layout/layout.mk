@@ -13,10 +13,11 @@ include tools/eco.mk
 # broken, so the margin was 0 ns. On the base with the gates split by
 # region, a margin of 0 ns still padded 472 endpoints that met it narrowly
 # (385 buffers in ECO (b)). The base's routed repair now leaves every end
-# 0.095 ns clear, and the ECO repair mends only the ends under 0.05 ns,
-# with no padding of those that meet it (tools/eco_repair.tcl).
+# 0.11 ns clear on the router's extraction, which the ECO round read alike,
+# and the ECO repair mends only the ends under 0.1 ns, with no padding of
+# those that meet it (tools/eco_repair.tcl).
 ECO_SETUP_MARGIN ?= 0.3
-ECO_HOLD_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.1
 
 # Stage rules: $(call eco_stage,NAME,BASE_FLOW_FOLDER)
 define eco_stage
