@@ -52,6 +52,11 @@ proc nearest_pin {net x y} {
     return $best
 }
 
+# Orders two pins by x
+proc compare_x {a b} {
+    return [expr {[lindex [iterm_location $a] 0] - [lindex [iterm_location $b] 0]}]
+}
+
 # Tree delays alone
 # Source latency is set aside until the constraints are read again.
 set_propagated_clock [all_clocks]
@@ -61,8 +66,11 @@ report_spread $core_root "as built"
 
 # Fanout of the tap nets
 # The builder can leave more than the kit's eight loads on the root of a
-# tree that it builds below a given net. The loads past seven move to a new
-# buffer on that net, and the balance below evens out the extra level.
+# tree that it builds below a given net, and the clock gates' copies by
+# region hang on their tap nets as well. The loads past the first few move
+# to new buffers on that net, at most eight each, in order of x, so that
+# the net keeps eight loads with the buffers; the balance below evens out
+# the extra level. With one buffer, loads 8 and on move to it.
 set split_master [$db findMaster sg13g2_buf_16]
 foreach root [list $core_root $axi_root] {
     foreach record [walk_clock_tree $root] {
@@ -76,29 +84,37 @@ foreach root [list $core_root $axi_root] {
         if {[llength $loads] <= 8 || $net eq $root} {
             continue
         }
-        set moved [lrange $loads 7 end]
-        set name "[$net getName]_split"
-        set buffer [odb::dbInst_create $block $split_master $name]
-        set below [odb::dbNet_create $block "${name}_clock"]
-        $below setSigType CLOCK
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $moved {
-            lassign [iterm_location $iterm] x y
-            incr sum_x $x
-            incr sum_y $y
-            set inst [$iterm getInst]
-            set held [$inst isDoNotTouch]
-            $inst setDoNotTouch 0
-            $iterm disconnect
-            $iterm connect $below
-            $inst setDoNotTouch $held
+        set buffers [expr {([llength $loads] - 8 + 6) / 7}]
+        set keep [expr {8 - $buffers}]
+        set moved [lrange $loads $keep end]
+        if {$buffers > 1} {
+            set moved [lsort -command [list compare_x] $moved]
         }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $below
-        $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
-        $buffer setPlacementStatus PLACED
-        puts "post_cts: [llength $moved] of the [llength $loads] loads of [$net getName] moved to $name"
+        for {set index 0} {$index < $buffers} {incr index} {
+            set group [lrange $moved [expr {$index * 8}] [expr {$index * 8 + 7}]]
+            set name [expr {$index == 0 ? "[$net getName]_split" : "[$net getName]_split_$index"}]
+            set buffer [odb::dbInst_create $block $split_master $name]
+            set below [odb::dbNet_create $block "${name}_clock"]
+            $below setSigType CLOCK
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $group {
+                lassign [iterm_location $iterm] x y
+                incr sum_x $x
+                incr sum_y $y
+                set inst [$iterm getInst]
+                set held [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $below
+                $inst setDoNotTouch $held
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $below
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            puts "post_cts: [llength $group] of the [llength $loads] loads of [$net getName] moved to $name"
+        }
     }
 }
 
