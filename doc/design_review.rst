@@ -213,9 +213,10 @@ with the bench's runs and the whole sign-off run 14.
      - medium
      - Its arrival at every scan flop and clock gate is measured, and the
        window around the capture edge is stated
-     - ``make scan-en-report`` on run 21; the specification and integration
-       notes
-     - passes (3.05 ns before capture, 1.53 ns after the last shift edge)
+     - ``make scan-en-report`` on run 21 and again on run 24's base; the
+       specification and integration notes
+     - passes (run 24: 3.10 ns before capture, 1.78 ns after the last shift
+       edge)
    * - L6
      - The ECO regions' slack and free places were never measured on the
        layout that the ECOs start from

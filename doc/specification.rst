@@ -307,13 +307,14 @@ register bank. The threshold unit's window sums and thresholds have a gate
 for each entry, which saves a hold multiplexer on each of their 2,240 bits.
 
 Capture runs at the shift clock, one 40 ns period after the last shift
-edge. At the block's pin, ``scan_en`` must fall at least 3.05 ns before the
-capture edge and no earlier than 1.53 ns after the last shift edge, and it
-may rise again from 1.49 ns after the capture edge, at least 3.08 ns before
+edge. At the block's pin, ``scan_en`` must fall at least 3.10 ns before the
+capture edge and no earlier than 1.78 ns after the last shift edge, and it
+may rise again from 1.74 ns after the capture edge, at least 3.35 ns before
 the first unload edge. Sign-off holds ``scan_en`` constant in both modes, so
 these figures come from our own measurement of its arrival at every scan
-flop and clock gate on run 21's layout, at the slow corner, with the clock
-insertion and uncertainty included (runs, the ``scan_en`` record).
+flop and clock gate on run 24's base layout (release 1.2), at the slow
+corner, with the clock insertion and uncertainty included (runs, the
+``scan_en`` record).
 
 Fixed-latency residual path
 ---------------------------

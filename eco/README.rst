@@ -192,7 +192,9 @@ sum's carry chain (the flags come from the carry out of bits 19:16 and wide
 ANDs of bits 30:20), and sign-off now counts each ECO: on run 23, (b) adds
 293 cells and moves 1 against the base, and (a) adds 196 and moves none
 against (b). ``make formal-saturation`` proves the new saturation equal to
-the old one for every 37-bit sum.
+the old one for every 37-bit sum. On release 1.2's base, with its clock
+gates split by region (run 24), (b) adds 292 and moves 2, and (a) adds 197
+and moves none; neither needed a leaf copy there.
 
 Layout stages and sign-off
 --------------------------
@@ -208,7 +210,11 @@ is placed beside it, or a leaf buffer is copied beside it where no leaf with
 room is that near. The stage log and ``6_0_eco.rpt`` give every new
 register's distance to its leaf, and the stage fails above 100 um. It then
 compares timing, traces and flushes the chains and proves the ECO netlist
-equal to its RTL.
+equal to its RTL, in two steps as for the base: the stage's netlist before
+the base's clock gate copies go in against the ECO's RTL, and the routed
+netlist against that netlist, register by register. A clock net that the
+base's tap balance holds takes no new register. The stage's hold repair
+mends only the ends under 0.1 ns (``eco/layout/layout.mk``).
 
 Sign-off counts each ECO's cells. ``make signoff`` runs four
 configurations, two at a time: the base, ``balkhash_ce_eco_b`` (ECO (b)
@@ -220,7 +226,8 @@ own checks on each revision: the clock report, the ECO's skew against the
 base's, macros and supply nets against the stage's start, and the
 four-state reset check. ``make eco-compare-report`` reports the
 compare-and-zero stage with the floor compare in. ``runs/09_eco_layout.rst``
-records the stages and ``runs/14_release.rst`` the release.
+records the stages, and ``runs/14_release.rst``, ``runs/15_release_1_1.rst``
+and ``runs/17_release_1_2.rst`` the releases.
 
 Not checked: the unit benches in ``tests/unit`` were not run on the patched
 sources (the threshold-unit bench leaves the new ``floor`` input

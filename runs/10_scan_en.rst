@@ -169,3 +169,28 @@ uncertainty):
      - 1.49 ns
 
 These are the figures that the specification and the integration notes give.
+
+Run 24
+------
+
+On run 24's base (release 1.2, clock gates split by region) ``make
+scan-en-report`` gave, at the slow corner, which again sets every figure
+(worst of the scan flops and the clock gates, with the clock uncertainty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge of ``scan_en``
+     - Before the next clock edge
+     - After the clock edge before it
+   * - Falling, into capture
+     - 3.10 ns (flops, ``u_correlator.u_ring.ring[167]``; 2.89 ns for the
+       clock gates)
+     - 1.78 ns (flops, ``u_registers.rdata_q[6]``; 1.18 ns for the gates)
+   * - Rising, back to shift
+     - 3.35 ns (flops; 3.07 ns for the gates)
+     - 1.74 ns (flops; 1.16 ns for the gates)
+
+These replace run 21's in the specification and the integration notes. The
+ECO revisions were not measured.
+
