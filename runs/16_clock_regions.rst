@@ -1,5 +1,5 @@
 Clock gates by region: the fourth attempt at the register skew (trials)
-=====================================================================
+=======================================================================
 
 Runs 19 to 21 tried the stock builder, the stock builder with buffers only,
 and the trunk with delay cells; run 21's trunk is the released tree
@@ -231,3 +231,9 @@ Why none is released
 
 Not run: a whole sign-off run, the ECO stages' sign-off and a second build
 of the same commit to compare clock-tree digests, on any trial.
+
+Release 1.2 (run 24, ``17_release_1_2.rst``) turned the three switches on,
+with the SRAM clocks on the gates themselves, closer spine repeaters, hold
+repairs that mend only the ends under their margins, the equivalence proved
+in two steps, and the tap nets split to the fanout limit. Its figures
+differ from the trials above.

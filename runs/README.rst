@@ -208,6 +208,16 @@ over by run 17, and only its skew was kept.
      - 1,761,543
      - 186
      - ``15_release_1_1.rst``
+   * - 24
+     - GDS, sign-off (release 1.2: clock gates by region; base, ECO (b), ECO (b) and (a))
+     - +0.544
+     - 0
+     - +0.094
+     - 1
+     - 0
+     - 1,747,657
+     - 145
+     - ``17_release_1_2.rst``
 
 The flow's hold figures include a 0.25 ns pad on ``axi_clk`` checks that
 sign-off does not ask for (``01_first_route.rst``), so a small negative value
@@ -234,3 +244,4 @@ Other records
 * ``16_clock_regions.rst``: trials of clock gates split by region, matched
   trunk routing and a routed outlier trim on release 1.1's base, with the
   power by group and the hold buffers per step.
+  ``17_release_1_2.rst`` has the trials that led from them to run 24.

@@ -34,6 +34,13 @@ and are not kept in the repository.
      - Run 14's layout against a 50 ps clock-pin slew limit added to a copy
        of the constraints; run 14 itself fails on its 169 ps skew
      - exit 1
+   * - Routed netlist against the placed one, with the clock gates' copies
+       (``make final-equiv``, second proof; ``tools/equiv_copies.yaml.in``)
+     - The routed netlist of a trial of release 1.2's flow with the gate
+       input of ``u_correlator.g_cluster[0].u_lane_gate.u_cell_south_878``
+       moved to the enable of that cluster's shadow gate
+     - ``INCONCLUSIVE (exit 2)``, a register without a partner; only exit 0
+       passes
    * - TopMetal2 spacing (``scripts/check_topmetal2.py``)
      - A test GDS with two 10 um TopMetal2 lines 3 um apart over 60 um
      - exit 1
