@@ -626,8 +626,12 @@ The stack trial's hold on the AXI read outputs was +0.005, +0.008 and
 output at its Liberty clock-to-output (1.67 ns at the fast corner) against
 the reference register's late arrival, 0.25 ns of ``axi_clk`` source latency
 and 0.05 ns of uncertainty, and with the new tree that difference fell by
-5 to 8 ps. Why it fell, register by register, was not read. Sign-off's own
-output hold on the same port is +0.136 ns. The ECO (b)
+5 to 8 ps. Between the base and the ECO revisions it differs by the
+reference register alone: the views take ``u_registers.code_word[6][6]``
+on the base (late arrival 1.3646 ns at the fast corner) and
+``u_registers.code_word[7][15]`` on both ECO revisions (1.3670 and
+1.3682 ns), while the block's clock-to-output on the port stays at 1.67 ns.
+Sign-off's own output hold on the same port is +0.136 ns. The ECO (b)
 skew check fails by 2 ps: ECO (b)'s 19 registers on existing leaves slowed
 the latest branch at the slow corner.
 
