@@ -18,3 +18,17 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports scan_en]
 # not. The flow therefore pads those checks by the width of that window.
 set_clock_uncertainty -setup 0.22 -from [get_clocks axi_clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.30 -from [get_clocks axi_clk] -to [get_clocks axi_clk]
+
+# Output hold for the hand-off model
+# A top that times the block from its Liberty model takes each output's
+# clock-to-output and the reference register's clock arrival apart, so it
+# loses the common clock path credit that the block's own timing gives back
+# on output hold: 5% of the shared insertion on each side, 0.136 ns on the
+# AXI read data at the fast corner of run 24, where the stack trial read
+# -0.000 ns. The flow asks 0.15 ns more of every output's hold than
+# sign-off does, so that the top keeps a margin. Setup is left as it is.
+set_output_delay {*}$core_outside -min -0.15 [get_ports s_smp_tready]
+set_output_delay {*}$core_outside -min -0.15 $result_outputs
+set_output_delay {*}$core_outside -min -0.15 $core_scan_outputs
+set_output_delay {*}$axi_outside -min -0.15 $axi_outputs
+set_output_delay {*}$axi_outside -min -0.15 [get_ports {scan_out[15]}]
