@@ -314,8 +314,36 @@ pull_to_nets $pulls $core
 # the tree with the same wire from its parent, and the register goes beside
 # the copy. A copy placed at its registers instead, 300 um from its parent,
 # made them 86 ps late. The tree never gets a level more.
+#
+# Each tier takes a leaf off the latest branches first. A leaf is late when
+# a register on its parent net comes within leaf_guard of its clock's latest
+# register on the flow's copy of sign-off's extraction (leaf_arrivals.tcl):
+# a new register there loads that parent and widens the register skew.
 set leaf_limit 8
 set leaf_reach [expr {100 * $dbu}]
+set leaf_guard 0.015
+set late_leaves [dict create]
+set stream [open $::env(ECO_LEAF_ARRIVALS)]
+set arrival_lines 0
+foreach line [split [read $stream] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    if {[llength $line] != 4 || ![string is double -strict [lindex $line 2]] || ![string is double -strict [lindex $line 3]]} {
+        error "eco: unreadable line in $::env(ECO_LEAF_ARRIVALS): $line"
+    }
+    lassign $line name clock branch latest
+    if {$branch > $latest - $leaf_guard} {
+        dict set late_leaves $name 1
+    }
+    incr arrival_lines
+}
+close $stream
+if {$arrival_lines == 0} {
+    error "eco: no leaf arrivals in $::env(ECO_LEAF_ARRIVALS)"
+}
+puts "eco: [dict size $late_leaves] of $arrival_lines leaves are on branches within $leaf_guard ns of their clock's latest register"
+set late_joins 0
 set join_reach 1e15
 set leaves [dict create]
 foreach inst [$block getInsts] {
@@ -355,13 +383,15 @@ set copies 0
 # register.
 proc join_leaf {flop} {
     upvar #0 block block leaves leaves leaf_limit leaf_limit leaf_reach leaf_reach join_reach join_reach \
-        copies copies touched touched movable movable
+        copies copies touched touched movable movable late_leaves late_leaves late_joins late_joins
     set clock_pin [$flop findITerm CLK]
     set current [$clock_pin getNet]
     set source [clock_source $current]
     foreach kind {eco tree copy} {
-        set nearest($kind) ""
-        set nearest_distance($kind) 1e15
+        foreach lateness {0 1} {
+            set nearest($kind,$lateness) ""
+            set nearest_distance($kind,$lateness) 1e15
+        }
     }
     dict for {name leaf} $leaves {
         lassign $leaf buffer leaf_source eco origin
@@ -371,6 +401,7 @@ proc join_leaf {flop} {
         set net [$block findNet $name]
         set others [expr {[sinks $net] - ($net eq $current ? 1 : 0)}]
         set here [distance [centre $buffer] [centre $flop]]
+        set lateness [dict exists $late_leaves [$origin getName]]
         set kinds {}
         if {$others < $leaf_limit} {
             set kinds [expr {$eco ? {eco tree} : {tree}}]
@@ -380,11 +411,19 @@ proc join_leaf {flop} {
             lappend kinds copy
         }
         foreach kind $kinds {
-            if {$here < $nearest_distance($kind)} {
-                set nearest($kind) $name
-                set nearest_distance($kind) $here
+            if {$here < $nearest_distance($kind,$lateness)} {
+                set nearest($kind,$lateness) $name
+                set nearest_distance($kind,$lateness) $here
             }
         }
+    }
+    # Within each tier, a leaf off the latest branches when there is one
+    foreach kind {eco tree copy} {
+        set reach [expr {$kind eq "eco" ? $leaf_reach : $kind eq "tree" ? $join_reach : 1e15}]
+        set lateness [expr {$nearest($kind,0) ne "" && $nearest_distance($kind,0) <= $reach ? 0 : 1}]
+        set nearest($kind) $nearest($kind,$lateness)
+        set nearest_distance($kind) $nearest_distance($kind,$lateness)
+        set on_late($kind) $lateness
     }
     if {$nearest_distance(eco) <= $leaf_reach} {
         set kind eco
@@ -398,6 +437,8 @@ proc join_leaf {flop} {
     set leaf_net [$block findNet $nearest($kind)]
     lassign [dict get $leaves $nearest($kind)] buffer leaf_source eco origin
     set here $nearest_distance($kind)
+    set late_note [expr {$on_late($kind) ? ", on a late branch" : ""}]
+    incr late_joins $on_late($kind)
     if {$kind eq "copy"} {
         while {[$block findInst "[$origin getName]_copy_$copies"] ne "NULL"} {
             incr copies
@@ -422,7 +463,7 @@ proc join_leaf {flop} {
         $clock_pin connect $leaf_net
     }
     dict set touched [$leaf_net getName] 1
-    return [list $buffer [expr {$kind eq "copy" ? "new copy of a leaf" : $eco ? "ECO leaf" : "tree leaf"}] $here]
+    return [list $buffer "[expr {$kind eq "copy" ? "new copy of a leaf" : $eco ? "ECO leaf" : "tree leaf"}]$late_note" $here]
 }
 
 # A register goes towards its leaf until it is within leaf_near of it, so
@@ -440,6 +481,8 @@ foreach flop $new_flops {
     puts $report [format "clock %s on %s (%s), %d sinks, %.1f um from its data nets" [$flop getName] [$buffer getName] \
                       $kind [sinks [[$flop findITerm CLK] getNet]] [expr {$from_data / double($dbu)}]]
 }
+
+puts $report "late branches: $late_joins registers joined a leaf on a branch within $leaf_guard ns of the latest, for want of another within reach"
 
 # The rest of the new logic follows the registers to their leaves
 dict for {inst nets} $pulls {
