@@ -6,6 +6,8 @@ read_db $::env(ECO_BASE_ODB)
 read_sdc $::env(ECO_BASE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] .. .. flow kit_resistance.tcl]
+source [file join [file dirname [info script]] .. .. flow clock_tree.tcl]
+source [file join [file dirname [info script]] hold_wires.tcl]
 set_propagated_clock [all_clocks]
 
 set db [ord::get_db]
@@ -318,23 +320,29 @@ pull_to_nets $pulls $core
 # Each tier takes a leaf off the latest branches first. A leaf is late when
 # a register on its parent net comes within leaf_guard of its clock's latest
 # register on the flow's copy of sign-off's extraction (leaf_arrivals.tcl):
-# a new register there loads that parent and widens the register skew.
+# a new register there loads that parent and widens the register skew. A
+# net is late when a register below it comes as close; its lower wires are
+# kept clear of new cells and its wires are held in the routes, further on.
+# On run 24's base the choice of leaves alone left ECO (b)'s skew at 147 ps;
+# with the late wires kept and held it equalled the base's 145 ps.
 set leaf_limit 8
 set leaf_reach [expr {100 * $dbu}]
 set leaf_guard 0.015
 set late_leaves [dict create]
+set late_nets [dict create]
 set stream [open $::env(ECO_LEAF_ARRIVALS)]
 set arrival_lines 0
 foreach line [split [read $stream] "\n"] {
     if {$line eq "" || [string index $line 0] eq "#"} {
         continue
     }
-    if {[llength $line] != 4 || ![string is double -strict [lindex $line 2]] || ![string is double -strict [lindex $line 3]]} {
+    if {[llength $line] != 5 || [lindex $line 0] ni {leaf net}
+        || ![string is double -strict [lindex $line 3]] || ![string is double -strict [lindex $line 4]]} {
         error "eco: unreadable line in $::env(ECO_LEAF_ARRIVALS): $line"
     }
-    lassign $line name clock branch latest
+    lassign $line kind name clock branch latest
     if {$branch > $latest - $leaf_guard} {
-        dict set late_leaves $name 1
+        dict set [expr {$kind eq "leaf" ? "late_leaves" : "late_nets"}] $name 1
     }
     incr arrival_lines
 }
@@ -342,7 +350,7 @@ close $stream
 if {$arrival_lines == 0} {
     error "eco: no leaf arrivals in $::env(ECO_LEAF_ARRIVALS)"
 }
-puts "eco: [dict size $late_leaves] of $arrival_lines leaves are on branches within $leaf_guard ns of their clock's latest register"
+puts "eco: [dict size $late_leaves] leaves and [dict size $late_nets] nets are on branches within $leaf_guard ns of their clock's latest register"
 set late_joins 0
 set join_reach 1e15
 set leaves [dict create]
@@ -695,6 +703,45 @@ puts $report "long nets: $long_nets buffers beside their new drivers"
 # Placement
 # Only the new and resized cells move. Every other cell is locked while the
 # detailed placer legalizes them, and gets its own status back after.
+# The late nets' wires on Metal1 and Metal2, widened by half a micron on
+# each side, are placement blockages while new cells are legalized, so
+# that no new pin lies under them and the router has no reason to move
+# them.
+set late_blockages {}
+proc block_late_wires {} {
+    upvar #0 block block late_nets late_nets late_blockages late_blockages dbu dbu
+    set margin [expr {round(0.5 * $dbu)}]
+    set shape [odb::dbShape]
+    dict for {name _} $late_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set layer [[[$shape getTechVia] getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {$layer ni {Metal1 Metal2}} {
+                continue
+            }
+            lappend late_blockages [odb::dbBlockage_create $block [expr {[$shape xMin] - $margin}] \
+                [expr {[$shape yMin] - $margin}] [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+        }
+    }
+    puts "eco: [llength $late_blockages] placement blockages over the late clock nets' lower wires"
+}
+proc clear_late_blockages {} {
+    upvar #0 late_blockages late_blockages
+    foreach blockage $late_blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    set late_blockages {}
+}
+
 set status [dict create]
 foreach inst [$block getInsts] {
     if {$inst ni $movable && [$inst getPlacementStatus] ne "LOCKED"} {
@@ -702,7 +749,9 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+block_late_wires
 detailed_placement
+clear_late_blockages
 dict for {name placement} $status {
     [$block findInst $name] setPlacementStatus $placement
 }
@@ -739,7 +788,9 @@ if {[llength $far_copies] > 0} {
             $inst setPlacementStatus LOCKED
         }
     }
+    block_late_wires
     detailed_placement
+    clear_late_blockages
     dict for {name placement} $held {
         [$block findInst $name] setPlacementStatus $placement
     }
@@ -782,27 +833,151 @@ foreach name [dict keys $touched] {
     }
 }
 global_route -end_incremental
+
+# Late clock nets that keep their pins keep their wires
+# The router moves the wires already in the design to make way for new
+# ones, whatever their nets' priority or dont_touch. So the late nets'
+# wires are held as special wires while the ECO's nets are routed
+# (hold_wires.tcl). Holding every clock net shut 11 new pins in on run 24's
+# base; should the held late nets shut one in, the route is taken again
+# with nothing held, and the report says so.
+set held_clocks {}
+dict for {name _} $late_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $touched $name] && [$net getWire] ne "NULL"} {
+        lappend held_clocks $net
+    }
+}
+proc wire_signature {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return none
+    }
+    return [list [$wire getLength] [$wire count]]
+}
+set held_before [dict create]
+foreach net $held_clocks {
+    dict set held_before [$net getName] [wire_signature $net]
+}
+set held_copies [save_wires $block $held_clocks]
+puts "eco: [llength $held_clocks] late clock nets keep their pins and are held in each route"
+
+# A route with the late nets held, or with nothing held where that fails
+proc route_holding {} {
+    upvar #0 block block held_clocks held_clocks route_args route_args report report
+    set taken [hold_wires $held_clocks]
+    if {[catch {detailed_route {*}$route_args} message]} {
+        release_wires $block $taken
+        puts "eco: the route with the late clock nets held failed ($message), so it runs again with nothing held"
+        puts $report "held clock nets: released for one route, which failed with them held: $message"
+        detailed_route {*}$route_args
+    } else {
+        release_wires $block $taken
+    }
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args
+route_holding
 puts "eco: [dict size $touched] nets routed again after [elapsed]"
 
 # Timing
+# The repair times the held nets with their wires, so they are not held
+# here. With the blockages kept through it, it rebuilt the routes of 3,474
+# nets on run 24's base.
 source $::env(ECO_REPAIR_TCL)
 puts "eco: timing repaired after [elapsed]"
+
+# Late clock wires put back
+# The repair's own reroutes make way for its new cells as the first route
+# did, and a buffer that it placed under a late net's wire on run 24's base
+# jogged clknet_3_0__f__000709_. So each late net that came out of the
+# repair routed otherwise gets its saved wire back; the new cells under the
+# late wires are legalized clear of them first, their nets are routed again,
+# and the route holds the late nets while the others make way.
+set changed_late {}
+foreach net $held_clocks {
+    if {[wire_signature $net] ne [dict get $held_before [$net getName]]} {
+        lappend changed_late $net
+    }
+}
+if {[llength $changed_late] > 0} {
+    global_route -start_incremental
+    block_late_wires
+    set under {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $base_cells [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach blockage $late_blockages {
+            set area [$blockage getBBox]
+            if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+                lappend under $inst
+                break
+            }
+        }
+    }
+    set status [dict create]
+    foreach inst [$block getInsts] {
+        if {$inst ni $under && [$inst getPlacementStatus] ne "LOCKED"} {
+            dict set status [$inst getName] [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    foreach inst $under {
+        $inst setPlacementStatus PLACED
+    }
+    if {[llength $under] > 0} {
+        detailed_placement
+    }
+    clear_late_blockages
+    dict for {name placement} $status {
+        [$block findInst $name] setPlacementStatus $placement
+    }
+    check_placement
+    foreach inst $under {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    foreach net $changed_late {
+        restore_wire $net [dict get $held_copies [$net getName]]
+        dict unset held_copies [$net getName]
+    }
+    global_route -end_incremental
+    route_holding
+    puts $report "held clock nets: [llength $changed_late] put back after the repair, [llength $under] new cells moved from under them"
+    puts "eco: [llength $changed_late] late clock nets put back after the repair, [llength $under] new cells moved from under them"
+}
 
 # Antennas
 # Rerouted long nets can break the antenna rules again, so the repair and
 # the route go round until the check is clean.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route {*}$route_args
+    route_holding
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]} {
     error "eco: antenna violations remain after $round rounds"
 }
+
+# Held clock nets whose wire length or path changed all the same
+set rerouted {}
+foreach net $held_clocks {
+    if {[wire_signature $net] ne [dict get $held_before [$net getName]]} {
+        lappend rerouted [$net getName]
+    }
+}
+puts $report "held clock nets: [llength $rerouted] of [llength $held_clocks] routed otherwise[expr {[llength $rerouted] ? ": [lrange $rerouted 0 19]" : ""}]"
+puts "eco: [llength $rerouted] of [llength $held_clocks] held clock nets routed otherwise"
+
+drop_wires $held_copies
 
 # Fill and results
 filler_placement $::env(FILL_CELLS)

@@ -1,15 +1,21 @@
 # Clock arrival by branch on the database that an ECO starts from
 #
-# A register that an ECO hangs on a leaf loads that leaf and its parent, so
-# every register below the parent comes a few ps later. On the branch that
-# holds the block's latest register, that widens the register skew: in run
-# 24, ECO (b)'s register on eco_leaf_accumulators_47 made its sibling
-# eco_leaf_accumulators_48 the latest at 2.900 ns against the base's 2.897.
+# A new register loads its leaf and that leaf's parent, and the router makes
+# way for an ECO's new cells by moving the clock wires beside them. On the
+# branches that hold the block's latest registers, either widens the
+# register skew. In run 24, ECO (b) made the registers on
+# eco_leaf_accumulators_48 2.5 ps later (2.8974 to 2.8999 ns at the slow
+# corner). A trial that kept the new registers off that branch showed the
+# same rise: the router had jogged clknet_3_0__f__000709_, two levels up,
+# to reach the clock pin of a new register placed under it.
+#
 # This writes, for each leaf buffer, the latest register arrival among all
-# leaves on its parent net, and the latest register arrival of its clock,
-# at the slow corner on the flow's copy of sign-off's extraction, midway
-# between early and late as the clock report measures them. The ECO stage
-# reads it to keep new registers off the latest branches.
+# leaves on its parent net; for each net of the tree, the latest register
+# below it; and the latest register of its clock. The arrivals are at the
+# slow corner on the flow's copy of sign-off's extraction, midway between
+# early and late as the clock report measures them. The ECO stage keeps new
+# registers off the late leaves, keeps new cells clear of the late nets'
+# lower wires, and holds those wires while it routes.
 
 source [file join [file dirname [info script]] .. .. flow clock_tree.tcl]
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -48,44 +54,74 @@ proc midway {iterm} {
 }
 
 set stream [open $::env(ARRIVAL_FILE).part w]
-puts $stream "# leaf buffer, clock, latest register on its parent net (ns), latest register of the clock (ns)"
+puts $stream "# leaf BUFFER CLOCK: latest register on the leaf's parent net (ns), latest register of the clock (ns)"
+puts $stream "# net NAME CLOCK: latest register below the net (ns), latest register of the clock (ns)"
 set written 0
 foreach clock {core_clk axi_clk} {
     set bterm [$block findBTerm $clock]
     if {$bterm eq "NULL"} {
         error "leaf_arrivals: no port $clock"
     }
-    # Latest register per leaf net, and the leaf nets per parent net
+    # Latest register per leaf net, the leaf nets per parent net, and the
+    # latest register below each net of the tree
     set leaf_latest [dict create]
     set children [dict create]
+    set below [dict create]
+    set parent_of [dict create]
+    set order {}
     set latest -1e30
     foreach record [walk_clock_tree [$bterm getNet]] {
         lassign $record net driver depth gated repeaters registers
-        if {[llength $registers] == 0 || $driver eq "NULL"} {
+        set name [$net getName]
+        lappend order $name
+        set here -1e30
+        if {[llength $registers] > 0} {
+            set here [tcl::mathfunc::max {*}[lmap iterm $registers {midway $iterm}]]
+            set latest [expr {max($latest, $here)}]
+        }
+        dict set below $name $here
+        if {$driver eq "NULL"} {
             continue
         }
         set buffer [$driver getInst]
         set input [$buffer findITerm A]
+        if {$input eq "NULL"} {
+            set input [$buffer findITerm CLK]
+        }
         if {$input eq "NULL" || [$input getNet] eq "NULL"} {
             continue
         }
-        set here [tcl::mathfunc::max {*}[lmap iterm $registers {midway $iterm}]]
-        set latest [expr {max($latest, $here)}]
-        dict set leaf_latest [$buffer getName] $here
-        dict lappend children [[$input getNet] getName] [$buffer getName]
+        dict set parent_of $name [[$input getNet] getName]
+        if {[llength $registers] > 0 && [$buffer findITerm A] ne "NULL"} {
+            dict set leaf_latest [$buffer getName] $here
+            dict lappend children [[$input getNet] getName] [$buffer getName]
+        }
     }
     if {[dict size $leaf_latest] == 0} {
         error "leaf_arrivals: no leaf of $clock drives a register"
     }
+    foreach name [lreverse $order] {
+        if {[dict exists $parent_of $name]} {
+            set parent [dict get $parent_of $name]
+            if {[dict exists $below $parent]} {
+                dict set below $parent [expr {max([dict get $below $parent], [dict get $below $name])}]
+            }
+        }
+    }
     dict for {parent leaves} $children {
         set branch [tcl::mathfunc::max {*}[lmap leaf $leaves {dict get $leaf_latest $leaf}]]
         foreach leaf $leaves {
-            puts $stream [format "%s %s %.4f %.4f" $leaf $clock $branch $latest]
+            puts $stream [format "leaf %s %s %.4f %.4f" $leaf $clock $branch $latest]
             incr written
         }
     }
-    puts [format "leaf_arrivals: %s has %d leaves on %d parent nets, latest register %.4f ns" \
-              $clock [dict size $leaf_latest] [dict size $children] $latest]
+    dict for {name here} $below {
+        if {$here > -1e29} {
+            puts $stream [format "net %s %s %.4f %.4f" $name $clock $here $latest]
+        }
+    }
+    puts [format "leaf_arrivals: %s has %d leaves on %d parent nets and %d nets, latest register %.4f ns" \
+              $clock [dict size $leaf_latest] [dict size $children] [dict size $below] $latest]
 }
 close $stream
 file rename -force $::env(ARRIVAL_FILE).part $::env(ARRIVAL_FILE)

@@ -1,0 +1,109 @@
+# Wires that the router must leave as they are
+#
+# The detailed router loads the wires already in the design and moves them
+# to make way for new ones, whatever their nets' priority or dont_touch. A
+# special net's wires are obstacles that it never moves. So while the ECO
+# routes, each held net's own wire is taken off the net and kept aside, a
+# copy of it stands as special wires, and the net is marked special; then
+# the copy goes and the net gets its own wire back. With both on the net at
+# once, the router's last check read 2,801 cut shorts between the two.
+
+# A technology via's offset from its placed origin to the corner of its
+# boxes, in database units
+proc via_corner {via} {
+    set x ""
+    set y ""
+    foreach box [$via getBoxes] {
+        set x [expr {$x eq "" ? [$box xMin] : min($x, [$box xMin])}]
+        set y [expr {$y eq "" ? [$box yMin] : min($y, [$box yMin])}]
+    }
+    return [list $x $y]
+}
+
+# Marks each net special, copies its wire as special wires and takes the
+# wire off the net. Returns the wires taken off, to give to release_wires.
+proc hold_wires {nets} {
+    set taken [dict create]
+    set shape [odb::dbShape]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            error "hold_wires: [$net getName] has no wire"
+        }
+        if {[llength [$net getSWires]] > 0} {
+            error "hold_wires: [$net getName] has special wires already"
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    error "hold_wires: [$net getName] has a via that is not the technology's"
+                }
+                lassign [via_corner $via] dx dy
+                odb::dbSBox_create $swire $via [expr {[$shape xMin] - $dx}] [expr {[$shape yMin] - $dy}] NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        $wire detach
+        dict set taken [$net getName] $wire
+        $net setSpecial
+    }
+    return $taken
+}
+
+# Takes the special wires off the held nets, marks them plain again and
+# gives each its own wire back
+proc release_wires {block taken} {
+    dict for {name wire} $taken {
+        set net [$block findNet $name]
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        if {[$net getWire] ne "NULL"} {
+            error "release_wires: $name got a wire while it was held"
+        }
+        $wire attach $net
+    }
+}
+
+# Copies of wires, kept off every net until they are put back. A detached
+# wire can only be attached again or destroyed, so the router never sees
+# it. Each copy is made on a net of its own without pins, which must stay
+# until the copy is attached elsewhere or destroyed.
+proc save_wires {block nets} {
+    set copies [dict create]
+    set count 0
+    foreach net $nets {
+        set carrier [odb::dbNet_create $block eco_wire_copy_$count]
+        incr count
+        set copy [odb::dbWire_create $carrier]
+        $copy append [$net getWire]
+        $copy detach
+        dict set copies [$net getName] [list $copy $carrier]
+    }
+    return $copies
+}
+
+# Puts a saved copy back in place of the net's wire; the copy is used up.
+proc restore_wire {net saved} {
+    lassign $saved copy carrier
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $copy attach $net
+    odb::dbNet_destroy $carrier
+}
+
+# Destroys copies that were not put back
+proc drop_wires {copies} {
+    dict for {name saved} $copies {
+        lassign $saved copy carrier
+        odb::dbWire_destroy $copy
+        odb::dbNet_destroy $carrier
+    }
+}
