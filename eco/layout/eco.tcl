@@ -318,8 +318,10 @@ pull_to_nets $pulls $core
 # made them 86 ps late. The tree never gets a level more.
 #
 # Each tier takes a leaf off the latest branches first. A leaf is late when
-# a register on its parent net comes within leaf_guard of its clock's latest
-# register on the flow's copy of sign-off's extraction (leaf_arrivals.tcl):
+# a register on its parent net comes within leaf_guard (a share of the
+# arrival: 14 ps at the slow corner, 7 ps at the fast one) of its clock's
+# latest register at either corner, on the flow's copy of sign-off's
+# extraction (leaf_arrivals.tcl):
 # a new register there loads that parent and widens the register skew. A
 # net is late when a register below it comes as close; its lower wires are
 # kept clear of new cells and its wires are held in the routes, further on.
@@ -327,30 +329,32 @@ pull_to_nets $pulls $core
 # with the late wires kept and held it equalled the base's 145 ps.
 set leaf_limit 8
 set leaf_reach [expr {100 * $dbu}]
-set leaf_guard 0.015
+set leaf_guard 0.005
 set late_leaves [dict create]
 set late_nets [dict create]
-set stream [open $::env(ECO_LEAF_ARRIVALS)]
-set arrival_lines 0
-foreach line [split [read $stream] "\n"] {
-    if {$line eq "" || [string index $line 0] eq "#"} {
-        continue
+foreach file $::env(ECO_LEAF_ARRIVALS) {
+    set stream [open $file]
+    set arrival_lines 0
+    foreach line [split [read $stream] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {[llength $line] != 5 || [lindex $line 0] ni {leaf net}
+            || ![string is double -strict [lindex $line 3]] || ![string is double -strict [lindex $line 4]]} {
+            error "eco: unreadable line in $file: $line"
+        }
+        lassign $line kind name clock branch latest
+        if {$branch > $latest * (1.0 - $leaf_guard)} {
+            dict set [expr {$kind eq "leaf" ? "late_leaves" : "late_nets"}] $name 1
+        }
+        incr arrival_lines
     }
-    if {[llength $line] != 5 || [lindex $line 0] ni {leaf net}
-        || ![string is double -strict [lindex $line 3]] || ![string is double -strict [lindex $line 4]]} {
-        error "eco: unreadable line in $::env(ECO_LEAF_ARRIVALS): $line"
+    close $stream
+    if {$arrival_lines == 0} {
+        error "eco: no leaf arrivals in $file"
     }
-    lassign $line kind name clock branch latest
-    if {$branch > $latest - $leaf_guard} {
-        dict set [expr {$kind eq "leaf" ? "late_leaves" : "late_nets"}] $name 1
-    }
-    incr arrival_lines
 }
-close $stream
-if {$arrival_lines == 0} {
-    error "eco: no leaf arrivals in $::env(ECO_LEAF_ARRIVALS)"
-}
-puts "eco: [dict size $late_leaves] leaves and [dict size $late_nets] nets are on branches within $leaf_guard ns of their clock's latest register"
+puts "eco: [dict size $late_leaves] leaves and [dict size $late_nets] nets are on branches within [expr {100 * $leaf_guard}]% of their clock's latest register"
 set late_joins 0
 set join_reach 1e15
 set leaves [dict create]
@@ -490,7 +494,7 @@ foreach flop $new_flops {
                       $kind [sinks [[$flop findITerm CLK] getNet]] [expr {$from_data / double($dbu)}]]
 }
 
-puts $report "late branches: $late_joins registers joined a leaf on a branch within $leaf_guard ns of the latest, for want of another within reach"
+puts $report "late branches: $late_joins registers joined a leaf on a branch within [expr {100 * $leaf_guard}]% of the latest, for want of another within reach"
 
 # The rest of the new logic follows the registers to their leaves
 dict for {inst nets} $pulls {

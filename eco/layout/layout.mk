@@ -58,17 +58,18 @@ $$(ECO_$(1)_RESULTS)/6_0_target.v: $$(ECO_$(1)_SYNTH)/$(DESIGN).v $$(ECO_$(1)_RE
 	  ECO_TARGET_PLAIN_ODB=$$(ECO_$(1)_RESULTS)/6_0_target_plain.odb > /dev/null \
 	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_scan_netlist.log; exit 1; }
 
-# Clock arrival by branch on the starting database, at the slow corner
-# alone, so that new registers keep off the latest branches
-$$(ECO_$(1)_RESULTS)/leaf_arrivals.txt: $$(ECO_$(1)_BASE)/results/6_final.odb eco/layout/leaf_arrivals.tcl $$(ECO_$(1)_FLOW)/outline.mk
-	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/leaf_arrivals.tcl) RUN_LOG_NAME_STEM=6_0_leaf_arrivals \
-	  CORNERS=slow ARRIVAL_ODB=$$< ARRIVAL_SDC=$$(ECO_$(1)_BASE)/results/6_final.sdc ARRIVAL_FILE=$$@ > /dev/null \
-	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_leaf_arrivals.log; exit 1; }
+# Clock arrival by branch on the starting database, at the slow and the
+# fast corner each alone, so that new registers keep off the latest branches
+$$(ECO_$(1)_RESULTS)/leaf_arrivals_%.txt: $$(ECO_$(1)_BASE)/results/6_final.odb eco/layout/leaf_arrivals.tcl $$(ECO_$(1)_FLOW)/outline.mk
+	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/leaf_arrivals.tcl) RUN_LOG_NAME_STEM=6_0_leaf_arrivals_$$* \
+	  CORNERS=$$* ARRIVAL_ODB=$$< ARRIVAL_SDC=$$(ECO_$(1)_BASE)/results/6_final.sdc ARRIVAL_FILE=$$@ > /dev/null \
+	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_leaf_arrivals_$$*.log; exit 1; }
 
-$$(ECO_$(1)_RESULTS)/6_1_fill.odb: $$(ECO_$(1)_RESULTS)/6_0_target.v $$(ECO_$(1)_RESULTS)/leaf_arrivals.txt eco/layout/eco.tcl $(ECO_NETLIST_TCL) $(ECO_REPAIR_TCL)
+$$(ECO_$(1)_RESULTS)/6_1_fill.odb: $$(ECO_$(1)_RESULTS)/6_0_target.v $$(ECO_$(1)_RESULTS)/leaf_arrivals_slow.txt \
+  $$(ECO_$(1)_RESULTS)/leaf_arrivals_fast.txt eco/layout/eco.tcl eco/layout/hold_wires.tcl $(ECO_NETLIST_TCL) $(ECO_REPAIR_TCL)
 	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE_ODB=$$(ECO_$(1)_BASE)/results/6_final.odb ECO_BASE_SDC=$$(ECO_$(1)_BASE)/results/6_final.sdc \
-	  ECO_LEAF_ARRIVALS=$$(ECO_$(1)_RESULTS)/leaf_arrivals.txt \
+	  ECO_LEAF_ARRIVALS="$$(ECO_$(1)_RESULTS)/leaf_arrivals_slow.txt $$(ECO_$(1)_RESULTS)/leaf_arrivals_fast.txt" \
 	  ECO_TARGET_NETLIST=$$< ECO_REPORT=$$(ECO_$(1)_REPORTS)/6_0_eco.rpt \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null \
 	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_eco.log; exit 1; }

@@ -11,9 +11,11 @@
 #
 # This writes, for each leaf buffer, the latest register arrival among all
 # leaves on its parent net; for each net of the tree, the latest register
-# below it; and the latest register of its clock. The arrivals are at the
-# slow corner on the flow's copy of sign-off's extraction, midway between
-# early and late as the clock report measures them. The ECO stage keeps new
+# below it; and the latest register of its clock. The arrivals are at one
+# corner, slow or fast, on the flow's copy of sign-off's extraction, midway
+# between early and late as the clock report measures them. The latest
+# registers differ by corner: with the slow corner alone, run 25's ECO (b)
+# kept the base's skew at slow and typical but made it 4 ps wider at fast. The ECO stage keeps new
 # registers off the late leaves, keeps new cells clear of the late nets'
 # lower wires, and holds those wires while it routes.
 
@@ -21,23 +23,34 @@ source [file join [file dirname [info script]] .. .. flow clock_tree.tcl]
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ARRIVAL_ODB)
-read_sdc $::env(ARRIVAL_SDC)
+# The constraints' drivers name the slow library, which the fast run does
+# not load; a driver shifts every register alike, so both runs leave them out.
+set stream [open $::env(ARRIVAL_SDC)]
+set constraints [lsearch -all -inline -not -regexp [split [read $stream] "\n"] {^\s*set_driving_cell\s}]
+close $stream
+set stream [open $::env(ARRIVAL_FILE).sdc w]
+puts $stream [join $constraints "\n"]
+close $stream
+read_sdc $::env(ARRIVAL_FILE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] .. .. flow kit_resistance.tcl]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-# Parasitics as the flow's tree balance reads them at the slow corner:
-# sign-off's extraction, with capacitance 12% over it
-if {$::env(CORNERS) ne "slow"} {
-    error "leaf_arrivals: run with the slow corner alone, not '$::env(CORNERS)'"
+# Parasitics as the flow's tree balance reads them: sign-off's extraction,
+# with capacitance 12% over it at the slow corner. The run loads one corner,
+# slow or fast, so that early and late arrivals are that corner's.
+if {$::env(CORNERS) ni {slow fast}} {
+    error "leaf_arrivals: run with the slow or the fast corner alone, not '$::env(CORNERS)'"
 }
 set spef $::env(ARRIVAL_FILE).spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
-exec sed -i {0,/^\*C_UNIT 1 PF$/s//*C_UNIT 1.12 PF/} $spef
-if {[catch {exec grep -m1 -c {^\*C_UNIT 1.12 PF$} $spef}]} {
-    error "leaf_arrivals: no capacitance unit line in $spef"
+if {$::env(CORNERS) eq "slow"} {
+    exec sed -i {0,/^\*C_UNIT 1 PF$/s//*C_UNIT 1.12 PF/} $spef
+    if {[catch {exec grep -m1 -c {^\*C_UNIT 1.12 PF$} $spef}]} {
+        error "leaf_arrivals: no capacitance unit line in $spef"
+    }
 }
 read_spef $spef
 
