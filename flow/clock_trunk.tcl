@@ -174,9 +174,10 @@ foreach name $::trunk_nets {
     set_dont_touch $name
 }
 
-# Trunk wires at twice the width and spacing
-create_ndr -name clock_trunk -spacing {Metal2:Metal5 0.42} -width {Metal2:Metal5 0.40}
-foreach name $::trunk_nets {
-    assign_ndr -ndr clock_trunk -net $name
-}
+# Trunk wires at the layers' own width and spacing
+# Release 1.2's first base (run 25) routed them at twice the width and
+# spacing. The same commit without that rule (runs/trials/trunk_ndr_off.diff)
+# gave core_clk register skew of 105 ps against 146 ps at the slow corner
+# and 2.735 ns of mean insertion against 2.789 ns, on sign-off's parasitics,
+# with the worst clock-tree edge at 0.19 ns.
 puts "clock_trunk: [llength $::trunk_cells] trunk buffers, [llength $::tap_nets] tap nets"
