@@ -216,6 +216,39 @@ netlist against that netlist, register by register. A clock net that the
 base's tap balance holds takes no new register. The stage's hold repair
 mends only the ends under 0.1 ns (``eco/layout/layout.mk``).
 
+The late clock branches are kept as they were. Before a stage, make ranks
+every clock net of its starting database by the latest register below it,
+at the slow and at the fast corner, each alone, on the flow's copy of
+sign-off's extraction (``eco/layout/leaf_arrivals.tcl``). A leaf or net is
+late when a register below it comes within 0.5% of its clock's latest
+register at either corner (14 ps at slow, 7 ps at fast). The stage then
+does three things:
+
+* It hangs new registers on leaves off the late branches wherever one is
+  in reach.
+* It legalizes new cells clear of the late nets' Metal1 and Metal2 wires.
+* It holds the late nets' wires as special wires in each route
+  (``eco/layout/hold_wires.tcl``). Where the timing repair's own reroutes
+  moved a late net all the same, the net gets its saved wire back, once its
+  new neighbours are moved clear.
+
+The reason is run 24's ECO (b). It made the registers on
+``eco_leaf_accumulators_48`` 2.5 ps later, which took ``core_clk`` skew from
+145 to 147 ps, and the stage's skew check forbids any rise. Keeping new
+registers off that branch alone changed nothing: the router had jogged the
+level-3 net ``clknet_3_0__f__000709_`` to reach the clock pin of a new
+register placed under it. With the late wires kept and held, ECO (b) on run
+24's base gave 145 ps at the slow corner and 127 ps at the typical one, the
+base's figures, and routed without a violation. On run 25's base, with the
+branches ranked at the slow corner alone, it kept the base's skew at slow
+and typical but widened it at the fast corner from 121 to 125 ps, where
+other registers are the latest; ranked at both corners, it gave the base's
+121 ps.
+
+Holding every clock net did not work: it shut in 11 new pins. If the
+held nets shut a pin in, the stage routes again with nothing held, and
+``6_0_eco.rpt`` says so.
+
 Sign-off counts each ECO's cells. ``make signoff`` runs four
 configurations, two at a time: the base, ``balkhash_ce_eco_b`` (ECO (b)
 against the base), ``balkhash_ce_eco`` (both ECOs against the base, with the
