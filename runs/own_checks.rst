@@ -86,3 +86,10 @@ and are not kept in the repository.
    * - Power by group (``scripts/power_groups.py``)
      - An empty table
      - ``unexpected header``, exit 1
+   * - Late clock branches read by the ECO stage (``eco/layout/eco.tcl``)
+     - The ECO (b) stage on run 25's base with one leaf line of
+       ``leaf_arrivals_slow.txt`` given ``x2.8890`` for its arrival
+     - ``eco: unreadable line in ...``, exit 2 from the stage's run
+   * - Branch ranking at one corner (``eco/layout/leaf_arrivals.tcl``)
+     - A run with ``CORNERS="slow fast"``
+     - ``run with the slow or the fast corner alone``, exit 2
