@@ -87,8 +87,8 @@ and are not kept in the repository.
      - An empty table
      - ``unexpected header``, exit 1
    * - Late clock branches read by the ECO stage (``eco/layout/eco.tcl``)
-     - The ECO (b) stage on run 25's base with one leaf line of
-       ``leaf_arrivals_slow.txt`` given ``x2.8890`` for its arrival
+     - The ECO (b) stage on run 24's base with one leaf line of its arrival
+       file given ``x2.8890`` for its arrival
      - ``eco: unreadable line in ...``, exit 2 from the stage's run
    * - Branch ranking at one corner (``eco/layout/leaf_arrivals.tcl``)
      - A run with ``CORNERS="slow fast"``
