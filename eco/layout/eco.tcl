@@ -317,7 +317,13 @@ pull_to_nets $pulls $core
 # the copy. A copy placed at its registers instead, 300 um from its parent,
 # made them 86 ps late. The tree never gets a level more.
 #
-# Each tier takes a leaf off the latest branches first. A leaf is late when
+# Among the ECO leaves within reach, one off the latest branches goes first;
+# beyond them, the nearest tree leaf or copy off those branches, however far.
+# Registers pile up on a tree leaf from afar: on trials of ECO (a) on run
+# 25's base, six registers on one late tree leaf made it 20 ps later and the
+# skew 166 ps; with a leaf off the late branches taken up to 100 um further
+# than a late one, 154 ps; taken at any distance, 148 ps against the base's
+# 146, which the ECO skew check still fails. A leaf is late when
 # a register on its parent net comes within leaf_guard (a share of the
 # arrival: 14 ps at the slow corner, 7 ps at the fast one) of its clock's
 # latest register at either corner, on the flow's copy of sign-off's
@@ -347,6 +353,7 @@ foreach file $::env(ECO_LEAF_ARRIVALS) {
         if {$branch > $latest * (1.0 - $leaf_guard)} {
             dict set [expr {$kind eq "leaf" ? "late_leaves" : "late_nets"}] $name 1
         }
+
         incr arrival_lines
     }
     close $stream
@@ -357,10 +364,15 @@ foreach file $::env(ECO_LEAF_ARRIVALS) {
 puts "eco: [dict size $late_leaves] leaves and [dict size $late_nets] nets are on branches within [expr {100 * $leaf_guard}]% of their clock's latest register"
 set late_joins 0
 set join_reach 1e15
+# Leaves are the nets that clock registers; a net that clocks only clock
+# gates lies higher in the tree. On run 25's ECO (a), which took the nearest
+# branch off the late ones at any distance, u_sequencer.floor[6] joined the
+# net above a tap's gates and arrived 0.97 ns early.
 set leaves [dict create]
 foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"
+        || [clock_cell_kind [[$inst getMaster] getName]] ne "register"} {
         continue
     }
     set net [$clock_pin getNet]
@@ -413,7 +425,6 @@ proc join_leaf {flop} {
         set net [$block findNet $name]
         set others [expr {[sinks $net] - ($net eq $current ? 1 : 0)}]
         set here [distance [centre $buffer] [centre $flop]]
-        set lateness [dict exists $late_leaves [$origin getName]]
         set kinds {}
         if {$others < $leaf_limit} {
             set kinds [expr {$eco ? {eco tree} : {tree}}]
@@ -423,16 +434,21 @@ proc join_leaf {flop} {
             lappend kinds copy
         }
         foreach kind $kinds {
+            set lateness [dict exists $late_leaves [$origin getName]]
             if {$here < $nearest_distance($kind,$lateness)} {
                 set nearest($kind,$lateness) $name
                 set nearest_distance($kind,$lateness) $here
             }
         }
     }
-    # Within each tier, a leaf off the latest branches when there is one
+    # Among the ECO leaves in reach, one off the latest branches when there
+    # is one; the other tiers take the nearest leaf off them wherever it is.
     foreach kind {eco tree copy} {
-        set reach [expr {$kind eq "eco" ? $leaf_reach : $kind eq "tree" ? $join_reach : 1e15}]
-        set lateness [expr {$nearest($kind,0) ne "" && $nearest_distance($kind,0) <= $reach ? 0 : 1}]
+        if {$kind eq "eco"} {
+            set lateness [expr {$nearest(eco,0) ne "" && $nearest_distance(eco,0) <= $leaf_reach ? 0 : 1}]
+        } else {
+            set lateness [expr {$nearest(${kind},0) ne "" ? 0 : 1}]
+        }
         set nearest($kind) $nearest($kind,$lateness)
         set nearest_distance($kind) $nearest_distance($kind,$lateness)
         set on_late($kind) $lateness
@@ -494,7 +510,7 @@ foreach flop $new_flops {
                       $kind [sinks [[$flop findITerm CLK] getNet]] [expr {$from_data / double($dbu)}]]
 }
 
-puts $report "late branches: $late_joins registers joined a leaf on a branch within [expr {100 * $leaf_guard}]% of the latest, for want of another within reach"
+puts $report "late branches: $late_joins registers joined a leaf on a branch within [expr {100 * $leaf_guard}]% of the latest, for want of another"
 
 # The rest of the new logic follows the registers to their leaves
 dict for {inst nets} $pulls {
