@@ -868,16 +868,34 @@ dict for {name _} $late_nets {
         lappend held_clocks $net
     }
 }
+# The wire's whole encoding: its length and entry count alone missed a jog
+# on core_clk_south_3489_1_clock in a trial of ECO (a) on run 25's base.
 proc wire_signature {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return none
     }
-    return [list [$wire getLength] [$wire count]]
+    set entries {}
+    for {set index 0} {$index < [$wire count]} {incr index} {
+        lappend entries [$wire getOpcode $index] [$wire getData $index]
+    }
+    return $entries
+}
+# Where the net's pins lie; a saved wire goes back only to the same pins
+proc pin_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] \
+                          [[$inst getMaster] getName]]
+    }
+    return [lsort $pins]
 }
 set held_before [dict create]
+set held_pins [dict create]
 foreach net $held_clocks {
     dict set held_before [$net getName] [wire_signature $net]
+    dict set held_pins [$net getName] [pin_signature $net]
 }
 set held_copies [save_wires $block $held_clocks]
 puts "eco: [llength $held_clocks] late clock nets keep their pins and are held in each route"
@@ -918,10 +936,18 @@ puts "eco: timing repaired after [elapsed]"
 # late wires are legalized clear of them first, their nets are routed again,
 # and the route holds the late nets while the others make way.
 set changed_late {}
+set pins_moved {}
 foreach net $held_clocks {
     if {[wire_signature $net] ne [dict get $held_before [$net getName]]} {
-        lappend changed_late $net
+        if {[pin_signature $net] eq [dict get $held_pins [$net getName]]} {
+            lappend changed_late $net
+        } else {
+            lappend pins_moved [$net getName]
+        }
     }
+}
+if {[llength $pins_moved] > 0} {
+    puts $report "held clock nets: [llength $pins_moved] left as the repair routed them, since a pin of theirs moved or changed: [lrange $pins_moved 0 9]"
 }
 if {[llength $changed_late] > 0} {
     global_route -start_incremental
