@@ -543,10 +543,11 @@ a repeater at most every 1,200 um to the channel's middle and then splits in
 halves three times, down to eight tap drivers per channel, 580 um apart.
 Every way from the pin to a tap has the same cells and the same wire
 lengths, so the taps are matched by construction, at every corner. Trunk
-wires are routed at the layers' own width and spacing. Twice the width and
-spacing, as on run 25, gave 146 ps of register skew and 2.789 ns of mean
-insertion at the slow corner, against 105 ps and 2.735 ns without, for the
-same power. ``axi_clk`` has its own
+wires are routed at the layers' own width and twice their spacing. Twice
+the width as well, as on run 25, gave 146 ps of register skew and 2.789 ns
+of mean insertion at the slow corner, against 110 ps and 2.759 ns, for the
+same power; with no rule at all (run 26), wires that ECO (a) routed beside
+the trunks made the skew 26 ps wider. ``axi_clk`` has its own
 trunk with the same cells and wire lengths as ``core_clk`` down to the two
 taps nearest its registers, so the two clocks arrive together without delay
 cells at a root.

@@ -174,10 +174,16 @@ foreach name $::trunk_nets {
     set_dont_touch $name
 }
 
-# Trunk wires at the layers' own width and spacing
-# Release 1.2's first base (run 25) routed them at twice the width and
-# spacing. The same commit without that rule (runs/trials/trunk_ndr_off.diff)
-# gave core_clk register skew of 105 ps against 146 ps at the slow corner
-# and 2.735 ns of mean insertion against 2.789 ns, on sign-off's parasitics,
-# with the worst clock-tree edge at 0.19 ns.
+# Trunk wires at the layers' own width and twice their spacing
+# Run 25 routed them at twice the width and spacing, and gave core_clk
+# register skew of 146 ps at the slow corner with 2.789 ns of mean
+# insertion. Without the rule (run 26) the base gave 105 ps and 2.735 ns,
+# but wires that ECO (a) routed beside the trunks made it 26 ps wider. At
+# the width of the layers and twice their spacing (a trial on run 26's
+# commit) the base gave 110 ps and 2.759 ns, and the ECO revisions 104 and
+# 111 ps.
+create_ndr -name clock_trunk -spacing {Metal2:Metal5 0.42}
+foreach name $::trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
+}
 puts "clock_trunk: [llength $::trunk_cells] trunk buffers, [llength $::tap_nets] tap nets"
