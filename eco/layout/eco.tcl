@@ -925,8 +925,28 @@ puts "eco: [dict size $touched] nets routed again after [elapsed]"
 # The repair times the held nets with their wires, so they are not held
 # here. With the blockages kept through it, it rebuilt the routes of 3,474
 # nets on run 24's base.
+# The tree's cells stay where they are through the repair, which on a
+# trial of ECO (a) on run 27's base moved a clock gate by one site, against
+# the frozen tree.
+set tree_status [dict create]
+foreach clock {core_clk axi_clk} {
+    foreach record [walk_clock_tree [[$block findBTerm $clock] getNet]] {
+        set driver [lindex $record 1]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+            dict set tree_status [$inst getName] [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
 source $::env(ECO_REPAIR_TCL)
-puts "eco: timing repaired after [elapsed]"
+dict for {name placement} $tree_status {
+    [$block findInst $name] setPlacementStatus $placement
+}
+puts "eco: timing repaired after [elapsed], with [dict size $tree_status] clock tree cells locked"
 
 # Late clock wires put back
 # The repair's own reroutes make way for its new cells as the first route
