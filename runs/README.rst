@@ -218,6 +218,46 @@ over by run 17, and only its skew was kept.
      - 1,747,657
      - 145
      - ``17_release_1_2.rst``
+   * - 25
+     - GDS, sign-off (output hold asked in the flow; ECO stages keep the late clock branches)
+     - +0.649
+     - 0
+     - +0.089
+     - 2
+     - 0
+     - 1,750,100
+     - 146
+     - ``18_release_1_2_run28.rst``
+   * - 26
+     - GDS, sign-off of the base and ECO (b) (trunks without the double-width rule); stopped for run 27
+     - +0.608
+     - 0
+     - +0.097
+     - 6
+     - 0
+     - 1,748,900
+     - 105
+     - ``18_release_1_2_run28.rst``
+   * - 27
+     - GDS, sign-off (trunks at twice the spacing); frozen check failed with ECO (a)
+     - +0.557
+     - 0
+     - +0.092
+     - 1
+     - 0
+     - 1,748,345
+     - 110
+     - ``18_release_1_2_run28.rst``
+   * - 28
+     - GDS, sign-off (release 1.2: base, ECO (b), ECO (b) and (a))
+     - +0.557
+     - 0
+     - +0.092
+     - 1
+     - 0
+     - 1,748,345
+     - 110
+     - ``18_release_1_2_run28.rst``
 
 The flow's hold figures include a 0.25 ns pad on ``axi_clk`` checks that
 sign-off does not ask for (``01_first_route.rst``), so a small negative value
@@ -244,4 +284,5 @@ Other records
 * ``16_clock_regions.rst``: trials of clock gates split by region, matched
   trunk routing and a routed outlier trim on release 1.1's base, with the
   power by group and the hold buffers per step.
-  ``17_release_1_2.rst`` has the trials that led from them to run 24.
+  ``17_release_1_2.rst`` has the trials that led from them to run 24, and
+  ``18_release_1_2_run28.rst`` those between runs 24 and 28.
