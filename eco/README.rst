@@ -194,7 +194,9 @@ ANDs of bits 30:20), and sign-off now counts each ECO: on run 23, (b) adds
 against (b). ``make formal-saturation`` proves the new saturation equal to
 the old one for every 37-bit sum. On release 1.2's base, with its clock
 gates split by region (run 24), (b) adds 292 and moves 2, and (a) adds 197
-and moves none; neither needed a leaf copy there.
+and moves none; neither needed a leaf copy there. On release 1.2 as
+delivered (run 28), (b) adds 298 and moves 1, and (a) adds 240 and moves 19
+(197 and none on run 24). Which step moved those 19 was not traced.
 
 Layout stages and sign-off
 --------------------------
