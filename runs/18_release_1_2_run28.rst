@@ -246,7 +246,9 @@ Run 28
 ------
 
 Run 28's base is run 27's (the flow's files did not change between them),
-and its clock report gave the same figures. Every configuration gave SIGNOFF
+and its clock report gave the same figures. The two builds give the same
+clock tree (``scripts/clock_tree_digest.py``: 3,469 clock nets, 19,226
+cells on them, digest 68bd11e1bccf921c). Every configuration gave SIGNOFF
 PASS:
 
 .. list-table::
