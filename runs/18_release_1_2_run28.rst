@@ -374,9 +374,9 @@ The compare-and-zero stage keeps +1.57 ns after ECO (a), at
 ``u_threshold.compare_keep1`` (15 logic levels), and +2.00 ns from the new
 floor registers.
 
-``make release-bars`` was started on run 28's layouts after ``make signoff``.
-Its verdicts are given in the README where it finished before this record
-was written.
+``make release-bars`` then ran every configuration with ``--release`` on run
+28's layouts. All four gave SIGNOFF PASS: the base with 30 checks, and the
+other three with 31 each.
 
 Not done or not met
 -------------------
