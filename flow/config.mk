@@ -49,7 +49,16 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
+
+# Spare cells
+# Groups of spare gates and flops go in after global placement, ahead of
+# the chains (flow/spares.tcl), and every later stage checks them against
+# the record that the insertion leaves in the database.
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/spare_check.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_check.tcl
+export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/spare_check.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/spare_check.tcl
 
 # Clock tree
 # Each clock gets a trunk from its pin along both channels to placed tap
@@ -105,7 +114,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 $(RESULTS_DIR)/1_synth.odb: $(SYNTH_NETLIST_FILES) $(DESIGN_CONFIG) $(SDC_FILE) $(FUNC_SDC) $(WORK_HOME)/outline.mk
 $(RESULTS_DIR)/2_1_floorplan.odb: $(MAKE_TRACKS) $(FASTROUTE_TCL) $(POST_FLOORPLAN_TCL)
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
-$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_SCRIPTS)/spares.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \
+  $(FLOW_SCRIPTS)/spare_check.tcl
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/clock_trunk.tcl $(FLOW_SCRIPTS)/clock_regions.tcl \
   $(FLOW_SCRIPTS)/tap_balance.tcl
 $(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FLOW_SCRIPTS)/tap_balance.tcl \

@@ -248,3 +248,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Spares as inserted
+source [file join [file dirname [info script]] spare_check.tcl]

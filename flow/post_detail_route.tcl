@@ -117,3 +117,6 @@ for {set round 1} {$round <= $::env(ROUTED_TRIM_ROUNDS)} {incr round} {
 # step's
 source $::env(ROUTED_REPAIR_TCL)
 source [file join [file dirname [info script]] sram_hold.tcl]
+
+# Spares as inserted
+source [file join [file dirname [info script]] spare_check.tcl]

@@ -25,3 +25,6 @@ foreach clock {core_clk axi_clk} {
     puts [format "post_global_route: %s registers %.3f to %.3f ns (late, with the source latency)" $clock \
               [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
+
+# Spares as inserted
+source [file join [file dirname [info script]] spare_check.tcl]

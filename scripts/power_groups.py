@@ -5,8 +5,10 @@ import argparse
 import re
 import sys
 
-# First match wins. A clock net's wire power is counted with its driver.
+# First match wins. A clock net's wire power is counted with its driver. The
+# spare cells' group takes their clock gates and the tree below those gates.
 GROUPS = [
+    ("spares", lambda name, cell: "spare_" in name),
     ("SRAMs", lambda name, cell: cell.startswith("RM_IHPSG13")),
     ("registers", lambda name, cell: re.match(r"sg13g2_(s?dfr|dll|dlh|sdf)", cell) is not None),
     ("clock gates", lambda name, cell: re.match(r"sg13g2_s?lgcp", cell) is not None),
