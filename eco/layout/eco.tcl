@@ -164,6 +164,7 @@ foreach net [$block getNets] {
 puts "eco: $marked clock cells of the flow marked as timing cells"
 source $::env(ECO_NETLIST_TCL)
 puts "eco: netlist updated after [elapsed]"
+source [file join [file dirname $::env(DESIGN_CONFIG)] spare_check.tcl]
 
 set movable {}
 set new_flops {}
@@ -564,7 +565,8 @@ foreach flop $new_flops {
 # Tie cells
 # The update gives every new flop a tie cell of its own for its reset pin.
 # Each new tie hands its pins to the nearest tie of the same kind, old or
-# new, that then stays within the fanout limit.
+# new, that then stays within the fanout limit. The spares' ties are left
+# to the spares.
 set tie_reach [expr {100 * $dbu}]
 set ties {}
 foreach inst [$block getInsts] {
@@ -586,7 +588,7 @@ foreach tie $ties {
             continue
         }
         set other_net [[output_of $other] getNet]
-        if {$other_net eq "NULL" || [sinks $other_net] + [sinks $net] > $leaf_limit} {
+        if {$other_net eq "NULL" || [$other_net isDoNotTouch] || [sinks $other_net] + [sinks $net] > $leaf_limit} {
             continue
         }
         set here [distance [centre $other] [centre $tie]]
@@ -925,10 +927,14 @@ puts "eco: [dict size $touched] nets routed again after [elapsed]"
 # The repair times the held nets with their wires, so they are not held
 # here. With the blockages kept through it, it rebuilt the routes of 3,474
 # nets on run 24's base.
-# The tree's cells stay where they are through the repair, which on a
-# trial of ECO (a) on run 27's base moved a clock gate by one site, against
-# the frozen tree.
-set tree_status [dict create]
+# The clock tree's cells and every other cell of the starting database stay
+# where they are through the repair, so that only the ECO's own cells
+# change. Left free, the repair moved a clock gate of the frozen tree by
+# one site on run 27's ECO (a). With the tree alone locked, on run 28's
+# ECO (a) it widened 26 cells of ECO (b), mostly input and hold buffers made
+# into delay cells, and 19 cells moved to make room. Locked, they get hold
+# buffers instead, 23 cells more for the same slack.
+set repair_status [dict create]
 foreach clock {core_clk axi_clk} {
     foreach record [walk_clock_tree [[$block findBTerm $clock] getNet]] {
         set driver [lindex $record 1]
@@ -937,16 +943,25 @@ foreach clock {core_clk axi_clk} {
         }
         set inst [$driver getInst]
         if {[$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
-            dict set tree_status [$inst getName] [$inst getPlacementStatus]
+            dict set repair_status [$inst getName] [$inst getPlacementStatus]
             $inst setPlacementStatus LOCKED
         }
     }
 }
-source $::env(ECO_REPAIR_TCL)
-dict for {name placement} $tree_status {
-    [$block findInst $name] setPlacementStatus $placement
+foreach inst [$block getInsts] {
+    if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+        dict set repair_status [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
 }
-puts "eco: timing repaired after [elapsed], with [dict size $tree_status] clock tree cells locked"
+source $::env(ECO_REPAIR_TCL)
+dict for {name placement} $repair_status {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus $placement
+    }
+}
+puts "eco: timing repaired after [elapsed], with [dict size $repair_status] cells locked"
 
 # Late clock wires put back
 # The repair's own reroutes make way for its new cells as the first route
@@ -1049,6 +1064,7 @@ drop_wires $held_copies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+source [file join [file dirname $::env(DESIGN_CONFIG)] spare_check.tcl]
 close $report
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 puts "eco: done after [elapsed]"

@@ -106,6 +106,33 @@ proc remove_tie {net} {
     }
 }
 
+# Spares of the base, on the same nets, ahead of the chains
+set stream [open $::env(ECO_SPARES)]
+set spares 0
+while {[gets $stream line] >= 0} {
+    lassign $line name master_name pins
+    if {[$block findInst $name] ne "NULL"} {
+        error "scan_netlist: the ECO netlist already has a cell $name"
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    foreach {pin net_name} $pins {
+        if {$net_name eq "scan_en"} {
+            set net $scan_enable
+        } elseif {$net_name in {core_clk axi_clk}} {
+            set net [[$block findBTerm $net_name] getNet]
+        } else {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $net_name]
+            }
+        }
+        [$inst findITerm $pin] connect $net
+    }
+    incr spares
+}
+close $stream
+puts "scan_netlist: $spares spare cells from the base"
+
 # Chains in base order, closing over flops that the ECO removed
 set removed 0
 dict for {chain members} $chains {

@@ -101,3 +101,57 @@ foreach inst [$block getInsts] {
 }
 close $stream
 puts "scan_order: $copies clock gate copies"
+
+# Spare cells
+# The synthesized netlist has none, so each spare goes into the ECO netlist
+# with the nets of its pins. A spare flop's clock is named by its region's
+# spare clock gate, above the tree, and its scan pins come with the chains.
+proc spare_clock_source {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            error "scan_order: clock net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "scan_order: no clock gate above net [$net getName]"
+}
+
+set stream [open $::env(ECO_SPARES) w]
+set spares 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_(g[0-9]+_[a-z0-9]+_[0-9]+|cg_(core|axi)_clk_(north|south)[0-9]+(_tielo_0)?)$} $name]} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || $pin in {SCD Q}} {
+            continue
+        }
+        if {$pin eq "SCE"} {
+            lappend pins $pin scan_en
+        } elseif {$pin eq "CLK" && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            lappend pins $pin [spare_clock_source $net]
+        } elseif {$pin eq "CLK"} {
+            lappend pins $pin [expr {[string match *axi_clk* $name] ? "axi_clk" : "core_clk"}]
+        } else {
+            lappend pins $pin [$net getName]
+        }
+    }
+    puts $stream [list $name [[$inst getMaster] getName] $pins]
+    incr spares
+}
+close $stream
+puts "scan_order: $spares spare cells"
