@@ -35,3 +35,23 @@ define run_eco_equivalence
 	cd $(4) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	  tail -5 equiv.log; test $$status -eq 0
 endef
+
+# Metal-only netlist against the stage's: $(call run_metal_equivalence,NETLIST,STAGE_NETLIST,WORK)
+# As run_copies_equivalence, but the spare clock gates have no partner in
+# the stage's netlist (exit 2, registers without partner), so every library
+# clock gate is taken as the enable of its flops. The checker pairs the
+# spare flops with the stage's registers by their logic and lists them.
+# Both netlists come without the unused spare flops (flow/write_netlist.tcl),
+# which pair with nothing under the gates taken as enables.
+define run_metal_equivalence
+	rm -rf $(3) && mkdir -p $(3)/gold $(3)/net
+	cp $(2) $(3)/gold/gold.v
+	cp $(1) $(3)/net/net.v
+	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@DESIGN@|$(DESIGN)|' -e 's|@THREADS@|$(NUM_CORES)|' \
+	  tools/equiv_copies.yaml.in > $(3)/job.yaml
+	echo 'clock_gates: as_enables' >> $(3)/job.yaml
+	cd $(3) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  tail -3 equiv.log; test $$status -eq 0
+	$(PYTHON) -c 'import json, sys; [print("renamed", *pair) for pair in json.load(open(sys.argv[1]))["registers"]["renamed"]]' \
+	  $(3)/eqcheck_report.json
+endef
