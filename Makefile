@@ -50,6 +50,7 @@ include scripts/reports.mk
 include formal/formal.mk
 include eco/eco.mk
 include eco/layout/layout.mk
+include tools/spares.mk
 
 .DEFAULT_GOAL := place
 
@@ -102,12 +103,22 @@ ci-flow: $(FLOW_INPUTS)
 	CHECK_LIBS="$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" CHECK_ODB=$(RESULTS)/3_3_place_gp.odb \
 	  CHECK_SDC=$(RESULTS)/2_floorplan.sdc CHECK_REPORT=$(REPORTS)/unconstrained.rpt $(PNR_EXE) -exit -no_init flow/ci_checks.tcl \
 	  > $(LOGS)/ci_checks.log 2>&1; status=$$?; grep -E '^(FAIL|PASS)|failures$$' $(LOGS)/ci_checks.log; test $$status -eq 0
+	$(MAKE) --no-print-directory check-spare-missing
 	$(MAKE) --no-print-directory $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_3_place_gp.equiv.v
 	$(call run_equivalence,$(RESULTS)/3_3_place_gp.equiv.v)
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place_gp.def
 	$(PYTHON) scripts/check_floorplan.py --global-placement --def $(RESULTS)/3_3_place_gp.def --config flow/config.mk \
 	  --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) --outline $(FLOW_WORK)/outline.mk
 	$(MAKE) --no-print-directory check-power-sources
+
+# The spare check must fail on a placed database with one spare gate gone.
+# Only its own error passes: a crash or a missing database fails.
+.PHONY: check-spare-missing
+check-spare-missing: $(RESULTS)/3_3_place_gp.odb
+	CHECK_ODB=$< CHECK_SCRIPT=flow/spare_check.tcl $(PNR_EXE) -exit -no_init scripts/spare_check_missing.tcl \
+	  > $(BUILD_DIR)/spare_check_missing.log 2>&1; test $$? -ne 0
+	grep -E '^(spare_check_missing|Error: spare_check)|spare_check: spares' $(BUILD_DIR)/spare_check_missing.log
+	grep -q 'spare_check: spares .* where the record has' $(BUILD_DIR)/spare_check_missing.log
 
 $(RESULTS)/%.equiv.v: $(RESULTS)/%.odb
 	STAGE_ODB=$< STAGE_NETLIST=$@ $(PNR_EXE) -exit -no_init flow/write_netlist.tcl > $@.log 2>&1 \
@@ -177,7 +188,7 @@ check-final:
 # judge (SIGNOFF_ARGS=--record for a recorded run).
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 7
-SIGNOFF_CONFIGS := base eco_b eco_ab eco_a
+SIGNOFF_CONFIGS := base eco_b eco_ab eco_a eco_ab_metal
 
 # A whole sign-off run holds up to 11 GB, and four side by side ran out of
 # the machine's 47 GB, so two go at a time.
@@ -185,7 +196,8 @@ SIGNOFF_PARALLEL ?= 2
 
 signoff: final
 	status=0; \
-	$(MAKE) --no-print-directory eco-layout-b eco-layout-ab $(ECO_DIR)/b/design.json $(ECO_DIR)/ab/design.json || status=1; \
+	$(MAKE) --no-print-directory eco-layout-b eco-layout-ab eco-layout-metal $(ECO_DIR)/b/design.json $(ECO_DIR)/ab/design.json \
+	  || status=1; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
@@ -207,10 +219,12 @@ SIGNOFF_CONFIG_base := signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_eco_b := signoff/$(DESIGN)_eco_b.toml
 SIGNOFF_CONFIG_eco_ab := signoff/$(DESIGN)_eco.toml
 SIGNOFF_CONFIG_eco_a := signoff/$(DESIGN)_eco_a.toml
+SIGNOFF_CONFIG_eco_ab_metal := signoff/$(DESIGN)_eco_ab_metal.toml
 SIGNOFF_OUT_base := $(SIGNOFF_DIR)
 SIGNOFF_OUT_eco_b := $(BUILD_DIR)/eco_b/signoff/$(DESIGN)
 SIGNOFF_OUT_eco_ab := $(BUILD_DIR)/eco_ab/signoff/$(DESIGN)
 SIGNOFF_OUT_eco_a := $(BUILD_DIR)/eco_ab/signoff/$(DESIGN)_eco_a
+SIGNOFF_OUT_eco_ab_metal := $(BUILD_DIR)/eco_ab_metal/signoff/$(DESIGN)
 
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) release-bars
 
@@ -232,9 +246,10 @@ release-bars-%:
 # Own checks of the ECO revisions
 # Each ECO stage starts from the routed database before it: ECO (b) from the
 # base, ECO (a) from ECO (b).
-ECO_REVISIONS := b ab
+ECO_REVISIONS := b ab ab_metal
 ECO_START_b := $(BUILD_DIR)/flow/results
 ECO_START_ab := $(BUILD_DIR)/eco_b/flow/results
+ECO_START_ab_metal := $(BUILD_DIR)/eco_b/flow/results
 ECO_MACROS := $(SRAM_MACROS)
 
 .PHONY: eco-checks $(addprefix eco-checks-,$(ECO_REVISIONS)) check-eco-frozen eco-compare-report release-views
@@ -246,7 +261,20 @@ eco-checks:
 	done; \
 	exit $$status
 
-$(addprefix eco-checks-,$(ECO_REVISIONS)): eco-checks-%: eco-layout-% $(ECO_DIR)/%/design.json
+# The metal-only revision has the sources of both ECOs and no synthesis of
+# its own, so its reset check runs on its routed netlist.
+ECO_LAYOUT_b := eco-layout-b
+ECO_LAYOUT_ab := eco-layout-ab
+ECO_LAYOUT_ab_metal := eco-layout-metal
+ECO_SET_b := b
+ECO_SET_ab := ab
+ECO_SET_ab_metal := ab
+ECO_RESET_NETLIST_b := $(BUILD_DIR)/eco_b/synth/$(DESIGN).v
+ECO_RESET_NETLIST_ab := $(BUILD_DIR)/eco_ab/synth/$(DESIGN).v
+ECO_RESET_NETLIST_ab_metal := $(BUILD_DIR)/eco_ab_metal/flow/results/6_final.v
+
+$(addprefix eco-checks-,$(ECO_REVISIONS)): eco-checks-%:
+	$(MAKE) --no-print-directory $(ECO_LAYOUT_$*) $(ECO_DIR)/$(ECO_SET_$*)/design.json
 	status=0; rev=eco_$*; \
 	$(MAKE) --no-print-directory clock-report CLOCK_LEAF_LIMIT=8 FINAL_DEF=$(BUILD_DIR)/$$rev/flow/results/6_final.def \
 	  SIGNOFF_DIR=$(BUILD_DIR)/$$rev/signoff/$(DESIGN) REPORTS=$(abspath $(BUILD_DIR))/$$rev/flow/reports \
@@ -254,8 +282,8 @@ $(addprefix eco-checks-,$(ECO_REVISIONS)): eco-checks-%: eco-layout-% $(ECO_DIR)
 	$(MAKE) --no-print-directory check-eco-skew ECO_REPORT=$(BUILD_DIR)/$$rev/flow/reports/clock_report.txt || status=1; \
 	$(MAKE) --no-print-directory check-eco-frozen ECO_START=$(ECO_START_$*) ECO_DEF=$(BUILD_DIR)/$$rev/flow/results/6_final.def || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck CHECKS_DIR=$(BUILD_DIR)/$$rev/checks \
-	  RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/$*/design.json"))["files"]))')" \
-	  RESET_NETLIST=$(BUILD_DIR)/$$rev/synth/$(DESIGN).v || status=1; \
+	  RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/$(ECO_SET_$*)/design.json"))["files"]))')" \
+	  RESET_NETLIST=$(ECO_RESET_NETLIST_$*) || status=1; \
 	exit $$status
 
 # Macros and supply nets as they were before the ECO
@@ -273,14 +301,19 @@ check-eco-skew:
 # The compare-and-zero stage with ECO (a)'s floor compare in, func mode at
 # the slow corner on the revision's sign-off parasitics
 eco-compare-report:
+	status=0; \
 	$(MAKE) --no-print-directory eco-report ECO_REPORT_STAGE=after FINAL_DEF=$(BUILD_DIR)/eco_ab/flow/results/6_final.def \
-	  SPEF_slow=$(SIGNOFF_OUT_eco_ab)/parasitics/slow_1p08V_125C.spef MEASURE_DIR=$(BUILD_DIR)/eco_ab/measure
+	  SPEF_slow=$(SIGNOFF_OUT_eco_ab)/parasitics/slow_1p08V_125C.spef MEASURE_DIR=$(BUILD_DIR)/eco_ab/measure || status=1; \
+	$(MAKE) --no-print-directory eco-report ECO_REPORT_STAGE=after FINAL_DEF=$(METAL_RESULTS)/6_final.def \
+	  SPEF_slow=$(SIGNOFF_OUT_eco_ab_metal)/parasitics/slow_1p08V_125C.spef MEASURE_DIR=$(BUILD_DIR)/eco_ab_metal/measure \
+	  || status=1; \
+	exit $$status
 
 # Hand-off views of every revision, and the stack trial on each
 RELEASE_RUN ?=
 release-views:
 	status=0; \
-	for revision in base eco_b eco_ab; do \
+	for revision in base eco_b eco_ab eco_ab_metal; do \
 	  $(MAKE) --no-print-directory views REVISION=$$revision REVISION_RUN=$(RELEASE_RUN) || status=1; \
 	  $(MAKE) --no-print-directory stack-trial REVISION=$$revision || status=1; \
 	done; \

@@ -11,7 +11,7 @@ set expected [$record getValue]
 
 # Spare names as flow/spares.tcl gives them; the tap balance names its
 # delay cells after the gate above them, spare gates too.
-set ::spare_pattern {^spare_(g[0-9]+_[a-z0-9]+_[0-9]+|cg_(core|axi)_clk_(north|south)[0-9]+(_tielo_0)?)$}
+set ::spare_pattern {^spare_(g[0-9]+_[a-z0-9]+_[0-9]+|cg_(core|axi)_clk_(north|south)[0-9]+(_tielo_0|_tiehi_0|_enable)?)$}
 
 set counts [dict create]
 set open_pins {}

@@ -270,10 +270,13 @@ foreach site $sites {
 
 # Region clock gates
 # One gate for each clock and tap region, on the ungated clock, with its
-# functional enable on a tie-low cell of its own and its test enable on
-# scan_en, so that the spare flops shift in test and take no clock in
-# function. A metal-only change ties the enable high, or to the enable of
-# the register that a spare flop takes over.
+# test enable on scan_en, so that the spare flops shift in test and take no
+# clock in function. Its functional enable comes from a flop of its own on
+# the ungated clock, whose data is tied low, so the gate shuts at the first
+# edge. Tied straight to a constant, the enable stops the timer's clock at
+# the gate in both modes, and every scan hop out of a spare flop went
+# untimed. A metal-only change ties the enable high, or to the enable of the
+# register that a spare flop takes over.
 set gate_master [$db findMaster sg13g2_slgcp_1]
 foreach key [lsort [dict keys $region_flops]] {
     lassign $key clock region
@@ -281,13 +284,26 @@ foreach key [lsort [dict keys $region_flops]] {
     set name "spare_cg_${clock}_$region"
     set gate [odb::dbInst_create $block $gate_master $name]
     dict incr totals sg13g2_slgcp_1
+    set clock_port_net [[$block findBTerm $clock] getNet]
+    set enable_flop [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbpq_1] "${name}_enable"]
+    dict incr totals sg13g2_sdfrbpq_1
     lassign [spare_tie $block "cg_${clock}_$region" 0 0] tie net
     dict incr totals sg13g2_tielo
-    [$gate findITerm GATE] connect $net
+    [$enable_flop findITerm D] connect $net
     $net setDoNotTouch 1
     $tie setDoNotTouch 1
+    lassign [spare_tie $block "cg_${clock}_$region" 1 0] high_tie high_net
+    dict incr totals sg13g2_tiehi
+    [$enable_flop findITerm RESET_B] connect $high_net
+    $high_net setDoNotTouch 1
+    $high_tie setDoNotTouch 1
+    [$enable_flop findITerm SCE] connect $scan_enable
+    [$enable_flop findITerm CLK] connect $clock_port_net
+    set enable_net [odb::dbNet_create $block "${name}_enable_q"]
+    [$enable_flop findITerm Q] connect $enable_net
+    [$gate findITerm GATE] connect $enable_net
     [$gate findITerm SCE] connect $scan_enable
-    [$gate findITerm CLK] connect [[$block findBTerm $clock] getNet]
+    [$gate findITerm CLK] connect $clock_port_net
     set clock_net [odb::dbNet_create $block "${name}_clock"]
     $clock_net setSigType CLOCK
     [$gate findITerm GCLK] connect $clock_net
@@ -304,8 +320,10 @@ foreach key [lsort [dict keys $region_flops]] {
     set gate_y [expr {$sum_y / [llength $gate_flops]}]
     $gate setLocation $gate_x $gate_y
     $gate setPlacementStatus PLACED
-    $tie setLocation $gate_x $gate_y
-    $tie setPlacementStatus PLACED
+    foreach inst [list $tie $high_tie $enable_flop] {
+        $inst setLocation $gate_x $gate_y
+        $inst setPlacementStatus PLACED
+    }
 }
 close $listing
 

@@ -47,13 +47,14 @@ $$(ECO_$(1)_FLOW)/outline.mk: $$(ECO_$(1)_BASE)/results/6_final.odb
 
 $$(ECO_$(1)_RESULTS)/scan_order.txt: $$(ECO_$(1)_BASE)/results/6_final.odb eco/layout/scan_order.tcl $$(ECO_$(1)_FLOW)/outline.mk
 	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/scan_order.tcl) RUN_LOG_NAME_STEM=6_0_scan_order \
-	  ECO_BASE_ODB=$$< ECO_SCAN_ORDER=$$@ ECO_GATE_COPIES=$$(ECO_$(1)_RESULTS)/gate_copies.txt > /dev/null \
+	  ECO_BASE_ODB=$$< ECO_SCAN_ORDER=$$@ ECO_GATE_COPIES=$$(ECO_$(1)_RESULTS)/gate_copies.txt \
+	  ECO_SPARES=$$(ECO_$(1)_RESULTS)/spare_cells.txt > /dev/null \
 	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_scan_order.log; exit 1; }
 
 $$(ECO_$(1)_RESULTS)/6_0_target.v: $$(ECO_$(1)_SYNTH)/$(DESIGN).v $$(ECO_$(1)_RESULTS)/scan_order.txt eco/layout/scan_netlist.tcl
 	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/scan_netlist.tcl) RUN_LOG_NAME_STEM=6_0_scan_netlist \
 	  ECO_SYNTH_NETLIST=$$(abspath $$<) ECO_SCAN_ORDER=$$(ECO_$(1)_RESULTS)/scan_order.txt \
-	  ECO_GATE_COPIES=$$(ECO_$(1)_RESULTS)/gate_copies.txt \
+	  ECO_GATE_COPIES=$$(ECO_$(1)_RESULTS)/gate_copies.txt ECO_SPARES=$$(ECO_$(1)_RESULTS)/spare_cells.txt \
 	  ECO_NEW_FLOPS=$$(ECO_$(1)_RESULTS)/new_flops.txt ECO_TARGET_NETLIST=$$@ \
 	  ECO_TARGET_PLAIN_ODB=$$(ECO_$(1)_RESULTS)/6_0_target_plain.odb > /dev/null \
 	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_scan_netlist.log; exit 1; }
@@ -125,3 +126,73 @@ $(eval $(call eco_stage,ab,$(BUILD_DIR)/eco_b/flow))
 # ECO (a) starts from the database that the stage of ECO (b) writes
 $(ECO_b_RESULTS)/6_final.odb $(ECO_b_RESULTS)/6_final.def: $(ECO_b_RESULTS)/6_final.gds
 	test -f $@
+
+# Metal-only revision of ECO (a), on ECO (b)'s routed database
+# ECO (a)'s patch (eco/layout/metal_patch_a.tcl) is made of ECO (b)'s spare
+# cells: nothing is added, moved or resized, and only the changed nets are
+# routed again. The base's flow steps after it are the ECO stages' own.
+METAL_FLOW := $(abspath $(BUILD_DIR)/eco_ab_metal/flow)
+METAL_RESULTS := $(METAL_FLOW)/results
+METAL_REPORTS := $(METAL_FLOW)/reports
+METAL_PATCH := eco/layout/metal_patch_a.tcl
+METAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(METAL_FLOW) \
+	RESULTS_DIR=$(METAL_RESULTS) LOG_DIR=$(METAL_FLOW)/logs REPORTS_DIR=$(METAL_REPORTS) \
+	OBJECTS_DIR=$(METAL_FLOW)/objects NUM_CORES=$(NUM_CORES)
+
+.PHONY: eco-layout-metal eco-layout-metal-chains eco-layout-metal-equiv
+
+eco-layout-metal: $(METAL_RESULTS)/6_final.gds $(METAL_REPORTS)/6_0_metal_timing.txt eco-layout-metal-chains \
+  eco-layout-metal-equiv
+
+$(METAL_FLOW)/outline.mk: $(ECO_b_RESULTS)/6_final.odb
+	mkdir -p $(METAL_RESULTS) $(METAL_REPORTS)
+	cp $(ECO_b_FLOW)/outline.mk $@
+
+$(METAL_RESULTS)/6_1_fill.odb: $(ECO_b_RESULTS)/6_final.odb $(METAL_PATCH) eco/layout/metal.tcl eco/layout/hold_wires.tcl \
+  flow/spare_check.tcl $(METAL_FLOW)/outline.mk
+	$(METAL_ORFS) run RUN_SCRIPT=$(abspath eco/layout/metal.tcl) RUN_LOG_NAME_STEM=6_0_metal \
+	  METAL_BASE_ODB=$(ECO_b_RESULTS)/6_final.odb METAL_BASE_SDC=$(ECO_b_RESULTS)/6_final.sdc \
+	  METAL_PATCH=$(abspath $(METAL_PATCH)) METAL_REPORT=$(METAL_REPORTS)/6_0_metal.rpt \
+	  METAL_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null \
+	  || { tail -30 $(METAL_FLOW)/logs/6_0_metal.log; exit 1; }
+	cp $(ECO_b_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
+	$(METAL_ORFS) do-6_report do-gds
+	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
+
+$(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.def: $(METAL_RESULTS)/6_final.gds
+	test -f $@
+
+# Setup at slow and hold at fast on the router's extraction, against ECO
+# (b)'s layout as its own stage timed it
+$(METAL_REPORTS)/6_0_metal_timing.txt: $(METAL_RESULTS)/6_final.gds eco/layout/timing.tcl $(ECO_b_REPORTS)/6_0_eco_timing.txt
+	$(METAL_ORFS) run RUN_SCRIPT=$(abspath eco/layout/timing.tcl) RUN_LOG_NAME_STEM=6_0_timing_metal \
+	  TIMING_ODB=$(METAL_RESULTS)/6_final.odb TIMING_SDC=$(METAL_RESULTS)/6_final.sdc \
+	  TIMING_REPORT=$(METAL_REPORTS)/6_0_timing_metal.txt > /dev/null \
+	  || { tail -30 $(METAL_FLOW)/logs/6_0_timing_metal.log; exit 1; }
+	paste $(ECO_b_REPORTS)/6_0_timing_eco.txt $(METAL_REPORTS)/6_0_timing_metal.txt \
+	  | awk 'BEGIN {print "figure eco_b metal"} {print $$1, $$2, $$4}' | column -t > $@
+	cat $@
+	awk '$$1 ~ /wns/ && $$3 < 0 {bad = 1} END {exit bad}' $@
+
+eco-layout-metal-chains: $(METAL_RESULTS)/6_final.gds
+	$(PYTHON) scripts/scan_chains.py --netlist $(METAL_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(METAL_RESULTS)/6_final.v \
+	  CHECKS_DIR=$(BUILD_DIR)/eco_ab_metal/checks
+
+# Both netlists of the proof, without the unused spare flops
+$(METAL_RESULTS)/6_final.equiv.v: $(METAL_RESULTS)/6_final.gds flow/write_netlist.tcl
+	STAGE_ODB=$(METAL_RESULTS)/6_final.odb STAGE_NETLIST=$@ STAGE_DROP_UNUSED_SPARES=1 \
+	  $(PNR_EXE) -exit -no_init flow/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(METAL_RESULTS)/6_0_stage_ab.equiv.v: $(ECO_ab_RESULTS)/6_0_target.v flow/write_netlist.tcl
+	STAGE_ODB=$(ECO_ab_RESULTS)/6_0_target_plain.odb STAGE_NETLIST=$@ STAGE_OPEN_SCAN_DATA=1 STAGE_DROP_UNUSED_SPARES=1 \
+	  $(PNR_EXE) -exit -no_init flow/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# The routed netlist against ECO (a)'s all-layer stage netlist, which
+# eco-layout-ab-equiv proves against the RTL. The spare flops pair with the
+# new registers by their logic.
+eco-layout-metal-equiv: $(METAL_RESULTS)/6_final.equiv.v $(METAL_RESULTS)/6_0_stage_ab.equiv.v
+	$(call run_metal_equivalence,$(METAL_RESULTS)/6_final.equiv.v,$(METAL_RESULTS)/6_0_stage_ab.equiv.v,$(realpath $(BUILD_DIR))/eco_ab_metal/equiv_final)

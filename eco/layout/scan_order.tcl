@@ -105,9 +105,13 @@ puts "scan_order: $copies clock gate copies"
 # Spare cells
 # The synthesized netlist has none, so each spare goes into the ECO netlist
 # with the nets of its pins. A spare flop's clock is named by its region's
-# spare clock gate, above the tree, and its scan pins come with the chains.
+# spare clock gate or its clock port, above the tree, and its scan pins come
+# with the chains, save the output of a gate's enable flop.
 proc spare_clock_source {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
         set driver NULL
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -130,14 +134,14 @@ set stream [open $::env(ECO_SPARES) w]
 set spares 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^spare_(g[0-9]+_[a-z0-9]+_[0-9]+|cg_(core|axi)_clk_(north|south)[0-9]+(_tielo_0)?)$} $name]} {
+    if {![regexp {^spare_(g[0-9]+_[a-z0-9]+_[0-9]+|cg_(core|axi)_clk_(north|south)[0-9]+(_tielo_0|_tiehi_0|_enable)?)$} $name]} {
         continue
     }
     set pins {}
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || $pin in {SCD Q}} {
+        if {$net eq "NULL" || [$net isSpecial] || $pin eq "SCD" || ($pin eq "Q" && ![string match *_enable $name])} {
             continue
         }
         if {$pin eq "SCE"} {
