@@ -65,7 +65,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_INPUTS := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOW_WORK)/outline.mk
 
-.PHONY: synth place cts route final views clock-report check-final signoff ci ci-flow picture layout-picture clean
+.PHONY: synth place cts route final views clock-report check-final signoff ci ci-flow picture layout-picture spare-picture clean
 
 synth: $(NETLIST) $(FLOW_WORK)/outline.mk
 
@@ -325,6 +325,13 @@ layout-picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$< PICTURE=$(REPORTS)/final_picture.png \
 	  openroad -exit -no_splash flow/final_picture.tcl
 	convert $(REPORTS)/final_picture.png -colors 32 -define png:compression-level=9 PNG8:doc/images/$(DESIGN).png
+
+# The spare groups on the routed base, by place, with the spare clock gates
+spare-picture: $(FINAL_DEF)
+	mkdir -p doc/images
+	$(PYTHON) scripts/spare_picture.py --def $< --lef $(MACRO_LEFS) --groups $(RESULTS)/spares.txt \
+	  --output $(REPORTS)/spare_picture.svg
+	convert $(REPORTS)/spare_picture.svg -colors 32 -define png:compression-level=9 PNG8:doc/images/$(DESIGN)_spares.png
 
 picture: $(RESULTS)/3_place.def
 	mkdir -p $(dir $(PICTURE))

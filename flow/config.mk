@@ -116,9 +116,10 @@ $(RESULTS_DIR)/2_1_floorplan.odb: $(MAKE_TRACKS) $(FASTROUTE_TCL) $(POST_FLOORPL
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_SCRIPTS)/spares.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \
   $(FLOW_SCRIPTS)/spare_check.tcl
+$(RESULTS_DIR)/3_4_place_resized.odb $(RESULTS_DIR)/3_5_place_dp.odb $(RESULTS_DIR)/5_3_fillcell.odb: $(FLOW_SCRIPTS)/spare_check.tcl
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/clock_trunk.tcl $(FLOW_SCRIPTS)/clock_regions.tcl \
-  $(FLOW_SCRIPTS)/tap_balance.tcl
+  $(FLOW_SCRIPTS)/tap_balance.tcl $(FLOW_SCRIPTS)/spare_check.tcl
 $(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FLOW_SCRIPTS)/tap_balance.tcl \
-  $(FLOW_SCRIPTS)/trunk_routing.tcl
+  $(FLOW_SCRIPTS)/trunk_routing.tcl $(FLOW_SCRIPTS)/spare_check.tcl
 $(RESULTS_DIR)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL) $(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/kit_resistance.tcl \
-  $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/tap_balance.tcl $(FLOW_SCRIPTS)/sram_hold.tcl
+  $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/tap_balance.tcl $(FLOW_SCRIPTS)/sram_hold.tcl $(FLOW_SCRIPTS)/spare_check.tcl

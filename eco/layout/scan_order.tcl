@@ -130,6 +130,24 @@ proc spare_clock_source {net} {
     error "scan_order: no clock gate above net [$net getName]"
 }
 
+# The net that a spare's input takes in the netlist: past the buffers that
+# the repairs put in front of it, back to a spare's own output
+proc spare_input_net {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    error "scan_order: no source within 16 buffers of net [$net getName]"
+}
+
 set stream [open $::env(ECO_SPARES) w]
 set spares 0
 foreach inst [$block getInsts] {
@@ -150,6 +168,8 @@ foreach inst [$block getInsts] {
             lappend pins $pin [spare_clock_source $net]
         } elseif {$pin eq "CLK"} {
             lappend pins $pin [expr {[string match *axi_clk* $name] ? "axi_clk" : "core_clk"}]
+        } elseif {[$iterm isInputSignal]} {
+            lappend pins $pin [spare_input_net $net]
         } else {
             lappend pins $pin [$net getName]
         }
