@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan. Each row is a fault they showed
 with a concrete case, the change that followed, and the test or run that
 covers it. A second review of the plan added rows S1 to S4, and a review of
-the layout, its records and scripts (run 20) added rows L1 to L6. Bench runs are
+the layout, its records and scripts (run 20) added rows L1 to L6. A review of
+the plan's spare cells and metal-only changes against release 1.2 added rows
+M1 to M5, whose status is that of run 29. Bench runs are
 named by their ``+test=`` argument. The last column says whether that test
 or run exists and passes on the design at the RTL freeze (commit 29cced1),
 with the bench's runs and the whole sign-off run 14.
@@ -224,3 +226,51 @@ with the bench's runs and the whole sign-off run 14.
      - Measured on run 21
      - ``make eco-report`` (runs, the ECO readiness record)
      - passes (compare-and-zero +2.35 ns, 0.5 required)
+   * - M1
+     - The ECO (b) stage's netlist is the synthesized base + (b) with the
+       base's scan cells and no spares: the update stops on a dont_touch
+       spare or removes the other missing cells, closes the chains over the
+       spare flops and counts some 4,000 removed cells
+     - high
+     - Every flow stage after the insertion and both all-layer ECO stages
+       carry the spares with their connections, and fail if the count
+       changes
+     - ``flow/spare_check.tcl`` at every stage and twice in each ECO stage;
+       ``make check-spare-missing`` (a database with one spare NAND2 taken
+       out fails it); sign-off's frozen check on ``eco_b``
+     - passes
+   * - M2
+     - At twice the 160 um pitch, a 150 um radius in the south channel holds
+       about 5 groups (10 XNOR2, 10 MUX2), where ECO (a)'s floor test needs
+       about 16 of each
+     - high
+     - The places of likely change get groups of their own, sized from
+       both ECOs mapped onto the spare types (specification, section "Spare
+       cells")
+     - The metal-only stage's report of spares used and left within 150 um
+       of each of ECO (a)'s register groups (``6_0_metal.rpt``)
+     - passes
+   * - M3
+     - Rebuilding the changed registers' cones on spares takes 16 logic
+       levels of about 100 um each, some 2.1 ns at slow
+     - medium
+     - The metal-only patch is a difference: the base cones stay, and one
+       spare gate level adds the new term
+     - Sign-off setup at slow on ``balkhash_ce_eco_ab_metal``; the
+       compare-and-zero report after it (``make eco-compare-report``)
+     - passes
+   * - M4
+     - One tie cell per group drives 49 to 53 inputs, against the fanout
+       limit of 8
+     - medium
+     - One tie cell for every eight tied inputs
+     - Sign-off's electrical check (fanout) on the base
+     - passes
+   * - M5
+     - About 500 spare flops on ungated leaves add about 2.6 mW
+     - medium
+     - Each region's spare flops sit behind a spare clock gate whose
+       functional enable is 0 after the first edge and whose test enable
+       is ``scan_en``
+     - Power by group on the base against run 28 (``make power-groups``)
+     - passes

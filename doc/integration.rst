@@ -137,10 +137,15 @@ run again with its own.
 Revisions
 ---------
 
-Three layout revisions are delivered. They share the outline, the pins and
+Four layout revisions are delivered. They share the outline, the pins and
 their order, the macro places, the grid and the clock tree, so a chip
-floorplan made for one takes any of them. The ECOs' new registers join
-existing clock leaves.
+floorplan made for one takes any of them. The all-layer ECOs' new registers
+join existing clock leaves, and the metal-only revision's take spare flops.
+
+A chip takes ``eco_ab`` when its base masks are made new, and
+``eco_ab_metal`` when ECO (a) comes after the base masks of ``eco_b`` were
+made: ``eco_ab_metal`` has exactly the cells and places of ``eco_b`` and
+differs in the metal layers alone. The two carry the same function.
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +163,11 @@ existing clock leaves.
      - ECO (b), then ECO (a): a tap must also exceed an absolute floor
      - As ``eco_b``, and ``CONFIG[23:16]`` is ``FLOOR`` (read and write,
        reset 0)
+   * - ``eco_ab_metal``
+     - ECO (a) made of ``eco_b``'s spare cells, on the metal layers alone
+     - As ``eco_ab``
 
-The ECOs add no port and no timing arc, so the three Liberty models list
+The ECOs add no port and no timing arc, so the four Liberty models list
 the same pins and arcs. Their figures differ by the few hundred cells that
 each ECO placed and the nets it routed again, and each revision is timed
 from its own parasitics. A ``FLOOR`` of 0 and a ``COV_SAT`` that software
@@ -172,7 +180,8 @@ Deliverables
 
 Every layout revision is delivered in a folder of its own,
 ``build/delivery/<revision>``. The revisions are ``base`` (the main build)
-and the ECO builds ``eco_b`` and ``eco_ab``, and each is written by::
+and the ECO builds ``eco_b``, ``eco_ab`` and ``eco_ab_metal``, and each is
+written by::
 
     make views REVISION=eco_b REVISION_RUN=24
 

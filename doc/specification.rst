@@ -572,3 +572,198 @@ pins, and TopMetal1 straps that carry the block's supply pins. TopMetal2
 stays empty because it belongs to the chip. Static IR drop is at most 3% per
 rail, fed where the chip's TopMetal2 straps cross the block's TopMetal1
 straps.
+
+Spare cells
+-----------
+
+From release 1.3 the block carries spare cells, so that a later change can
+be made on the metal layers alone. ECO (b) goes into the next stepping,
+and ECO (a) may be approved only after that stepping's base masks are made,
+so ECO (a) is also delivered as a metal-only change of the ECO (b) layout.
+A spare is a placed cell whose inputs sit on tie cells and whose output is
+open. A metal-only change rewires it into the logic and leaves every cell
+where it is.
+
+Spares come in groups of three kinds. Every gate input, flop data pin and
+diode is on a tie-low cell, and the flops' reset pins on a tie-high cell,
+with at most eight inputs to a tie cell (the kit's fanout limit). Areas and
+leakage are the typical corner's, ties included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Scan flops
+     - NAND2
+     - NOR2
+     - XNOR2
+     - MUX2
+     - AOI21
+     - OAI21
+     - INV
+     - BUF (drive 2)
+     - Delay cell
+     - Diode
+     - Ties (low + high)
+     - Cells
+     - Area
+     - Leakage
+   * - standard
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 5 + 1
+     - 26
+     - 352 um2
+     - 4.4 nW
+   * - dense
+     - 4
+     - 6
+     - 6
+     - 4
+     - 4
+     - 2
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 9 + 1
+     - 44
+     - 631 um2
+     - 7.6 nW
+   * - wide
+     - 2
+     - 8
+     - 8
+     - 2
+     - 2
+     - 8
+     - 2
+     - 8
+     - 3
+     - 1
+     - 1
+     - 11 + 1
+     - 57
+     - 579 um2
+     - 7.0 nW
+
+Standard groups stand on a lattice of four per tap region's width (about
+145 um apart) in rows 160 um apart, so that a register in a channel has a
+group within about 100 um. A lattice point on a macro, its halo and 20 um
+more is dropped. The places of likely change get groups of their own
+instead, on a 60 um grid around the middle of the registers that mark them,
+and the lattice drops its points within 150 um of them. The insertion finds
+the registers by name after global placement (``flow/spares.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Registers that mark it
+     - Clock
+     - Groups
+   * - Compare-and-zero stage
+     - ``u_threshold.compare_*``
+     - core_clk
+     - 12 dense
+   * - Register block
+     - ``u_registers.alpha*``, ``ksel*``, ``rdata_q*``
+     - axi_clk
+     - 8 dense
+   * - Sequencer shadow registers
+     - ``u_sequencer.alpha*``
+     - core_clk
+     - 5 dense
+   * - Sequencer status
+     - ``u_sequencer.frame_err*``
+     - core_clk
+     - 2 standard
+   * - Covariance accumulators
+     - ``u_covariance.accumulator*``
+     - core_clk
+     - 8 dense
+   * - Covariance write data
+     - ``u_covariance.u_cov.write_data_q*``
+     - core_clk
+     - 15 wide
+   * - Egress
+     - ``u_egress.m_res_tdata*``, ``m_res_tuser*``
+     - core_clk
+     - 16 wide
+
+The counts come from the two known changes, each mapped onto the spare
+types alone as a difference on the base logic: the base cones stay and new
+terms are added. Within 150 um of its logic, each change may need at most
+half of the spares of each type. ECO (a) is counted from its metal-only
+patch (``eco/layout/metal_patch_a.tcl``). ECO (b) has no metal-only patch,
+so its difference (``eco/spares/eco_b_difference.sv``) was mapped by
+synthesis onto the spare types for the least area (``make spare-sizing``).
+The binding types are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+     - Need
+     - Spares within 150 um
+   * - Compare-and-zero
+     - ECO (a)
+     - 36 NOR2, 24 NAND2, 18 MUX2, 16 XNOR2, 8 flops
+     - 72 NOR2, 72 NAND2, 48 MUX2, 48 XNOR2, 48 flops
+   * - Register block
+     - ECO (a)
+     - 16 MUX2, 8 flops, 2 delay cells
+     - 32 MUX2, 32 flops, 8 delay cells
+   * - Sequencer shadow
+     - ECO (a)
+     - 9 MUX2, 8 flops
+     - 20 MUX2, 20 flops
+   * - Covariance accumulators
+     - ECO (b)
+     - 16 flops, 16 MUX2, 10 XNOR2
+     - 32 flops, 32 MUX2, 32 XNOR2
+   * - Covariance write data
+     - ECO (b)
+     - 58 INV, 51 AOI21, 43 NOR2, 40 NAND2, 18 BUF
+     - 120 INV, 120 AOI21, 120 NOR2, 120 NAND2, 45 BUF
+   * - Egress
+     - ECO (b)
+     - 62 NAND2, 62 NOR2
+     - 128 NAND2, 128 NOR2
+   * - Sequencer status
+     - ECO (b)
+     - 2 flops, 2 NOR2, 2 INV
+     - 4 flops, 4 NOR2, 4 INV
+
+The write data's saturation takes an AOI21 and an inverter a bit, which
+sets the wide kind. The lattice adds 137 standard groups, 203 groups in
+all.
+
+The spare flops of each clock and tap region hang below a spare clock gate
+of their own (17 gates: 16 on ``core_clk``, one on ``axi_clk``), placed on
+the ungated tree. Its test enable is ``scan_en``, so the spare flops shift
+with the chains. Its functional enable comes from a flop of its own on the
+ungated clock, whose data is tied low, so the gate shuts at the first edge
+and the spare flops take no clock in function. A flop's data pin is tied
+low and its reset high. An enable tied straight to a tie cell would stop
+the timer's clock at the gate in both modes, and leave the scan hops out of
+the spare flops untimed. A metal-only change ties the enable high, or to the
+enable of the register that a spare flop takes over.
+
+Spare gates, ties and diodes are dont_touch. The flops are left free, so
+the tree builder sizes and places their clock trees as for any register.
+The insertion leaves a record of its cells in the database, and every later
+stage, both all-layer ECO stages and the metal-only stage check their
+spares against it (``flow/spare_check.tcl``). The all-layer stages carry
+every spare into their netlists with its connections.

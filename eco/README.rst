@@ -251,12 +251,59 @@ Holding every clock net did not work: it shut in 11 new pins. If the
 held nets shut a pin in, the stage routes again with nothing held, and
 ``6_0_eco.rpt`` says so.
 
-Sign-off counts each ECO's cells. ``make signoff`` runs four
+From release 1.3 the base carries spare cells (specification, section
+"Spare cells"). Each stage lists the base's spares with the nets of their
+pins and puts them into its netlist ahead of the chains
+(``eco/layout/scan_order.tcl``, ``eco/layout/scan_netlist.tcl``), so the
+netlist update keeps them and the chains still run through the spare flops.
+The stage checks the spares against the base's record after the update and
+at its end. Every cell of the starting database is locked through the
+timing repair. Left free, on run 28's ECO (a) the repair had widened 26
+cells of ECO (b) and pushed 19 aside.
+
+Metal-only revision
+~~~~~~~~~~~~~~~~~~~
+
+``make eco-layout-metal`` lays ECO (a) into ECO (b)'s routed database on
+the metal layers alone, into ``build/eco_ab_metal``
+(``eco/layout/metal.tcl``). The patch (``eco/layout/metal_patch_a.tcl``) is a
+difference on the base logic:
+
+* The compare stage's keep becomes the old keep AND the floor test, a
+  spare MUX2 in front of each ``compare_keep`` register, and the floor test
+  takes 47 spare gates a tap word.
+* The read data's bits 23:16 take the floor field under the CONFIG read
+  select, a spare MUX2 in front of each ``rdata_q`` register, since the old
+  data is 0 in those bits for that word.
+* The three floor registers (register file, sequencer shadow, compare
+  stage copy) take spare flops behind one spare clock gate each, whose
+  enable is rewired to the register's write enable, the slot start or high.
+
+Each patch cell takes the nearest free spare of its type to the cells it
+reads. A database net is read at the nearest copy behind buffers that has
+room under the fanout limit. Only the changed nets are routed. Every other
+net within 30 um of them is held as special wires, and the stage fails if
+one of those wires changes. Where the held wires shut in a spare's pin, the
+spare hands its connections to the next free one of its kind. Patch ends
+under 0.1 ns of hold at fast take spare delay cells, and antenna faults
+would take spare diodes. ``6_0_metal.rpt`` lists the spares used, their
+distance from where the patch wanted them, the slack of every patch end and
+the spares used and left within 150 um of each register group. The stage
+then traces and flushes the chains and proves the routed netlist equal to
+the netlist that ECO (a)'s all-layer stage proves against the RTL.
+
+A chip takes ``eco_ab`` when new base masks are made, and ``eco_ab_metal``
+when ECO (a) comes after ECO (b)'s base masks.
+
+Sign-off counts each ECO's cells. ``make signoff`` runs five
 configurations, two at a time: the base, ``balkhash_ce_eco_b`` (ECO (b)
 against the base), ``balkhash_ce_eco`` (both ECOs against the base, with the
-base's clock tree, pins and outline frozen) and ``balkhash_ce_eco_a`` (the
-same layout against ECO (b)'s database, which counts ECO (a) alone). Each
-ECO may add and move at most 300 cells. ``make eco-checks`` then runs the
+base's clock tree, pins and outline frozen), ``balkhash_ce_eco_a`` (the
+same layout against ECO (b)'s database, which counts ECO (a) alone) and
+``balkhash_ce_eco_ab_metal`` (the metal-only layout against ECO (b)'s, with
+base layers, placement, pins, outline and clock tree frozen, and no cell
+added, moved or resized). Each all-layer ECO may add and move at most 300
+cells. ``make eco-checks`` then runs the
 own checks on each revision: the clock report, the ECO's skew against the
 base's, macros and supply nets against the stage's start, and the
 four-state reset check. ``make eco-compare-report`` reports the
