@@ -303,33 +303,41 @@ proc wanted_location {place pins} {
     return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
-# Anchors: the middle of each place's database pins
+# Anchors
+# Each place stands at the middle of the registers that the patch names for
+# it (metal_anchors), the registers that the change belongs beside.
 set anchors [dict create]
-dict for {place cells} $metal_cells {
-    set points {}
-    foreach cell $cells {
-        foreach {pin reference} [lindex $cell 3] {
-            if {[string match pin:* $reference]} {
-                lappend points [centre [[find_iterm [string range $reference 4 end]] getInst]]
+dict for {place patterns} $metal_anchors {
+    set sum_x 0
+    set sum_y 0
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lassign [centre $inst] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr found
+                break
             }
         }
     }
-    foreach cut $metal_cuts {
-        lappend points [centre [[find_iterm [lindex $cut 0]] getInst]]
+    if {$found == 0} {
+        error "metal: no register matches $patterns for $place"
     }
-    set sum_x 0
-    set sum_y 0
-    foreach point $points {
-        incr sum_x [lindex $point 0]
-        incr sum_y [lindex $point 1]
-    }
-    dict set anchors $place [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    dict set anchors $place [list [expr {$sum_x / $found}] [expr {$sum_y / $found}]]
+    puts [format "metal: %s at (%.1f, %.1f) um, from %d registers" $place \
+              [expr {$sum_x / $found / double($dbu)}] [expr {$sum_y / $found / double($dbu)}] $found]
 }
 
 # Spare gates by place
-# Each place's new registers come from the spare gate nearest its anchor,
-# on the place's clock, whose enable becomes the place's. A gate serves one
-# place only.
+# Each place's new registers come from the spare gate whose free flops lie
+# nearest its anchor, on the place's clock, and the gate's enable becomes
+# the place's. A gate serves one place only.
 set place_gates [dict create]
 set gate_flops [dict create]
 foreach flop [dict get $free sg13g2_sdfrbpq_1] {
@@ -352,7 +360,8 @@ dict for {place settings} $metal_regions {
         if {[llength $flops] < $needed} {
             continue
         }
-        set gap [distance [centre $gate] [dict get $anchors $place]]
+        set gaps [lsort -integer [lmap flop $flops {distance [centre $flop] [dict get $anchors $place]}]]
+        set gap [tcl::mathop::+ {*}[lrange $gaps 0 [expr {$needed - 1}]]]
         if {$best eq "" || $gap < [lindex $best 0]} {
             set best [list $gap $gate_name]
         }
@@ -361,6 +370,17 @@ dict for {place settings} $metal_regions {
         error "metal: no spare gate on $domain has room for the registers of $place"
     }
     dict set place_gates $place [lindex $best 1]
+}
+
+# The new registers and the cells that feed their data stand at their
+# place's anchor; every other cell between the cells it reads.
+set flop_data {}
+dict for {place cells} $metal_cells {
+    foreach cell $cells {
+        if {[lindex $cell 1] eq "ff"} {
+            lappend flop_data [dict get [lindex $cell 3] D]
+        }
+    }
 }
 
 # Patch
@@ -375,6 +395,9 @@ dict for {place cells} $metal_cells {
     foreach cell $cells {
         lassign $cell name type output pins
         set location [wanted_location $place $pins]
+        if {$type eq "ff" || $output in $flop_data} {
+            set location [dict get $anchors $place]
+        }
         if {$type eq "ff"} {
             set best ""
             set index 0
@@ -717,23 +740,10 @@ dict for {place cells} $used {
 }
 puts $report "taken [llength $taken]"
 
-# Spares within 150 um of each place's new registers, used and left
+# Spares within 150 um of each place's anchor, used and left
 set taken_names [lmap inst $taken {$inst getName}]
 dict for {place cells} $used {
-    set points {}
-    foreach cell $cells {
-        set inst [$block findInst [lindex $cell 1]]
-        if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
-            lappend points [centre $inst]
-        }
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach point $points {
-        incr sum_x [lindex $point 0]
-        incr sum_y [lindex $point 1]
-    }
-    set middle [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    set middle [dict get $anchors $place]
     set near [dict create]
     foreach inst [$block getInsts] {
         if {![regexp {^spare_g\d+_([a-z0-9]+)_\d+$} [$inst getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} {

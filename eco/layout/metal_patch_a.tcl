@@ -48,6 +48,13 @@ set metal_regions [dict create \
     sequencer [list domain core_clk clock {pin:u_sequencer.start_q$_SDFF_PP0_/CLK} enable shadow_enable] \
     compare [list domain core_clk clock {pin:u_threshold.compare_keep0$_DFF_P_/CLK} enable tie1]]
 
+# The registers beside which each place's cells belong, as the spare
+# insertion names its places
+set metal_anchors [dict create \
+    registers {u_registers.alpha* u_registers.ksel* u_registers.rdata_q*} \
+    sequencer {u_sequencer.alpha*} \
+    compare {u_threshold.compare_*}]
+
 set metal_cells [dict create registers {} sequencer {} compare {}]
 set metal_cuts {}
 
