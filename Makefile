@@ -304,7 +304,8 @@ eco-compare-report:
 	status=0; \
 	$(MAKE) --no-print-directory eco-report ECO_REPORT_STAGE=after FINAL_DEF=$(BUILD_DIR)/eco_ab/flow/results/6_final.def \
 	  SPEF_slow=$(SIGNOFF_OUT_eco_ab)/parasitics/slow_1p08V_125C.spef MEASURE_DIR=$(BUILD_DIR)/eco_ab/measure || status=1; \
-	$(MAKE) --no-print-directory eco-report ECO_REPORT_STAGE=after FINAL_DEF=$(METAL_RESULTS)/6_final.def \
+	MEASURE_FLOOR_CELLS="$$(awk '$$1 == "used" && $$3 ~ /^power_floor_/ {print $$4}' $(METAL_REPORTS)/6_0_metal.rpt)" \
+	  $(MAKE) --no-print-directory eco-report ECO_REPORT_STAGE=after FINAL_DEF=$(METAL_RESULTS)/6_final.def \
 	  SPEF_slow=$(SIGNOFF_OUT_eco_ab_metal)/parasitics/slow_1p08V_125C.spef MEASURE_DIR=$(BUILD_DIR)/eco_ab_metal/measure \
 	  || status=1; \
 	exit $$status

@@ -133,8 +133,14 @@ proc describe {label end} {
 # ECO (a) feeds the copy of the floor in the compare stage into the
 # compare-and-zero logic, so the worst path out of those registers and the
 # worst path into the stage's registers are given, with their logic levels.
+# On the metal-only revision the floor copy is held by spare flops, which
+# MEASURE_FLOOR_CELLS names.
 if {$stage eq "after"} {
-    set floor [get_cells -quiet u_threshold.power_floor*]
+    if {[info exists ::env(MEASURE_FLOOR_CELLS)] && $::env(MEASURE_FLOOR_CELLS) ne ""} {
+        set floor [get_cells -quiet $::env(MEASURE_FLOOR_CELLS)]
+    } else {
+        set floor [get_cells -quiet u_threshold.power_floor*]
+    }
     if {[llength $floor] == 0} {
         lappend failures "no u_threshold.power_floor registers: ECO (a) is not in this layout"
     } else {
