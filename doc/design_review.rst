@@ -249,7 +249,9 @@ with the bench's runs and the whole sign-off run 14.
        cells")
      - The metal-only stage's report of spares used and left within 150 um
        of each of ECO (a)'s register groups (``6_0_metal.rpt``)
-     - passes
+     - passes for the patch's logic and flops; the spare buffers that
+       repeat the floor field's 2.9 mm run took 9 of the 10 buffers by the
+       sequencer
    * - M3
      - Rebuilding the changed registers' cones on spares takes 16 logic
        levels of about 100 um each, some 2.1 ns at slow
@@ -273,4 +275,7 @@ with the bench's runs and the whole sign-off run 14.
        functional enable is 0 after the first edge and whose test enable
        is ``scan_en``
      - Power by group on the base against run 28 (``make power-groups``)
-     - passes
+     - partly: the spares draw 0.19 mW in function, but their gates' trees
+       span whole tap regions, and padding the rest of the taps to them
+       cost 3.3 mW more in the trees below the taps, so the block misses
+       its power target by 3.25 mW (``runs/19_release_1_3.rst``)

@@ -748,7 +748,48 @@ The binding types are these:
 
 The write data's saturation takes an AOI21 and an inverter a bit, which
 sets the wide kind. The lattice adds 137 standard groups, 203 groups in
-all.
+all. With the spare clock gates and their enable flops and ties, the base
+of run 29 holds these spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - Scan flop ``sdfrbpq_1`` (17 of them gate enables)
+     - 489
+     - 31,054
+   * - NAND2, NOR2
+     - 724 each
+     - 10,509
+   * - AOI21, OAI21
+     - 592, 406
+     - 9,054
+   * - XNOR2, MUX2
+     - 472 each
+     - 15,415
+   * - INV, BUF (drive 2)
+     - 592, 437
+     - 7,187
+   * - Delay cell, diode
+     - 203 each
+     - 4,420
+   * - Clock gate ``slgcp_1``
+     - 17
+     - 524
+   * - Tie-low, tie-high
+     - 1,350, 220
+     - 11,395
+   * - All
+     - 6,901
+     - 89,557
+
+That is 5.9% of the scan-mapped cell area, and 1.7 points of the core's
+utilization (47.1% at the floorplan). The spares leak 1.1 uW at the
+typical corner. In function their gates and the flops and trees below them
+draw 0.19 mW on the workload, the cost of the spare branches to the rest of
+the tree aside (below).
 
 The spare flops of each clock and tap region hang below a spare clock gate
 of their own (17 gates: 16 on ``core_clk``, one on ``axi_clk``), placed on
@@ -760,6 +801,21 @@ low and its reset high. An enable tied straight to a tie cell would stop
 the timer's clock at the gate in both modes, and leave the scan hops out of
 the spare flops untimed. A metal-only change ties the enable high, or to the
 enable of the register that a spare flop takes over.
+
+A spare gate's tree spans its whole tap region, so it has the longest
+insertion delay of any gate, and the tree builder hangs it early and pads
+the rest of its tap. On run 29 the trees below the taps and gates drew
+36.5 mW, against 33.1 mW on a trial build whose spare gates the timer took
+for shut, and the block misses its power target by 3.2 mW
+(``runs/19_release_1_3.rst``).
+
+.. image:: images/balkhash_ce_spares.png
+   :width: 100%
+
+The picture shows the groups on run 29's base by place: the lattice in
+blue, the compare-and-zero stage in red, the register block in yellow, the
+sequencer in orange, the covariance accumulators in green, the covariance
+write data in cyan and egress in magenta.
 
 Spare gates, ties and diodes are dont_touch. The flops are left free, so
 the tree builder sizes and places their clock trees as for any register.

@@ -279,9 +279,15 @@ difference on the base logic:
   stage copy) take spare flops behind one spare clock gate each, whose
   enable is rewired to the register's write enable, the slot start or high.
 
-Each patch cell takes the nearest free spare of its type to the cells it
-reads. A database net is read at the nearest copy behind buffers that has
-room under the fanout limit. Only the changed nets are routed. Every other
+Each place stands at the registers that the spare insertion names for it
+(``metal_anchors``). Its new registers take the spare gate whose free flops
+lie nearest, and they and the cells that feed them stand at the place. Any
+other patch cell takes the nearest free spare of its type to the middle of
+the place and the cells it reads there. A database net is read at the
+nearest copy behind buffers that has room under the fanout limit. A net
+whose new loads lie over 400 um from its driver gets spare buffers about
+400 um apart: the floor field crosses 2.9 mm from the register block to the
+sequencer. Only the changed nets are routed. Every other
 net within 30 um of them is held as special wires, and the stage fails if
 one of those wires changes. Where the held wires shut in a spare's pin, the
 spare hands its connections to the next free one of its kind. Patch ends

@@ -258,6 +258,17 @@ over by run 17, and only its skew was kept.
      - 1,748,345
      - 110
      - ``18_release_1_2_run28.rst``
+   * - 29
+     - GDS, sign-off (release 1.3: spares in the base, ECO (b), ECO (b) and
+       (a), ECO (a) in metal only; in three passes)
+     - +0.401
+     - 0
+     - +0.097
+     - 1
+     - 0
+     - 1,855,320
+     - 142
+     - ``19_release_1_3.rst``
 
 The flow's hold figures include a 0.25 ns pad on ``axi_clk`` checks that
 sign-off does not ask for (``01_first_route.rst``), so a small negative value
@@ -286,3 +297,5 @@ Other records
   power by group and the hold buffers per step.
   ``17_release_1_2.rst`` has the trials that led from them to run 24, and
   ``18_release_1_2_run28.rst`` those between runs 24 and 28.
+  ``19_release_1_3.rst`` has the spare trials (r13 to r13c) and the two
+  trial fixes for the spare branches' power (x13, x14).

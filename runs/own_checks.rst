@@ -93,3 +93,14 @@ and are not kept in the repository.
    * - Branch ranking at one corner (``eco/layout/leaf_arrivals.tcl``)
      - A run with ``CORNERS="slow fast"``
      - ``run with the slow or the fast corner alone``, exit 2
+   * - Spare record at every stage (``flow/spare_check.tcl``)
+     - A placed database with one spare NAND2 taken out (``make
+       check-spare-missing``, in CI)
+     - ``spare_check: spares ... sg13g2_nand2_1 499 ... where the record
+       has ... sg13g2_nand2_1 500``, exit 1; the target passes only on that
+       error
+   * - Metal-only proof (``make eco-layout-metal-equiv``)
+     - A copy of the metal-only netlist of the trial build r13c
+       whose compare of power bit 19 was fed floor bit 2 in place of bit 3
+     - ``INCONCLUSIVE (exit 2): unmatched-registers
+       u_threshold.compare_keep0$_DFF_P_:data differs``, which fails
