@@ -454,6 +454,62 @@ dict for {name net} $patch_nets {
         error "metal: patch net $name drives nothing"
     }
 }
+
+# Long patch nets
+# A patch net whose loads lie far from its driver gets spare buffers along
+# the way, about 400 um apart, as the repairs give any other net. The floor
+# field runs 2.9 mm from the register block to the sequencer, where a spare
+# flop drove 680 fF and its load saw a 4.4 ns slew on a trial.
+set repeat_reach [expr {400 * $dbu}]
+set repeaters {}
+dict for {name net} $patch_nets {
+    set origin ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set origin [centre [$iterm getInst]]
+        }
+    }
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "SCD"
+            && [distance [centre [$iterm getInst]] $origin] > $repeat_reach} {
+            lappend far $iterm
+        }
+    }
+    if {[llength $far] == 0} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+        lassign [centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set target_x [expr {$sum_x / [llength $far]}]
+    set target_y [expr {$sum_y / [llength $far]}]
+    lassign $origin origin_x origin_y
+    set stages [expr {int(ceil(double([distance $origin [list $target_x $target_y]]) / $repeat_reach))}]
+    set current $net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set point [list [expr {round($origin_x + ($target_x - $origin_x) * $stage / double($stages))}] \
+                       [expr {round($origin_y + ($target_y - $origin_y) * $stage / double($stages))}]]
+        set buffer [take_spare sg13g2_buf_2 $point]
+        set next [odb::dbNet_create $block "metal_${name}_repeat_$stage"]
+        rewire [$buffer findITerm A] $current
+        rewire [$buffer findITerm X] $next
+        lappend taken $buffer
+        lappend repeaters [list $name [$buffer getName] [expr {[distance [centre $buffer] $point] / double($dbu)}]]
+        set current $next
+    }
+    foreach iterm $far {
+        rewire $iterm $current
+    }
+}
+foreach entry $repeaters {
+    puts $report [format "repeater %s %s %.1f" {*}$entry]
+}
+puts "metal: [llength $repeaters] spare buffers repeat the long patch nets"
 puts "metal: [llength $taken] spares taken, [dict size $touched] nets changed"
 
 # Routes of the changed nets

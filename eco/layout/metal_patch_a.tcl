@@ -73,7 +73,8 @@ add_cell registers registers_enable sg13g2_o21ai_1 \
     [list A1 $write_config_n A2 $write_strobe2_n B1 $axi_reset_n]
 add_cell registers registers_enable_late sg13g2_dlygate4sd3_1 [list A registers_enable]
 # The domain reset fans out to eight muxes through a spare buffer of its
-# own, so that its tree takes one load more and not eight.
+# own, so that its tree takes one load more and not eight, and the buffer
+# stays within the fanout limit.
 add_cell registers registers_reset sg13g2_buf_2 [list A $axi_reset]
 for {set bit 0} {$bit < 8} {incr bit} {
     set write_data "pin:[lindex $write_data_inverters $bit]/Y"
@@ -97,7 +98,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
 
 # Sequencer: shadow taken at the slot start
 add_cell sequencer shadow_reset sg13g2_buf_2 [list A $core_reset]
-add_cell sequencer shadow_enable sg13g2_mux2_1 [list S shadow_reset A0 $slot_start A1 tie1]
+add_cell sequencer shadow_enable sg13g2_mux2_1 [list S $core_reset A0 $slot_start A1 tie1]
 for {set bit 0} {$bit < 8} {incr bit} {
     add_cell sequencer shadow_floor_d_$bit sg13g2_mux2_1 [list S shadow_reset A0 config_floor_$bit A1 tie0]
     add_cell sequencer shadow_floor_$bit ff [list D shadow_floor_d_$bit region sequencer \
