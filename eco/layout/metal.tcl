@@ -274,25 +274,25 @@ proc take_spare {master location} {
     return $inst
 }
 
-# Where a patch cell should stand: the middle of the pins it reads that are
-# placed already, database cells and patch cells alike
+# Where a patch cell should stand: the middle of its place's anchor, the
+# patch cells it reads and the database cells it reads within 300 um of the
+# anchor. A database net further off, such as a reset tree's root, is read
+# at its nearest copy wherever the cell stands.
 proc wanted_location {place pins} {
-    global pin_nets patch_places anchors
-    set points {}
+    global pin_nets patch_places anchors dbu
+    set anchor [dict get $anchors $place]
+    set points [list $anchor]
     foreach {pin reference} $pins {
         if {[string match pin:* $reference]} {
             set net [dict get $pin_nets $reference]
             foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
+                if {[$iterm isOutputSignal] && [distance [centre [$iterm getInst]] $anchor] < 300 * $dbu} {
                     lappend points [centre [$iterm getInst]]
                 }
             }
         } elseif {[dict exists $patch_places $reference]} {
             lappend points [dict get $patch_places $reference]
         }
-    }
-    if {[llength $points] == 0} {
-        return [dict get $anchors $place]
     }
     set sum_x 0
     set sum_y 0
@@ -460,18 +460,36 @@ dict for {name net} $patch_nets {
 # the way, about 400 um apart, as the repairs give any other net. The floor
 # field runs 2.9 mm from the register block to the sequencer, where a spare
 # flop drove 680 fF and its load saw a 4.4 ns slew on a trial.
+# A database net that the patch reads far from its driver gets them too,
+# for the patch's own pins alone.
 set repeat_reach [expr {400 * $dbu}]
 set repeaters {}
-dict for {name net} $patch_nets {
+set long_nets $patch_nets
+foreach inst $taken {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && ![$net isSpecial] && ![tie_net $net]
+            && $net ni [dict values $long_nets]} {
+            dict set long_nets [$net getName] $net
+        }
+    }
+}
+set taken_names [lmap inst $taken {$inst getName}]
+dict for {name net} $long_nets {
+    set patch_net [dict exists $patch_nets $name]
     set origin ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set origin [centre [$iterm getInst]]
         }
     }
+    if {$origin eq ""} {
+        continue
+    }
     set far {}
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "SCD"
+            && ($patch_net || [[$iterm getInst] getName] in $taken_names)
             && [distance [centre [$iterm getInst]] $origin] > $repeat_reach} {
             lappend far $iterm
         }
@@ -495,7 +513,7 @@ dict for {name net} $patch_nets {
         set point [list [expr {round($origin_x + ($target_x - $origin_x) * $stage / double($stages))}] \
                        [expr {round($origin_y + ($target_y - $origin_y) * $stage / double($stages))}]]
         set buffer [take_spare sg13g2_buf_2 $point]
-        set next [odb::dbNet_create $block "metal_${name}_repeat_$stage"]
+        set next [odb::dbNet_create $block "metal_[string map {\[ _ \] _ \\ {} / _} $name]_repeat_$stage"]
         rewire [$buffer findITerm A] $current
         rewire [$buffer findITerm X] $next
         lappend taken $buffer
