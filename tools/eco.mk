@@ -2,6 +2,7 @@
 
 export ECO_NETLIST_TCL := $(abspath tools/eco_netlist.tcl)
 export ECO_REPAIR_TCL := $(abspath tools/eco_repair.tcl)
+export METAL_ROUTE_TCL := $(abspath tools/metal_route.tcl)
 
 # Synthesis of an ECO's sources: $(call synthesize_eco,SOURCES,SYNTH_FOLDER)
 # The same script and settings as the base. The RTL and constraint paths of
