@@ -150,7 +150,7 @@ $(METAL_FLOW)/outline.mk: $(ECO_b_RESULTS)/6_final.odb
 	cp $(ECO_b_FLOW)/outline.mk $@
 
 $(METAL_RESULTS)/6_1_fill.odb: $(ECO_b_RESULTS)/6_final.odb $(METAL_PATCH) eco/layout/metal.tcl eco/layout/hold_wires.tcl \
-  flow/spare_check.tcl $(METAL_FLOW)/outline.mk
+  flow/spare_check.tcl $(METAL_ROUTE_TCL) $(METAL_FLOW)/outline.mk
 	$(METAL_ORFS) run RUN_SCRIPT=$(abspath eco/layout/metal.tcl) RUN_LOG_NAME_STEM=6_0_metal \
 	  METAL_BASE_ODB=$(ECO_b_RESULTS)/6_final.odb METAL_BASE_SDC=$(ECO_b_RESULTS)/6_final.sdc \
 	  METAL_PATCH=$(abspath $(METAL_PATCH)) METAL_REPORT=$(METAL_REPORTS)/6_0_metal.rpt \

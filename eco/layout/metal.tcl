@@ -7,6 +7,7 @@ read_sdc $::env(METAL_BASE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] .. .. flow kit_resistance.tcl]
 source [file join [file dirname [info script]] hold_wires.tcl]
+source $::env(METAL_ROUTE_TCL)
 source $::env(METAL_PATCH)
 set_propagated_clock [all_clocks]
 
@@ -595,17 +596,14 @@ proc route_changed {nets} {
     append_env_var route_args OR_SEED -or_seed 1
     append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
     append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set log [utl::teeStringEnd]
-    if {$failed} {
+    if {[catch {metal_detailed_route $route_args} blocked]} {
         release_wires $block $taken
-        set blocked [lsort -unique [lmap {match name} [regexp -all -inline -line {No access point for (\S+)/\S+} $log] {set name}]]
-        if {[llength $blocked] > 0} {
-            puts $report "route: held wires shut in pins of [llength $blocked] spares: $blocked"
-            return $blocked
-        }
-        error $message
+        error $blocked
+    }
+    if {[llength $blocked] > 0} {
+        release_wires $block $taken
+        puts $report "route: held wires shut in pins of [llength $blocked] spares: $blocked"
+        return $blocked
     }
     release_wires $block $taken
     set moved 0
