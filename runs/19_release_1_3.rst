@@ -79,6 +79,16 @@ cure:
     fail base_layers: 5 changes: FILLER_194_4863 (sg13g2_fill_8 gone from 2341.92 740.88 R0),
     ANTENNA_56 (sg13g2_antennanp new at 2343.36 740.88 R0), ...
 
+The clock report fails on ``eco_ab``: 161 ps of ``core_clk`` skew at slow.
+Its latest registers, ``u_threshold.g_sum_set[0].g_sum_window[11]``, are
+clocked 21 ps later than on ``eco_b`` (10.026 against 10.004 ns at their
+last buffer). The difference builds up in the south trunk: its stages
+``core_clk_south_3489_2`` and ``core_clk_south_2909_1`` are 10 and 7 ps
+slower, while their nets' wires and pins are the same in both DEFs. That
+points to coupling from ECO (a)'s new wires beside the trunk, as on run 26,
+which the trunk's spacing rule did not keep off in the ECO's route. It was
+not traced further.
+
 Own checks of pass 3, on every revision:
 
 .. list-table::
