@@ -226,6 +226,83 @@ detailed_placement
 estimate_parasitics -placement
 report_spread $core_root "with the SRAM taps"
 
+# Spare clock gates on the tree
+# The spare gates left their tap nets before the tap trees were built
+# (flow/pre_cts.tcl), since each one's tree spans its whole tap region and
+# the builder padded every other branch of the tap to it. Each gate now
+# joins the net of its own clock's tree, with room for one more load and
+# within reach, whose arrival brings its latest spare flop nearest the
+# clock's mean register arrival: its flops then lie inside the spread of
+# the others, and no sibling branch is later because of it. The delay from
+# the gate's clock pin to its latest flop is read once on the nearest
+# candidate; the best guesses are then tried in turn.
+proc spare_gate_latest {gate} {
+    set latest -1e12
+    foreach record [walk_clock_tree [[$gate findITerm GCLK] getNet]] {
+        foreach iterm [lindex $record 5] {
+            set latest [expr {max($latest, [late_arrival $iterm])}]
+        }
+    }
+    return $latest
+}
+
+set spare_trials 4
+set spare_reach 600.0
+foreach entry $::spare_gate_taps {
+    lassign $entry gate_name tap_name
+    set gate [$block findInst $gate_name]
+    set clock_pin [$gate findITerm CLK]
+    set root [expr {[string match spare_cg_axi_clk_* $gate_name] ? $axi_root : $core_root}]
+    set target [mean_register_arrival $root]
+    lassign [iterm_location $clock_pin] x y
+
+    set nearby {}
+    foreach candidate [tap_candidates [$block findNet $tap_name]] {
+        lassign $candidate tree_net arrival
+        if {[load_count $tree_net] >= 8 || [$tree_net isDoNotTouch]} {
+            continue
+        }
+        lassign [nearest_pin $tree_net $x $y] distance
+        if {$distance > $spare_reach * $dbu} {
+            continue
+        }
+        lappend nearby [list $distance $tree_net $arrival]
+    }
+    if {[llength $nearby] == 0} {
+        error "post_cts: no tree net within $spare_reach um of $gate_name has room for it"
+    }
+    lassign [lindex [lsort -real -index 0 $nearby] 0] distance tree_net arrival
+    $clock_pin connect $tree_net
+    estimate_parasitics -placement
+    set below [expr {[spare_gate_latest $gate] - [late_arrival $clock_pin]}]
+    $clock_pin disconnect
+
+    set ranked {}
+    foreach candidate $nearby {
+        lassign $candidate distance tree_net arrival
+        set guess [expr {$arrival + $wire_delay * $distance / double($dbu) + $below}]
+        lappend ranked [list [expr {abs($guess - $target)}] $tree_net]
+    }
+    set best ""
+    set best_error 1e12
+    foreach trial [lrange [lsort -real -index 0 $ranked] 0 [expr {$spare_trials - 1}]] {
+        set tree_net [lindex $trial 1]
+        $clock_pin connect $tree_net
+        estimate_parasitics -placement
+        set error [expr {abs([spare_gate_latest $gate] - $target)}]
+        if {$error < $best_error} {
+            set best $tree_net
+            set best_error $error
+        }
+        $clock_pin disconnect
+    }
+    $clock_pin connect $best
+    puts [format "post_cts: %s on %s (was %s), latest spare flop %.3f ns from the mean register arrival" \
+              $gate_name [$best getName] $tap_name $best_error]
+}
+estimate_parasitics -placement
+report_spread $core_root "with the spare gates"
+
 # Tap balance, on placement estimates
 source [file join [file dirname [info script]] tap_balance.tcl]
 balance_taps -placement 0

@@ -130,5 +130,22 @@ clock_tree_synthesis -clk_nets $gate_nets -sink_clustering_size 8 \
     -buf_list $::env(CLOCK_BUFFERS) {*}$::env(CTS_SKEW_ARGS)
 puts "pre_cts: trees built below [llength $gate_nets] clock gates"
 
+# Spare clock gates off the tap trees
+# A spare gate's tree spans its whole tap region, so its insertion delay is
+# the longest of any gate, and the builder hung it early and padded every
+# other branch of its tap: on run 29 the trees below the taps drew 4.3 mW
+# more than on run 28. The gates leave their tap nets while the tap trees
+# are built, and flow/post_cts.tcl hangs each on its tap's tree after it, at
+# the depth that brings its flops level with the rest.
+set ::spare_gate_taps {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_cg_(core|axi)_clk_(north|south)[0-9]+$} [$inst getName]]} {
+        set pin [$inst findITerm CLK]
+        lappend ::spare_gate_taps [list [$inst getName] [[$pin getNet] getName]]
+        $pin disconnect
+    }
+}
+puts "pre_cts: [llength $::spare_gate_taps] spare clock gates off the tap trees"
+
 set ::env(CTS_ARGS) [list -clk_nets $::tap_nets -sink_clustering_size 8 \
                          -buf_list $::env(CLOCK_BUFFERS) {*}$::env(CTS_SKEW_ARGS)]
