@@ -230,12 +230,14 @@ report_spread $core_root "with the SRAM taps"
 # The spare gates left their tap nets before the tap trees were built
 # (flow/pre_cts.tcl), since each one's tree spans its whole tap region and
 # the builder padded every other branch of the tap to it. Each gate now
-# joins the net of its own clock's tree, with room for one more load and
-# within reach, whose arrival brings its latest spare flop nearest the
-# clock's mean register arrival: its flops then lie inside the spread of
-# the others, and no sibling branch is later because of it. The delay from
-# the gate's clock pin to its latest flop is read once on the nearest
-# candidate; the best guesses are then tried in turn.
+# joins the net of its own tap's tree, with room for one more load and
+# within reach, whose arrival brings its latest spare flop nearest a little
+# ahead of the latest register of that tap. The tap balance moves a tap's
+# registers together, so the spare flops then end inside the spread of the
+# rest; it pads a spare gate that comes early, but never aims another
+# branch at one (flow/tap_balance.tcl). The delay from the gate's clock pin
+# to its latest flop is read once on the nearest candidate; the best
+# guesses are then tried in turn.
 proc spare_gate_latest {gate} {
     set latest -1e12
     foreach record [walk_clock_tree [[$gate findITerm GCLK] getNet]] {
@@ -248,12 +250,21 @@ proc spare_gate_latest {gate} {
 
 set spare_trials 4
 set spare_reach 600.0
+set spare_lead 0.03
+set spare_targets [dict create]
+foreach entry $::spare_gate_taps {
+    lassign $entry gate_name tap_name
+    set latest -1e12
+    foreach arrival [register_arrivals [$block findNet $tap_name]] {
+        set latest [expr {max($latest, $arrival)}]
+    }
+    dict set spare_targets $gate_name [expr {$latest - $spare_lead}]
+}
 foreach entry $::spare_gate_taps {
     lassign $entry gate_name tap_name
     set gate [$block findInst $gate_name]
     set clock_pin [$gate findITerm CLK]
-    set root [expr {[string match spare_cg_axi_clk_* $gate_name] ? $axi_root : $core_root}]
-    set target [mean_register_arrival $root]
+    set target [dict get $spare_targets $gate_name]
     lassign [iterm_location $clock_pin] x y
 
     set nearby {}
@@ -297,8 +308,8 @@ foreach entry $::spare_gate_taps {
         $clock_pin disconnect
     }
     $clock_pin connect $best
-    puts [format "post_cts: %s on %s (was %s), latest spare flop %.3f ns from the mean register arrival" \
-              $gate_name [$best getName] $tap_name $best_error]
+    puts [format "post_cts: %s on %s (tap net %s), latest spare flop %.3f ns off %.3f ns" \
+              $gate_name [$best getName] $tap_name $best_error $target]
 }
 estimate_parasitics -placement
 report_spread $core_root "with the spare gates"

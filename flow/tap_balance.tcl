@@ -325,7 +325,15 @@ proc point_output {point} {
     return [[[[ord::get_db_block] findInst $name] findITerm $output] getNet]
 }
 
-# Latest register arrival below every net of a tree, from the leaves up
+# A spare clock gate's branch is padded when it comes early, but its flops
+# set no aim: they take no clock in function, and the post-CTS step hangs
+# each spare gate a little ahead of its tap's latest register.
+proc spare_branch {branch} {
+    return [string match spare_cg_* [lindex $branch 0]]
+}
+
+# Latest register arrival below every net of a tree, from the leaves up,
+# spare branches aside
 proc fill_latest {net} {
     set latest -1e9
     foreach iterm [$net getITerms] {
@@ -335,7 +343,10 @@ proc fill_latest {net} {
         }
     }
     foreach branch [net_branches $net] {
-        set latest [expr {max($latest, [fill_latest [point_output $branch]])}]
+        set below [fill_latest [point_output $branch]]
+        if {![spare_branch $branch]} {
+            set latest [expr {max($latest, $below)}]
+        }
     }
     set ::latest([$net getName]) $latest
     return $latest
@@ -348,6 +359,9 @@ proc branch_aim {branches} {
     set natural -1e9
     set all -1e9
     foreach branch $branches {
+        if {[spare_branch $branch]} {
+            continue
+        }
         set latest $::latest([[point_output $branch] getName])
         set all [expr {max($all, $latest)}]
         if {[llength [point_delays $branch]] == 0} {
