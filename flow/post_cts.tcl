@@ -230,14 +230,17 @@ report_spread $core_root "with the SRAM taps"
 # The spare gates left their tap nets before the tap trees were built
 # (flow/pre_cts.tcl), since each one's tree spans its whole tap region and
 # the builder padded every other branch of the tap to it. Each gate now
-# joins the net of its own tap's tree, with room for one more load and
+# joins a net of its clock's tap trees, with room for one more load and
 # within reach, whose arrival brings its latest spare flop nearest a little
-# ahead of the latest register of that tap. The tap balance moves a tap's
-# registers together, so the spare flops then end inside the spread of the
-# rest; it pads a spare gate that comes early, but never aims another
-# branch at one (flow/tap_balance.tcl). The delay from the gate's clock pin
-# to its latest flop is read once on the nearest candidate; the best
-# guesses are then tried in turn.
+# ahead of the latest register of that net's tap. The tap balance then
+# moves the tap's registers and the spare flops together, so these end
+# inside the spread of the rest; it pads a spare gate that comes early, but
+# never aims another branch or tap at one (flow/tap_balance.tcl). A tap
+# whose own registers are all near its root can be too early for any spare
+# tree, so a gate may join a neighbouring tap's tree, and a guess that comes
+# late counts double, since the balance mends only an early one. The delay
+# from the gate's clock pin to its latest flop is read once on the nearest
+# candidate; the best guesses are then tried in turn.
 proc spare_gate_latest {gate} {
     set latest -1e12
     foreach record [walk_clock_tree [[$gate findITerm GCLK] getNet]] {
@@ -248,41 +251,57 @@ proc spare_gate_latest {gate} {
     return $latest
 }
 
+proc spare_miss {arrival target} {
+    set miss [expr {$arrival - $target}]
+    return [expr {$miss > 0 ? 2.0 * $miss : -$miss}]
+}
+
 set spare_trials 4
 set spare_reach 600.0
 set spare_lead 0.03
-set spare_targets [dict create]
-foreach entry $::spare_gate_taps {
-    lassign $entry gate_name tap_name
-    set latest -1e12
-    foreach arrival [register_arrivals [$block findNet $tap_name]] {
-        set latest [expr {max($latest, $arrival)}]
+
+# Each tap's net and aim, before any spare gate joins
+set spare_tap_nets {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(core|axi)_clk_(north|south)_tap_[0-9]+$} [$inst getName] -> clock]} {
+        set net [[clock_cell_output $inst] getNet]
+        set latest -1e12
+        foreach arrival [register_arrivals $net] {
+            set latest [expr {max($latest, $arrival)}]
+        }
+        lappend spare_tap_nets [list ${clock}_clk $net [expr {$latest - $spare_lead}]]
     }
-    dict set spare_targets $gate_name [expr {$latest - $spare_lead}]
 }
+
 foreach entry $::spare_gate_taps {
     lassign $entry gate_name tap_name
     set gate [$block findInst $gate_name]
     set clock_pin [$gate findITerm CLK]
-    set target [dict get $spare_targets $gate_name]
+    regexp {^spare_cg_((core|axi)_clk)_} $gate_name -> clock
     lassign [iterm_location $clock_pin] x y
 
     set nearby {}
-    foreach candidate [tap_candidates [$block findNet $tap_name]] {
-        lassign $candidate tree_net arrival
-        if {[load_count $tree_net] >= 8 || [$tree_net isDoNotTouch]} {
+    foreach tap $spare_tap_nets {
+        lassign $tap tap_clock tap_net target
+        if {$tap_clock ne $clock} {
             continue
         }
-        lassign [nearest_pin $tree_net $x $y] distance
-        if {$distance > $spare_reach * $dbu} {
-            continue
+        foreach candidate [tap_candidates $tap_net] {
+            lassign $candidate tree_net arrival
+            if {[load_count $tree_net] >= 8 || [$tree_net isDoNotTouch]} {
+                continue
+            }
+            lassign [nearest_pin $tree_net $x $y] distance
+            if {$distance > $spare_reach * $dbu} {
+                continue
+            }
+            lappend nearby [list $distance $tree_net $arrival $target]
         }
-        lappend nearby [list $distance $tree_net $arrival]
     }
     if {[llength $nearby] == 0} {
         error "post_cts: no tree net within $spare_reach um of $gate_name has room for it"
     }
-    lassign [lindex [lsort -real -index 0 $nearby] 0] distance tree_net arrival
+    lassign [lindex [lsort -real -index 0 $nearby] 0] distance tree_net
     $clock_pin connect $tree_net
     estimate_parasitics -placement
     set below [expr {[spare_gate_latest $gate] - [late_arrival $clock_pin]}]
@@ -290,26 +309,28 @@ foreach entry $::spare_gate_taps {
 
     set ranked {}
     foreach candidate $nearby {
-        lassign $candidate distance tree_net arrival
+        lassign $candidate distance tree_net arrival target
         set guess [expr {$arrival + $wire_delay * $distance / double($dbu) + $below}]
-        lappend ranked [list [expr {abs($guess - $target)}] $tree_net]
+        lappend ranked [list [spare_miss $guess $target] $tree_net $target]
     }
     set best ""
-    set best_error 1e12
+    set best_miss 1e12
     foreach trial [lrange [lsort -real -index 0 $ranked] 0 [expr {$spare_trials - 1}]] {
-        set tree_net [lindex $trial 1]
+        lassign $trial guess tree_net target
         $clock_pin connect $tree_net
         estimate_parasitics -placement
-        set error [expr {abs([spare_gate_latest $gate] - $target)}]
-        if {$error < $best_error} {
-            set best $tree_net
-            set best_error $error
+        set latest [spare_gate_latest $gate]
+        set miss [spare_miss $latest $target]
+        if {$miss < $best_miss} {
+            set best [list $tree_net [expr {$latest - $target}] $target]
+            set best_miss $miss
         }
         $clock_pin disconnect
     }
-    $clock_pin connect $best
-    puts [format "post_cts: %s on %s (tap net %s), latest spare flop %.3f ns off %.3f ns" \
-              $gate_name [$best getName] $tap_name $best_error $target]
+    lassign $best tree_net offset target
+    $clock_pin connect $tree_net
+    puts [format "post_cts: %s on %s (was on %s), latest spare flop %+.3f ns from its aim of %.3f ns" \
+              $gate_name [$tree_net getName] $tap_name $offset $target]
 }
 estimate_parasitics -placement
 report_spread $core_root "with the spare gates"
