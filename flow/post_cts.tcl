@@ -238,7 +238,7 @@ report_spread $core_root "with the SRAM taps"
 # never aims another branch or tap at one (flow/tap_balance.tcl). A tap
 # whose own registers are all near its root can be too early for any spare
 # tree, so a gate may join a neighbouring tap's tree, and a guess that comes
-# late counts double, since the balance mends only an early one. The delay
+# late counts four times, since the balance mends only an early one. The delay
 # from the gate's clock pin to its latest flop is read once on the nearest
 # candidate; the best guesses are then tried in turn.
 proc spare_gate_latest {gate} {
@@ -253,12 +253,12 @@ proc spare_gate_latest {gate} {
 
 proc spare_miss {arrival target} {
     set miss [expr {$arrival - $target}]
-    return [expr {$miss > 0 ? 2.0 * $miss : -$miss}]
+    return [expr {$miss > 0 ? 4.0 * $miss : -$miss}]
 }
 
-set spare_trials 4
+set spare_trials 6
 set spare_reach 600.0
-set spare_lead 0.03
+set spare_lead 0.05
 
 # Each tap's net and aim, before any spare gate joins
 set spare_tap_nets {}
