@@ -787,6 +787,46 @@ puts "eco: [llength $movable] cells placed after [elapsed]"
 # such a register gets a copy of a leaf, both go beside that leaf, and they
 # alone are legalized.
 set leaf_limit_um [expr {[info exists ::env(ECO_LEAF_DISTANCE_UM)] ? $::env(ECO_LEAF_DISTANCE_UM) : 100}]
+
+# A register that lost its place to the other new cells first goes back
+# beside its own leaf and is legalized alone; only one still far from it
+# gets a copy. On a trial base of run 30, with the spare gates off the tap
+# trees, ECO (a)'s stage gave two floor registers of the register block
+# copies of their leaves, which the frozen clock tree check counts as
+# added, while the copy step's own legalization of the two alone found
+# them places beside those leaves.
+set far_flops {}
+foreach flop $new_flops {
+    set driver [[driver_of [[$flop findITerm CLK] getNet]] getInst]
+    if {[distance [centre $driver] [centre $flop]] > $leaf_limit_um * $dbu} {
+        set box [$driver getBBox]
+        $flop setLocation [$box xMin] [$box yMin]
+        lappend far_flops $flop
+    }
+}
+if {[llength $far_flops] > 0} {
+    set held [dict create]
+    foreach inst [$block getInsts] {
+        if {$inst ni $far_flops && [$inst getPlacementStatus] ne "LOCKED"} {
+            dict set held [$inst getName] [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    block_late_wires
+    detailed_placement
+    clear_late_blockages
+    dict for {name placement} $held {
+        [$block findInst $name] setPlacementStatus $placement
+    }
+    check_placement
+    foreach flop $far_flops {
+        set driver [[driver_of [[$flop findITerm CLK] getNet]] getInst]
+        puts $report [format "clock %s legalized again beside %s, %.1f um from it" [$flop getName] [$driver getName] \
+                          [expr {[distance [centre $driver] [centre $flop]] / double($dbu)}]]
+    }
+    puts "eco: [llength $far_flops] registers that the legalizer put far from their leaves legalized again beside them"
+}
+
 set far_copies {}
 foreach flop $new_flops {
     set driver [[driver_of [[$flop findITerm CLK] getNet]] getInst]
