@@ -226,21 +226,57 @@ detailed_placement
 estimate_parasitics -placement
 report_spread $core_root "with the SRAM taps"
 
+# Spare gates' enable flops on the nearest leaves
+# A leaf is a tree net that clocks registers and no other tree cell, below
+# no clock gate; the flop takes the nearest one of its clock with room for
+# one more load, and so the arrival of that leaf's registers. The leaves
+# over the ECO regions are kept for the ECOs' registers.
+foreach name $::spare_enable_flops {
+    set flop [$block findInst $name]
+    set clock_pin [$flop findITerm CLK]
+    set root [expr {[string match spare_cg_axi_clk_* $name] ? $axi_root : $core_root}]
+    lassign [iterm_location $clock_pin] x y
+    set best ""
+    set best_distance 1e15
+    foreach record [walk_clock_tree $root] {
+        lassign $record net driver depth gated repeaters registers macros
+        if {$gated || [llength $registers] == 0 || [llength $repeaters] > 0 || [llength $macros] > 0
+            || [load_count $net] >= 8 || [$net isDoNotTouch] || $driver eq "NULL"
+            || [string match eco_leaf_* [[$driver getInst] getName]]} {
+            continue
+        }
+        lassign [nearest_pin $net $x $y] distance
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "post_cts: no leaf of its clock has room for $name"
+    }
+    $clock_pin connect $best
+    puts [format "post_cts: %s on %s, %.1f um from its nearest pin" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
 # Spare clock gates on the tree
 # The spare gates left their tap nets before the tap trees were built
 # (flow/pre_cts.tcl), since each one's tree spans its whole tap region and
 # the builder padded every other branch of the tap to it. Each gate now
 # joins a net of its clock's tap trees, with room for one more load and
-# within reach, whose arrival brings its latest spare flop nearest a little
+# within reach, whose arrival brings its latest spare flop nearest 100 ps
 # ahead of the latest register of that net's tap. The tap balance then
-# moves the tap's registers and the spare flops together, so these end
-# inside the spread of the rest; it pads a spare gate that comes early, but
-# never aims another branch or tap at one (flow/tap_balance.tcl). A tap
-# whose own registers are all near its root can be too early for any spare
-# tree, so a gate may join a neighbouring tap's tree, and a guess that comes
-# late counts four times, since the balance mends only an early one. The delay
-# from the gate's clock pin to its latest flop is read once on the nearest
-# candidate; the best guesses are then tried in turn.
+# moves the tap's registers and the spare flops together; on the routed
+# tree it pads a spare gate that comes early, but it never aims another
+# branch or tap at one and cannot mend one that comes late
+# (flow/tap_balance.tcl). The lead covers the placement estimate's error on
+# the long spare trees: aimed 50 ps ahead, the compare stage's spare flops
+# came after every other register once routed, and set 178 ps of skew at
+# the slow corner. A tap whose own
+# registers are all near its root can be too early for any spare tree, so a
+# gate may join a neighbouring tap's tree, and a guess that comes late
+# counts four times. The delay from the gate's clock pin to its latest flop
+# is read once on the nearest candidate; the best guesses are then tried in
+# turn.
 proc spare_gate_latest {gate} {
     set latest -1e12
     foreach record [walk_clock_tree [[$gate findITerm GCLK] getNet]] {
@@ -258,7 +294,7 @@ proc spare_miss {arrival target} {
 
 set spare_trials 6
 set spare_reach 600.0
-set spare_lead 0.05
+set spare_lead 0.10
 
 # Each tap's net and aim, before any spare gate joins
 set spare_tap_nets {}

@@ -147,5 +147,21 @@ foreach inst [$block getInsts] {
 }
 puts "pre_cts: [llength $::spare_gate_taps] spare clock gates off the tap trees"
 
+# Spare gates' enable flops off the tap trees
+# Each enable flop stands beside its spare gate, often away from other
+# registers, and the builder grew a balanced branch of its own down to each
+# one: 17 flops cost about 120 tree buffers. They leave the tap nets with
+# the gates, and flow/post_cts.tcl puts each on the nearest leaf of its
+# clock with room once the trees are built.
+set ::spare_enable_flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_cg_(core|axi)_clk_(north|south)[0-9]+_enable$} [$inst getName]]} {
+        set pin [$inst findITerm CLK]
+        lappend ::spare_enable_flops [$inst getName]
+        $pin disconnect
+    }
+}
+puts "pre_cts: [llength $::spare_enable_flops] spare gate enable flops off the tap trees"
+
 set ::env(CTS_ARGS) [list -clk_nets $::tap_nets -sink_clustering_size 8 \
                          -buf_list $::env(CLOCK_BUFFERS) {*}$::env(CTS_SKEW_ARGS)]
