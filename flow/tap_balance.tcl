@@ -380,10 +380,27 @@ proc balance_branches {net estimate} {
             lappend branches $branch
         }
     }
-    if {[llength $branches] < 2} {
+    # A spare branch's aim is its siblings' latest register, or, where it
+    # has no sibling branch, the latest register on the net itself
+    set spares 0
+    foreach branch $branches {
+        incr spares [spare_branch $branch]
+    }
+    if {[llength $branches] < 2 && $spares == 0} {
         return $added
     }
     set aim [branch_aim $branches]
+    if {$spares > 0 && $aim < -1e8} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+                && [clock_cell_kind [[[$iterm getInst] getMaster] getName]] eq "register"} {
+                set aim [expr {max($aim, [late_arrival $iterm])}]
+            }
+        }
+    }
+    if {$aim < -1e8} {
+        return $added
+    }
     foreach branch $branches {
         set lateness [expr {$aim - $::latest([[point_output $branch] getName])}]
         set delay [point_span $branch $estimate]
