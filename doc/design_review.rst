@@ -7,7 +7,7 @@ with a concrete case, the change that followed, and the test or run that
 covers it. A second review of the plan added rows S1 to S4, and a review of
 the layout, its records and scripts (run 20) added rows L1 to L6. A review of
 the plan's spare cells and metal-only changes against release 1.2 added rows
-M1 to M5, whose status is that of run 29. Bench runs are
+M1 to M5, whose status is that of run 30. Bench runs are
 named by their ``+test=`` argument. The last column says whether that test
 or run exists and passes on the design at the RTL freeze (commit 29cced1),
 with the bench's runs and the whole sign-off run 14.
@@ -275,7 +275,9 @@ with the bench's runs and the whole sign-off run 14.
        functional enable is 0 after the first edge and whose test enable
        is ``scan_en``
      - Power by group on the base against run 28 (``make power-groups``)
-     - partly: the spares draw 0.19 mW in function, but their gates' trees
-       span whole tap regions, and padding the rest of the taps to them
-       cost 3.3 mW more in the trees below the taps, so the block misses
-       its power target by 3.25 mW (``runs/19_release_1_3.rst``)
+     - passes on run 30: the spares draw 0.31 mW in function and the block
+       109.00 mW, 0.56 mW over run 28. On run 29 the spare gates' trees,
+       which span whole tap regions, made the tree builder pad the rest of
+       their taps, and the block missed the target by 3.25 mW; the spare
+       gates and their enable flops now join the tree after it is built
+       (``runs/19_release_1_3.rst``, ``runs/20_release_1_3_run30.rst``)

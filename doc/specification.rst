@@ -748,8 +748,8 @@ The binding types are these:
 
 The write data's saturation takes an AOI21 and an inverter a bit, which
 sets the wide kind. The lattice adds 137 standard groups, 203 groups in
-all. With the spare clock gates and their enable flops and ties, the base
-of run 29 holds these spares:
+all. With the spare clock gates and their enable flops and ties, the bases
+of runs 29 and 30 hold these spares:
 
 .. list-table::
    :header-rows: 1
@@ -787,15 +787,17 @@ of run 29 holds these spares:
 
 That is 5.9% of the scan-mapped cell area, and 1.7 points of the core's
 utilization (47.1% at the floorplan). The spares leak 1.1 uW at the
-typical corner. In function their gates and the flops and trees below them
-draw 0.19 mW on the workload, the cost of the spare branches to the rest of
-the tree aside (below).
+typical corner. In function their gates and enable flops, the flops and
+trees below the gates and the 19 delay cells ahead of the gates draw
+0.31 mW on the workload of run 30, 0.11 mW of it in those delay cells
+(0.19 mW on run 29, which had none), the cost of the spare branches to the
+rest of the tree aside (below).
 
 The spare flops of each clock and tap region hang below a spare clock gate
 of their own (17 gates: 16 on ``core_clk``, one on ``axi_clk``), placed on
-the ungated tree. Its test enable is ``scan_en``, so the spare flops shift
-with the chains. Its functional enable comes from a flop of its own on the
-ungated clock, whose data is tied low, so the gate shuts at the first edge
+the ungated tree (below). Its test enable is ``scan_en``, so the spare
+flops shift with the chains. Its functional enable comes from a flop of its
+own on the ungated clock, whose data is tied low, so the gate shuts at the first edge
 and the spare flops take no clock in function. A flop's data pin is tied
 low and its reset high. An enable tied straight to a tie cell would stop
 the timer's clock at the gate in both modes, and leave the scan hops out of
@@ -803,16 +805,25 @@ the spare flops untimed. A metal-only change ties the enable high, or to the
 enable of the register that a spare flop takes over.
 
 A spare gate's tree spans its whole tap region, so it has the longest
-insertion delay of any gate, and the tree builder hangs it early and pads
-the rest of its tap. On run 29 the trees below the taps and gates drew
-36.5 mW, against 33.1 mW on a trial build whose spare gates the timer took
-for shut, and the block misses its power target by 3.2 mW
-(``runs/19_release_1_3.rst``).
+insertion delay of any gate. Left on its tap net, the tree builder hung it
+early and padded the rest of its tap to it: on run 29 the trees below the
+taps and gates drew 36.5 mW, against 32.2 mW on run 28, and the block
+missed its power target by 3.2 mW. Since run 30 the flow takes the spare
+gates and their enable flops off the tap nets while the tap trees are
+built (``flow/pre_cts.tcl``). After the tree (``flow/post_cts.tcl``) each
+enable flop joins the nearest leaf of its clock with room, outside the ECO
+regions' leaves, and each spare gate joins the net of its clock's tap trees
+whose arrival brings its latest spare flop nearest 100 ps ahead of the
+latest register of that net's tap. The tap balance pads a spare gate that
+comes early, but never aims another branch or tap at one
+(``flow/tap_balance.tcl``). On run 30 the trees below the taps and gates
+draw 32.3 mW and the block 109.00 mW, and the spare flops lie inside the
+spread of the other registers (``runs/20_release_1_3_run30.rst``).
 
 .. image:: images/balkhash_ce_spares.png
    :width: 100%
 
-The picture shows the groups on run 29's base by place: the lattice in
+The picture shows the groups on run 30's base by place: the lattice in
 blue, the compare-and-zero stage in red, the register block in yellow, the
 sequencer in orange, the covariance accumulators in green, the covariance
 write data in cyan and egress in magenta.

@@ -209,8 +209,13 @@ netlist in place, places the new cells with every other cell locked, routes
 only the nets that changed, repairs the timing it broke and fills. Each new
 register joins a clock leaf of its own clock within 100 um of its data and
 is placed beside it, or a leaf buffer is copied beside it where no leaf with
-room is that near. The stage log and ``6_0_eco.rpt`` give every new
-register's distance to its leaf, and the stage fails above 100 um. It then
+room is that near. A register that the legalizer put more than 100 um
+from its leaf is first placed beside that leaf again and legalized alone,
+and only one still too far gets a leaf copy: on a trial base of run 30 two
+floor registers of the register block got copies, which sign-off's frozen
+clock tree check counts as added cells. The stage log and ``6_0_eco.rpt``
+give every new register's distance to its leaf, and the stage fails above
+100 um. It then
 compares timing, traces and flushes the chains and proves the ECO netlist
 equal to its RTL, in two steps as for the base: the stage's netlist before
 the base's clock gate copies go in against the ECO's RTL, and the routed
