@@ -269,6 +269,17 @@ over by run 17, and only its skew was kept.
      - 1,855,320
      - 142
      - ``19_release_1_3.rst``
+   * - 30
+     - GDS, sign-off (release 1.3 again: the spare gates and their enable
+       flops join the clock tree after it is built; one call)
+     - +0.522
+     - 0
+     - +0.093
+     - 3
+     - 0
+     - 1,859,185
+     - 116
+     - ``20_release_1_3_run30.rst``
 
 The flow's hold figures include a 0.25 ns pad on ``axi_clk`` checks that
 sign-off does not ask for (``01_first_route.rst``), so a small negative value
@@ -298,4 +309,6 @@ Other records
   ``17_release_1_2.rst`` has the trials that led from them to run 24, and
   ``18_release_1_2_run28.rst`` those between runs 24 and 28.
   ``19_release_1_3.rst`` has the spare trials (r13 to r13c) and the two
-  trial fixes for the spare branches' power (x13, x14).
+  trial fixes for the spare branches' power (x13, x14), and
+  ``20_release_1_3_run30.rst`` the six trial bases (x15 to x21) that led to
+  run 30.
