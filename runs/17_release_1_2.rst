@@ -580,7 +580,7 @@ The flow's equivalence proofs passed on all three revisions, each in two
 steps (``tools/README.rst``): the netlist before the clock gates are split
 against the RTL, with registers free, and the routed netlist against that
 netlist, registers paired one to one with the gates' copies taken to power
-up with their gate. eqcheck found no one-step proof of a netlist with gate
+up with their gate. The equivalence checker found no one-step proof of a netlist with gate
 copies against the RTL in any of the jobs tried; the list is in
 ``tools/README.rst``. Sign-off's own equivalence and RTL checks passed on
 every configuration.
