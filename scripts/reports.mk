@@ -1,4 +1,4 @@
-# Measurements on a routed build: scan_en window, ECO readiness, hold repairs, power by group
+# Measurements on a routed build: scan_en window, ECO readiness, hold repairs, power by group and by clock gate
 
 MEASURE_DIR ?= $(BUILD_DIR)/measure
 MEASURE_THREADS ?= 2
@@ -89,3 +89,28 @@ hold-removal-check:
 .PHONY: power-groups
 power-groups:
 	$(PYTHON) scripts/power_groups.py $(SIGNOFF_DIR)/power/instances.tsv --report $(REPORTS)/power_groups.txt
+
+# Workload power by clock gate and by ungated register group, with totals by
+# unit and group, from the routed DEF and sign-off's power and activity
+.PHONY: power-table check-power-table-truncated
+
+POWER_TABLE := $(MEASURE_DIR)/power_table.txt
+POWER_INSTANCES ?= $(SIGNOFF_DIR)/power/instances.tsv
+POWER_ACTIVITY ?= $(SIGNOFF_DIR)/activity/activity.tcl
+
+power-table:
+	@mkdir -p $(MEASURE_DIR)
+	@$(MEASURE_INPUTS) MEASURE_NETWORK=$(MEASURE_DIR)/clock_network.tsv \
+	  $(MEASURE_SESSION) scripts/clock_network.tcl > $(MEASURE_DIR)/clock_network.log 2>&1 \
+	  || { tail -5 $(MEASURE_DIR)/clock_network.log; exit 1; }
+	$(PYTHON) scripts/power_table.py --network $(MEASURE_DIR)/clock_network.tsv --power $(POWER_INSTANCES) \
+	  --activity $(POWER_ACTIVITY) --build $(realpath $(BUILD_DIR)) --report $(POWER_TABLE)
+
+# The power table must fail on a power table cut off part way through a line.
+check-power-table-truncated:
+	@mkdir -p $(MEASURE_DIR)
+	head -c 20000000 $(POWER_INSTANCES) > $(MEASURE_DIR)/instances_truncated.tsv
+	$(MAKE) --no-print-directory power-table POWER_INSTANCES=$(MEASURE_DIR)/instances_truncated.tsv \
+	  POWER_TABLE=$(MEASURE_DIR)/power_table_truncated.txt > $(MEASURE_DIR)/power_table_truncated.log 2>&1; test $$? -ne 0
+	grep 'power_table: FAIL' $(MEASURE_DIR)/power_table_truncated.log
+	test ! -e $(MEASURE_DIR)/power_table_truncated.txt
