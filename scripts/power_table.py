@@ -319,7 +319,7 @@ def format_table(rows, groups, trunk_w, feed_w, network, power, activity, title)
     for row in ungated:
         lines.append(row_line(row))
     lines.append("")
-    lines.append(f"Spare clock gates ({len(spares)})")
+    lines.append(f"Spare clock gates ({sum(1 for row in spares if row.name in rows)}) and their enable flops")
     lines.append(header)
     lines.append(rule)
     for row in spares:
