@@ -107,7 +107,7 @@ module egress #(
         end
     end
 
-    // The port registers load whenever they are empty or being taken
+    // The port registers load when a beat is taken or offered, and hold while the port stays empty
     assign advance = ~tvalid_q | m_res_tready;
     assign take = head_valid & advance;
 
@@ -127,7 +127,7 @@ module egress #(
 
     clock_gate u_port_gate (
         .clk(clk),
-        .enable(advance | rst),
+        .enable((advance & (head_valid | tvalid_q)) | rst),
         .test_enable(scan_en),
         .gated_clk(port_clk)
     );
