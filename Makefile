@@ -205,6 +205,8 @@ signoff: final
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory final-equiv || status=1; \
 	$(MAKE) --no-print-directory power-groups || status=1; \
+	$(MAKE) --no-print-directory power-table || status=1; \
+	$(MAKE) --no-print-directory idle-check || status=1; \
 	$(MAKE) --no-print-directory clock-gate-spans || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-compare-report || status=1; \
@@ -281,6 +283,11 @@ $(addprefix eco-checks-,$(ECO_REVISIONS)): eco-checks-%:
 	  LOGS=$(abspath $(BUILD_DIR))/$$rev/flow/logs || status=1; \
 	$(MAKE) --no-print-directory check-eco-skew ECO_REPORT=$(BUILD_DIR)/$$rev/flow/reports/clock_report.txt || status=1; \
 	$(MAKE) --no-print-directory check-eco-frozen ECO_START=$(ECO_START_$*) ECO_DEF=$(BUILD_DIR)/$$rev/flow/results/6_final.def || status=1; \
+	$(MAKE) --no-print-directory idle-check IDLE_NETLIST=$(BUILD_DIR)/$$rev/flow/results/6_final.v \
+	  FINAL_DEF=$(BUILD_DIR)/$$rev/flow/results/6_final.def SIGNOFF_DIR=$(BUILD_DIR)/$$rev/signoff/$(DESIGN) \
+	  MEASURE_DIR=$(BUILD_DIR)/$$rev/measure || status=1; \
+	$(MAKE) --no-print-directory power-table FINAL_DEF=$(BUILD_DIR)/$$rev/flow/results/6_final.def \
+	  SIGNOFF_DIR=$(BUILD_DIR)/$$rev/signoff/$(DESIGN) MEASURE_DIR=$(BUILD_DIR)/$$rev/measure || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck CHECKS_DIR=$(BUILD_DIR)/$$rev/checks \
 	  RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/$(ECO_SET_$*)/design.json"))["files"]))')" \
 	  RESET_NETLIST=$(ECO_RESET_NETLIST_$*) || status=1; \
