@@ -64,6 +64,62 @@ set_clock_latency -source 0 [all_clocks]
 estimate_parasitics -placement
 report_spread $core_root "as built"
 
+# Leaf buffers sized to their load
+# The builder drove most leaves with its largest buffer: on release 1.3,
+# 1,592 of the 2,385 leaves were buf_16, and the trees below the taps and
+# gates drew 32.27 mW. Each leaf that drives registers alone now takes the
+# smallest buffer whose slew at its registers' clock pins stays within
+# 0.13 ns at the slow corner on placement estimates. That leaves room for
+# the routed wires under the sign-off limit of 150 ps at typical, where
+# slews are about 0.7 of slow. Reserved ECO leaves keep their buffer.
+set leaf_slew_limit 0.13
+set leaf_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc leaf_worst_slew {registers} {
+    set worst 0.0
+    foreach iterm $registers {
+        set slew [get_property [sta::find_pin [iterm_name $iterm]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+
+set leaf_sizes {}
+foreach root [list $core_root $axi_root] {
+    foreach record [walk_clock_tree $root] {
+        lassign $record net driver depth gated repeaters registers macros others
+        if {$driver eq "NULL" || [llength $registers] == 0 || [llength $repeaters] > 0
+            || [llength $macros] > 0 || [llength $others] > 0} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]
+            || [string match eco_leaf_* [$inst getName]]} {
+            continue
+        }
+        set chosen ""
+        foreach master_name $leaf_masters {
+            $inst swapMaster [$db findMaster $master_name]
+            if {[leaf_worst_slew $registers] <= $leaf_slew_limit} {
+                set chosen $master_name
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            set chosen [lindex $leaf_masters end]
+            $inst swapMaster [$db findMaster $chosen]
+        }
+        dict incr leaf_sizes $chosen
+    }
+}
+foreach master_name $leaf_masters {
+    if {[dict exists $leaf_sizes $master_name]} {
+        puts "post_cts: [dict get $leaf_sizes $master_name] leaves on $master_name"
+    }
+}
+estimate_parasitics -placement
+report_spread $core_root "with the leaves sized"
+
 # Fanout of the tap nets
 # The builder can leave more than the kit's eight loads on the root of a
 # tree that it builds below a given net, and the clock gates' copies by
