@@ -42,8 +42,10 @@ FLOW_WORK := $(abspath $(BUILD_DIR)/flow)
 RESULTS := $(FLOW_WORK)/results
 LOGS := $(FLOW_WORK)/logs
 REPORTS := $(FLOW_WORK)/reports
-PICTURE ?= doc/images/$(DESIGN)_placed.png
+PICTURES := $(BUILD_DIR)/pictures
+PICTURE ?= $(PICTURES)/$(DESIGN)_placed.png
 
+include scripts/content.mk
 include tools/flow.mk
 include scripts/checks.mk
 include scripts/reports.mk
@@ -56,31 +58,43 @@ include tools/spares.mk
 
 # Layout flow
 # The synthesized netlist enters the stock flow as its first stage result, so
-# the flow's own synthesis rules are marked up to date (-o).
+# the flow's own synthesis rules are marked up to date (-o). The flow reads
+# its settings, scripts and constraints from their copies under
+# $(INPUTS_DIR), so that its own rules judge them by content.
+# The stock GDS merge also depends on a phony check of the layout viewer,
+# which would merge again on every call, so that check is marked up to date
+# too. A missing viewer still fails the merge itself.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+	DESIGN_CONFIG=$(INPUTS_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(FLOW_WORK)/objects \
 	NUM_CORES=$(NUM_CORES) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
-	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc -o check-klayout
 
-FLOW_INPUTS := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOW_WORK)/outline.mk
+FLOW_FILES := flow/config.mk flow/flow.sdc $(wildcard flow/*.tcl constraints/*.sdc) $(FLOW_TOOL_FILES)
+FLOW_INPUTS := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOW_WORK)/outline.mk $(call kept,$(FLOW_FILES))
 
 .PHONY: synth place cts route final views clock-report check-final signoff ci ci-flow picture layout-picture spare-picture clean
 
 synth: $(NETLIST) $(FLOW_WORK)/outline.mk
 
-$(FLOW_WORK)/outline.mk: $(NETLIST) flow/outline.py
+# The outline and the flow's copies of the netlist and constraints are
+# rewritten only when they differ, so that a synthesis run that gives the
+# same netlist redoes no layout stage.
+$(FLOW_WORK)/outline.mk: $(NETLIST) $(call kept,flow/outline.py)
 	mkdir -p $(FLOW_WORK)
 	$(PYTHON) flow/outline.py --netlist $(NETLIST) --liberty $(STDCELL_SLOW_LIB) \
-	  --macro-lef $(MACRO_LEFS) --output $@ | tee $(SYNTH_DIR)/outline.txt
+	  --macro-lef $(MACRO_LEFS) --output $@.part | tee $(SYNTH_DIR)/outline.txt
+	$(call keep_result,$@.part,$@)
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS)
-	cp $< $@
+	cp $< $@.part
+	$(call keep_result,$@.part,$@)
 
-$(RESULTS)/1_2_yosys.sdc: flow/flow.sdc
+$(RESULTS)/1_2_yosys.sdc: $(call kept,flow/flow.sdc)
 	mkdir -p $(RESULTS)
-	cp $< $@
+	cp $< $@.part
+	$(call keep_result,$@.part,$@)
 
 # A stock flow target by name, such as make flow-2_1_floorplan
 flow-%: $(FLOW_INPUTS)
@@ -320,24 +334,43 @@ release-views:
 	done; \
 	exit $$status
 
-# The rendered picture is about 1 MB, and 32 colors bring it under 200 kB.
+# Pictures
+# They are drawn into the build folder, and make doc-images alone copies them
+# into doc/images, so that no build or sign-off run writes into the checkout.
+# The rendered layout is about 1 MB, and 32 colors bring it under 200 kB.
+DOC_IMAGES := $(DESIGN).png $(DESIGN)_spares.png
+
 layout-picture: $(FINAL_DEF)
-	mkdir -p doc/images
+	mkdir -p $(PICTURES)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$< PICTURE=$(REPORTS)/final_picture.png \
 	  openroad -exit -no_splash flow/final_picture.tcl
-	convert $(REPORTS)/final_picture.png -colors 32 -define png:compression-level=9 PNG8:doc/images/$(DESIGN).png
+	convert $(REPORTS)/final_picture.png -colors 32 -define png:compression-level=9 PNG8:$(PICTURES)/$(DESIGN).png
 
 # The spare groups on the routed base, by place, with the spare clock gates
 spare-picture: $(FINAL_DEF)
-	mkdir -p doc/images
+	mkdir -p $(PICTURES)
 	$(PYTHON) scripts/spare_picture.py --def $< --lef $(MACRO_LEFS) --groups $(RESULTS)/spares.txt \
 	  --output $(REPORTS)/spare_picture.svg
-	convert $(REPORTS)/spare_picture.svg -colors 32 -define png:compression-level=9 PNG8:doc/images/$(DESIGN)_spares.png
+	convert $(REPORTS)/spare_picture.svg -colors 32 -define png:compression-level=9 PNG8:$(PICTURES)/$(DESIGN)_spares.png
 
 picture: $(RESULTS)/3_place.def
 	mkdir -p $(dir $(PICTURE))
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" \
 	  PICTURE_DEF=$< PICTURE=$(PICTURE) openroad -exit -no_splash flow/picture.tcl
+
+.PHONY: doc-images
+doc-images: layout-picture spare-picture
+	for image in $(DOC_IMAGES); do \
+	  cmp -s $(PICTURES)/$$image doc/images/$$image || cp $(PICTURES)/$$image doc/images/$$image || exit 1; \
+	done
+	git status --short doc/images
+
+# Stages by content on a built checkout (make final and make eco-layout-b
+# first): new dates on every checkout file and a changed picture must leave
+# every stage as it is.
+.PHONY: check-content
+check-content:
+	scripts/check_content.sh $(BUILD_DIR)/content_check doc/images/$(DESIGN).png NUM_CORES=$(NUM_CORES)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(BUILD_DIR)/equiv $(BUILD_DIR)/equiv_final

@@ -5,7 +5,7 @@
 # file beside it whose paths hold from the repository root.
 
 ECO_DIR := $(BUILD_DIR)/eco
-ECO_SOURCES := $(shell git ls-files rtl tb tests doc design.json constraints)
+ECO_SOURCES := $(filter-out doc/images/%,$(shell git ls-files rtl tb tests doc design.json constraints))
 ECO_PATCHES_b := $(sort $(wildcard eco/b/*.patch))
 ECO_PATCHES_ab := $(ECO_PATCHES_b) $(sort $(wildcard eco/a/*.patch))
 
@@ -16,11 +16,15 @@ eco: eco-b eco-ab
 eco-b: $(ECO_DIR)/b/design.json
 eco-ab: $(ECO_DIR)/ab/design.json
 
-# A rejected hunk fails the copy and leaves it in src.failed for a look
-$(ECO_DIR)/b/src/.patched: $(ECO_PATCHES_b)
-$(ECO_DIR)/ab/src/.patched: $(ECO_PATCHES_ab)
+# The copy is made again when a source or a patch changes in content. The
+# pictures stay out, because nothing in a revision reads them.
+$(ECO_DIR)/%/sources.sha256: FORCE
+	$(call content_stamp,$@,sha256sum $(ECO_SOURCES) $(ECO_PATCHES_$*))
 
-$(ECO_DIR)/%/src/.patched: $(ECO_SOURCES)
+.NOTINTERMEDIATE: $(ECO_DIR)/%/sources.sha256
+
+# A rejected hunk fails the copy and leaves it in src.failed for a look
+$(ECO_DIR)/%/src/.patched: $(ECO_DIR)/%/sources.sha256
 	rm -rf $(ECO_DIR)/$*/src $(ECO_DIR)/$*/src.failed
 	mkdir -p $(ECO_DIR)/$*/src
 	cp --parents $(ECO_SOURCES) $(ECO_DIR)/$*/src/

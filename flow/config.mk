@@ -111,7 +111,9 @@ export ROUTED_TRIM_ROUNDS ?= 2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Stage inputs that the stock rules do not list
-$(RESULTS_DIR)/1_synth.odb: $(SYNTH_NETLIST_FILES) $(DESIGN_CONFIG) $(SDC_FILE) $(FUNC_SDC) $(WORK_HOME)/outline.mk
+# The project's Makefile runs the flow on copies of these files that keep
+# their date until their content changes (scripts/content.mk).
+$(RESULTS_DIR)/1_synth.odb: $(DESIGN_CONFIG) $(SDC_FILE) $(FUNC_SDC) $(WORK_HOME)/outline.mk
 $(RESULTS_DIR)/2_1_floorplan.odb: $(MAKE_TRACKS) $(FASTROUTE_TCL) $(POST_FLOORPLAN_TCL)
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_SCRIPTS)/spares.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \

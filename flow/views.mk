@@ -62,7 +62,8 @@ $(DELIVERY)/$(DESIGN)_fast.spef: $(PARASITICS_fast)
 # that every port delay names the register nearest the mean clock arrival
 # at every corner. An SDC for the hand-off sources nothing and calls no
 # helper. Only grep's "no match" passes, so a missing file fails too.
-$(DELIVERY)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc $(REVISION_DEF) $(PARASITICS_slow) $(PARASITICS_typ) $(PARASITICS_fast) flow/mode_sdc.tcl
+$(DELIVERY)/$(DESIGN).%.sdc: $(INPUTS_DIR)/constraints/$(DESIGN).%.sdc $(REVISION_DEF) $(PARASITICS_slow) $(PARASITICS_typ) $(PARASITICS_fast) \
+  $(call kept,flow/mode_sdc.tcl)
 	mkdir -p $(DELIVERY) $(DELIVERY_LOGS)
 	VIEW_LEFS="$(LAYOUT_LEFS)" VIEW_DEF=$(REVISION_DEF) \
 	  VIEW_LIBS_slow="$(LIBS_slow)" VIEW_LIBS_typ="$(LIBS_typ)" VIEW_LIBS_fast="$(LIBS_fast)" \
@@ -82,11 +83,11 @@ $(DELIVERY)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc $(REVISION_DEF) $(PARAS
 # arrival at the reference registers that the mode constraints name, which
 # a top needs to place the port budgets, and the slow session writes the
 # LEF abstract.
-$(DELIVERY_LOGS)/model.sdc: $(FUNC_SDC)
+$(DELIVERY_LOGS)/model.sdc: $(call kept,$(FUNC_SDC))
 	mkdir -p $(DELIVERY_LOGS)
 	grep -v '^set_driving_cell' $< > $@
 
-$(DELIVERY)/$(DESIGN)_%.lib: $(REVISION_DEF) $(DELIVERY_LOGS)/model.sdc $(DELIVERY)/$(DESIGN).func.sdc flow/views.tcl
+$(DELIVERY)/$(DESIGN)_%.lib: $(REVISION_DEF) $(DELIVERY_LOGS)/model.sdc $(DELIVERY)/$(DESIGN).func.sdc $(call kept,flow/views.tcl)
 	mkdir -p $(DELIVERY) $(DELIVERY_LOGS)
 	DESIGN_NAME=$(DESIGN) VIEW_LEFS="$(LAYOUT_LEFS)" VIEW_LIBS="$(LIBS_$*)" \
 	  VIEW_DEF=$(REVISION_DEF) VIEW_SPEF=$(PARASITICS_$*) VIEW_SDC=$(DELIVERY_LOGS)/model.sdc \

@@ -36,22 +36,30 @@ ECO_$(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco-layout-$(1): $$(ECO_$(1)_RESULTS)/6_final.gds $$(ECO_$(1)_REPORTS)/6_0_eco_timing.txt eco-layout-$(1)-chains eco-layout-$(1)-equiv
 
-$$(ECO_$(1)_SYNTH)/$(DESIGN).v: $$(ECO_$(1)_SOURCES)/.patched tools/synth.tcl
+# Synthesis of the patched copy, redone when its RTL, its constraints, the
+# script or the parameters change
+$$(ECO_$(1)_SYNTH)/inputs.sha256: $$(ECO_$(1)_SOURCES)/.patched FORCE
+	$$(call content_stamp,$$@,sha256sum tools/synth.tcl && cd $$(ECO_$(1)_SOURCES) && sha256sum $(FUNC_SDC) \
+	  $$$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  && echo 'parameters $(SYNTH_PARAMETERS)')
+
+$$(ECO_$(1)_SYNTH)/$(DESIGN).v: $$(ECO_$(1)_SYNTH)/inputs.sha256
 	$$(call synthesize_eco,$$(ECO_$(1)_SOURCES),$$(ECO_$(1)_SYNTH))
 
 # The stage reads the base's constraints, so the patch must leave them alone.
 $$(ECO_$(1)_FLOW)/outline.mk: $$(ECO_$(1)_BASE)/results/6_final.odb
 	diff -r constraints $$(ECO_$(1)_SOURCES)/constraints
 	mkdir -p $$(ECO_$(1)_RESULTS) $$(ECO_$(1)_REPORTS)
-	cp $$(ECO_$(1)_BASE)/outline.mk $$@
+	cp $$(ECO_$(1)_BASE)/outline.mk $$@.part
+	$$(call keep_result,$$@.part,$$@)
 
-$$(ECO_$(1)_RESULTS)/scan_order.txt: $$(ECO_$(1)_BASE)/results/6_final.odb eco/layout/scan_order.tcl $$(ECO_$(1)_FLOW)/outline.mk
+$$(ECO_$(1)_RESULTS)/scan_order.txt: $$(ECO_$(1)_BASE)/results/6_final.odb $$(call kept,eco/layout/scan_order.tcl) $$(ECO_$(1)_FLOW)/outline.mk
 	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/scan_order.tcl) RUN_LOG_NAME_STEM=6_0_scan_order \
 	  ECO_BASE_ODB=$$< ECO_SCAN_ORDER=$$@ ECO_GATE_COPIES=$$(ECO_$(1)_RESULTS)/gate_copies.txt \
 	  ECO_SPARES=$$(ECO_$(1)_RESULTS)/spare_cells.txt > /dev/null \
 	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_scan_order.log; exit 1; }
 
-$$(ECO_$(1)_RESULTS)/6_0_target.v: $$(ECO_$(1)_SYNTH)/$(DESIGN).v $$(ECO_$(1)_RESULTS)/scan_order.txt eco/layout/scan_netlist.tcl
+$$(ECO_$(1)_RESULTS)/6_0_target.v: $$(ECO_$(1)_SYNTH)/$(DESIGN).v $$(ECO_$(1)_RESULTS)/scan_order.txt $$(call kept,eco/layout/scan_netlist.tcl)
 	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/scan_netlist.tcl) RUN_LOG_NAME_STEM=6_0_scan_netlist \
 	  ECO_SYNTH_NETLIST=$$(abspath $$<) ECO_SCAN_ORDER=$$(ECO_$(1)_RESULTS)/scan_order.txt \
 	  ECO_GATE_COPIES=$$(ECO_$(1)_RESULTS)/gate_copies.txt ECO_SPARES=$$(ECO_$(1)_RESULTS)/spare_cells.txt \
@@ -61,13 +69,15 @@ $$(ECO_$(1)_RESULTS)/6_0_target.v: $$(ECO_$(1)_SYNTH)/$(DESIGN).v $$(ECO_$(1)_RE
 
 # Clock arrival by branch on the starting database, at the slow and the
 # fast corner each alone, so that new registers keep off the latest branches
-$$(ECO_$(1)_RESULTS)/leaf_arrivals_%.txt: $$(ECO_$(1)_BASE)/results/6_final.odb eco/layout/leaf_arrivals.tcl $$(ECO_$(1)_FLOW)/outline.mk
+$$(ECO_$(1)_RESULTS)/leaf_arrivals_%.txt: $$(ECO_$(1)_BASE)/results/6_final.odb $$(ECO_$(1)_FLOW)/outline.mk \
+  $$(call kept,eco/layout/leaf_arrivals.tcl flow/clock_tree.tcl flow/kit_resistance.tcl)
 	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/leaf_arrivals.tcl) RUN_LOG_NAME_STEM=6_0_leaf_arrivals_$$* \
 	  CORNERS=$$* ARRIVAL_ODB=$$< ARRIVAL_SDC=$$(ECO_$(1)_BASE)/results/6_final.sdc ARRIVAL_FILE=$$@ > /dev/null \
 	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_leaf_arrivals_$$*.log; exit 1; }
 
 $$(ECO_$(1)_RESULTS)/6_1_fill.odb: $$(ECO_$(1)_RESULTS)/6_0_target.v $$(ECO_$(1)_RESULTS)/leaf_arrivals_slow.txt \
-  $$(ECO_$(1)_RESULTS)/leaf_arrivals_fast.txt eco/layout/eco.tcl eco/layout/hold_wires.tcl $(ECO_NETLIST_TCL) $(ECO_REPAIR_TCL)
+  $$(ECO_$(1)_RESULTS)/leaf_arrivals_fast.txt $$(call kept,eco/layout/eco.tcl eco/layout/hold_wires.tcl \
+  flow/kit_resistance.tcl flow/clock_tree.tcl flow/spare_check.tcl $(ECO_NETLIST_TCL) $(ECO_REPAIR_TCL))
 	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE_ODB=$$(ECO_$(1)_BASE)/results/6_final.odb ECO_BASE_SDC=$$(ECO_$(1)_BASE)/results/6_final.sdc \
 	  ECO_LEAF_ARRIVALS="$$(ECO_$(1)_RESULTS)/leaf_arrivals_slow.txt $$(ECO_$(1)_RESULTS)/leaf_arrivals_fast.txt" \
@@ -81,7 +91,7 @@ $$(ECO_$(1)_RESULTS)/6_final.gds: $$(ECO_$(1)_RESULTS)/6_1_fill.odb
 	$$(ECO_$(1)_ORFS) do-6_report do-gds
 	cp $$(ECO_$(1)_RESULTS)/6_1_fill.sdc $$(ECO_$(1)_RESULTS)/6_final.sdc
 
-$$(ECO_$(1)_REPORTS)/6_0_eco_timing.txt: $$(ECO_$(1)_RESULTS)/6_final.gds eco/layout/timing.tcl
+$$(ECO_$(1)_REPORTS)/6_0_eco_timing.txt: $$(ECO_$(1)_RESULTS)/6_final.gds $$(call kept,eco/layout/timing.tcl flow/kit_resistance.tcl)
 	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/timing.tcl) RUN_LOG_NAME_STEM=6_0_timing_base \
 	  TIMING_ODB=$$(ECO_$(1)_BASE)/results/6_final.odb TIMING_SDC=$$(ECO_$(1)_BASE)/results/6_final.sdc \
 	  TIMING_REPORT=$$(ECO_$(1)_REPORTS)/6_0_timing_base.txt > /dev/null \
@@ -124,8 +134,9 @@ $(eval $(call eco_stage,b,$(FLOW_WORK)))
 $(eval $(call eco_stage,ab,$(BUILD_DIR)/eco_b/flow))
 
 # ECO (a) starts from the database that the stage of ECO (b) writes
+# The check starts with + so that make -n reads the database's date again.
 $(ECO_b_RESULTS)/6_final.odb $(ECO_b_RESULTS)/6_final.def: $(ECO_b_RESULTS)/6_final.gds
-	test -f $@
+	+test -f $@
 
 # Metal-only revision of ECO (a), on ECO (b)'s routed database
 # ECO (a)'s patch (eco/layout/metal_patch_a.tcl) is made of ECO (b)'s spare
@@ -147,10 +158,11 @@ eco-layout-metal: $(METAL_RESULTS)/6_final.gds $(METAL_REPORTS)/6_0_metal_timing
 
 $(METAL_FLOW)/outline.mk: $(ECO_b_RESULTS)/6_final.odb
 	mkdir -p $(METAL_RESULTS) $(METAL_REPORTS)
-	cp $(ECO_b_FLOW)/outline.mk $@
+	cp $(ECO_b_FLOW)/outline.mk $@.part
+	$(call keep_result,$@.part,$@)
 
-$(METAL_RESULTS)/6_1_fill.odb: $(ECO_b_RESULTS)/6_final.odb $(METAL_PATCH) eco/layout/metal.tcl eco/layout/hold_wires.tcl \
-  flow/spare_check.tcl $(METAL_ROUTE_TCL) $(METAL_FLOW)/outline.mk
+$(METAL_RESULTS)/6_1_fill.odb: $(ECO_b_RESULTS)/6_final.odb $(METAL_FLOW)/outline.mk \
+  $(call kept,$(METAL_PATCH) eco/layout/metal.tcl eco/layout/hold_wires.tcl flow/kit_resistance.tcl flow/spare_check.tcl $(METAL_ROUTE_TCL))
 	$(METAL_ORFS) run RUN_SCRIPT=$(abspath eco/layout/metal.tcl) RUN_LOG_NAME_STEM=6_0_metal \
 	  METAL_BASE_ODB=$(ECO_b_RESULTS)/6_final.odb METAL_BASE_SDC=$(ECO_b_RESULTS)/6_final.sdc \
 	  METAL_PATCH=$(abspath $(METAL_PATCH)) METAL_REPORT=$(METAL_REPORTS)/6_0_metal.rpt \
@@ -163,11 +175,12 @@ $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
 	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
 
 $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.def: $(METAL_RESULTS)/6_final.gds
-	test -f $@
+	+test -f $@
 
 # Setup at slow and hold at fast on the router's extraction, against ECO
 # (b)'s layout as its own stage timed it
-$(METAL_REPORTS)/6_0_metal_timing.txt: $(METAL_RESULTS)/6_final.gds eco/layout/timing.tcl $(ECO_b_REPORTS)/6_0_eco_timing.txt
+$(METAL_REPORTS)/6_0_metal_timing.txt: $(METAL_RESULTS)/6_final.gds $(ECO_b_REPORTS)/6_0_eco_timing.txt \
+  $(call kept,eco/layout/timing.tcl flow/kit_resistance.tcl)
 	$(METAL_ORFS) run RUN_SCRIPT=$(abspath eco/layout/timing.tcl) RUN_LOG_NAME_STEM=6_0_timing_metal \
 	  TIMING_ODB=$(METAL_RESULTS)/6_final.odb TIMING_SDC=$(METAL_RESULTS)/6_final.sdc \
 	  TIMING_REPORT=$(METAL_REPORTS)/6_0_timing_metal.txt > /dev/null \
@@ -183,11 +196,11 @@ eco-layout-metal-chains: $(METAL_RESULTS)/6_final.gds
 	  CHECKS_DIR=$(BUILD_DIR)/eco_ab_metal/checks
 
 # Both netlists of the proof, without the unused spare flops
-$(METAL_RESULTS)/6_final.equiv.v: $(METAL_RESULTS)/6_final.gds flow/write_netlist.tcl
+$(METAL_RESULTS)/6_final.equiv.v: $(METAL_RESULTS)/6_final.gds $(call kept,flow/write_netlist.tcl)
 	STAGE_ODB=$(METAL_RESULTS)/6_final.odb STAGE_NETLIST=$@ STAGE_DROP_UNUSED_SPARES=1 \
 	  $(PNR_EXE) -exit -no_init flow/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-$(METAL_RESULTS)/6_0_stage_ab.equiv.v: $(ECO_ab_RESULTS)/6_0_target.v flow/write_netlist.tcl
+$(METAL_RESULTS)/6_0_stage_ab.equiv.v: $(ECO_ab_RESULTS)/6_0_target.v $(call kept,flow/write_netlist.tcl)
 	STAGE_ODB=$(ECO_ab_RESULTS)/6_0_target_plain.odb STAGE_NETLIST=$@ STAGE_OPEN_SCAN_DATA=1 STAGE_DROP_UNUSED_SPARES=1 \
 	  $(PNR_EXE) -exit -no_init flow/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
