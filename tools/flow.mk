@@ -15,10 +15,18 @@ export CTS_SKEW_ARGS := -max_skew 0.05 -useful_skew 0
 # Hold on the routed wires
 # The routed hook (flow/post_detail_route.tcl) ends with the router's own
 # repair of the routed design, which extracts and routes each round again.
-export ROUTED_REPAIR_TCL := $(abspath tools/routed_repair.tcl)
+# The flow reads it from its copy beside the flow's other scripts.
+FLOW_TOOL_FILES := tools/routed_repair.tcl
+export ROUTED_REPAIR_TCL := $(call kept,tools/routed_repair.tcl)
 
 # Synthesis
-$(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+# Redone when the RTL, the constraints, the script or the parameters change
+SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
+
+$(SYNTH_STAMP): FORCE
+	$(call content_stamp,$@,sha256sum $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl && echo 'parameters $(SYNTH_PARAMETERS)')
+
+$(NETLIST): $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(NUM_CORES) \

@@ -22,7 +22,7 @@ SPARE_DONT_USE = $(addprefix --dont-use ,$(filter-out $(SPARE_MAPPED),$(SPARE_LI
 
 spare-sizing: $(SPARE_DIR)/sizing.txt
 
-$(SPARE_DIR)/sizing.txt: $(SPARE_COUNTS) $(SPARE_BASE_DEF) scripts/unit_places.py
+$(SPARE_DIR)/sizing.txt: $(SPARE_COUNTS) $(SPARE_BASE_DEF) $(call kept,scripts/unit_places.py)
 	$(PYTHON) scripts/unit_places.py --def $(SPARE_BASE_DEF) --lef $(STDCELL_LEF) $(MACRO_LEFS) \
 	  --liberty $(SPARE_TYP_LIB) --counts $(SPARE_COUNTS) > $@.part
 	mv $@.part $@
@@ -41,8 +41,8 @@ define map_spares
 	test -s $(SPARE_DIR)/eco_$(1)_$(2).cells
 endef
 
-$(SPARE_DIR)/eco_a_%.cells: eco/spares/eco_a_difference.sv tools/spares.mk
+$(SPARE_DIR)/eco_a_%.cells: $(call kept,eco/spares/eco_a_difference.sv tools/spares.mk)
 	$(call map_spares,a,$*)
 
-$(SPARE_DIR)/eco_b_%.cells: eco/spares/eco_b_difference.sv tools/spares.mk
+$(SPARE_DIR)/eco_b_%.cells: $(call kept,eco/spares/eco_b_difference.sv tools/spares.mk)
 	$(call map_spares,b,$*)
