@@ -16,7 +16,7 @@ FORCE:
 # each copy's date again, where it would otherwise take every copy for new
 # and list every stage after it.
 $(INPUTS_DIR)/%: FORCE
-	+@cmp -s $* $@ || { mkdir -p $(@D) && cp $* $@.part && mv $@.part $@ && echo "input changed: $*"; }
+	+@scripts/keep_copy.sh $* $@
 
 # $(call content_stamp,STAMP,COMMAND) keeps what COMMAND prints in STAMP.
 # COMMAND must fail when an input is missing.
