@@ -63,7 +63,8 @@ include tools/spares.mk
 # $(INPUTS_DIR), so that its own rules judge them by content.
 # The stock GDS merge also depends on a phony check of the layout viewer,
 # which would merge again on every call, so that check is marked up to date
-# too. A missing viewer still fails the merge itself.
+# too. A missing viewer still fails the merge itself. The calls start with
+# + so that make -n asks the stock flow which of its stages it would run.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(INPUTS_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(FLOW_WORK)/objects \
@@ -98,10 +99,10 @@ $(RESULTS)/1_2_yosys.sdc: $(call kept,flow/flow.sdc)
 
 # A stock flow target by name, such as make flow-2_1_floorplan
 flow-%: $(FLOW_INPUTS)
-	$(ORFS) $*
+	+$(ORFS) $*
 
 place: $(FLOW_INPUTS)
-	$(ORFS) place
+	+$(ORFS) place
 	$(MAKE) --no-print-directory $(RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk \
 	  --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) --outline $(FLOW_WORK)/outline.mk
@@ -112,7 +113,7 @@ place: $(FLOW_INPUTS)
 
 # CI: the flow through global placement, then its checks
 ci-flow: $(FLOW_INPUTS)
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	+$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	$(check_unmatched_constraints)
 	CHECK_LIBS="$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" CHECK_ODB=$(RESULTS)/3_3_place_gp.odb \
 	  CHECK_SDC=$(RESULTS)/2_floorplan.sdc CHECK_REPORT=$(REPORTS)/unconstrained.rpt $(PNR_EXE) -exit -no_init flow/ci_checks.tcl \
@@ -154,14 +155,14 @@ FINAL_DEF := $(RESULTS)/6_final.def
 FINAL_GDS := $(RESULTS)/6_final.gds
 
 cts route: $(FLOW_INPUTS)
-	$(ORFS) $@
+	+$(ORFS) $@
 
 final: $(FLOW_INPUTS)
-	$(ORFS) finish
+	+$(ORFS) finish
 
 # The routed database that the ECO stages start from
 $(RESULTS)/6_final.odb: $(FLOW_INPUTS)
-	$(ORFS) finish
+	+$(ORFS) finish
 
 include flow/views.mk
 

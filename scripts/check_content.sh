@@ -10,7 +10,7 @@ mkdir -p "$report_dir"
 
 # Commands that only a stage runs: a stock flow step, an ECO step, the GDS
 # merge, synthesis and the ECO copy of the sources
-stage_pattern='flow\.sh |RUN_SCRIPT=|do-6_report|do-gds|def2stream|SYNTH_DIR=|cp --parents'
+stage_pattern='flow\.sh [0-9a-z_]+|RUN_SCRIPT=[^ ]+|\<do-[0-9][0-9a-z_]*|do-gds|def2stream|SYNTH_DIR=|cp --parents'
 status=0
 
 # $1 names the case, the rest is the make command line
@@ -23,7 +23,7 @@ dry_run() {
         echo "FAIL $name: make -n $* exits $make_status"
         tail -5 "$report_dir/$name.txt"
         status=1
-    elif grep -E "$stage_pattern" "$report_dir/$name.txt" > "$report_dir/$name.stages"; then
+    elif grep -oE "$stage_pattern" "$report_dir/$name.txt" > "$report_dir/$name.stages"; then
         echo "FAIL $name: make -n $* would redo stages"
         head -20 "$report_dir/$name.stages"
         status=1
