@@ -50,8 +50,7 @@ $$(ECO_$(1)_SYNTH)/$(DESIGN).v: $$(ECO_$(1)_SYNTH)/inputs.sha256
 $$(ECO_$(1)_FLOW)/outline.mk: $$(ECO_$(1)_BASE)/results/6_final.odb
 	diff -r constraints $$(ECO_$(1)_SOURCES)/constraints
 	mkdir -p $$(ECO_$(1)_RESULTS) $$(ECO_$(1)_REPORTS)
-	cp $$(ECO_$(1)_BASE)/outline.mk $$@.part
-	$$(call keep_result,$$@.part,$$@)
+	cp $$(ECO_$(1)_BASE)/outline.mk $$@
 
 $$(ECO_$(1)_RESULTS)/scan_order.txt: $$(ECO_$(1)_BASE)/results/6_final.odb $$(call kept,eco/layout/scan_order.tcl) $$(ECO_$(1)_FLOW)/outline.mk
 	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/scan_order.tcl) RUN_LOG_NAME_STEM=6_0_scan_order \
@@ -158,8 +157,7 @@ eco-layout-metal: $(METAL_RESULTS)/6_final.gds $(METAL_REPORTS)/6_0_metal_timing
 
 $(METAL_FLOW)/outline.mk: $(ECO_b_RESULTS)/6_final.odb
 	mkdir -p $(METAL_RESULTS) $(METAL_REPORTS)
-	cp $(ECO_b_FLOW)/outline.mk $@.part
-	$(call keep_result,$@.part,$@)
+	cp $(ECO_b_FLOW)/outline.mk $@
 
 $(METAL_RESULTS)/6_1_fill.odb: $(ECO_b_RESULTS)/6_final.odb $(METAL_FLOW)/outline.mk \
   $(call kept,$(METAL_PATCH) eco/layout/metal.tcl eco/layout/hold_wires.tcl flow/kit_resistance.tcl flow/spare_check.tcl $(METAL_ROUTE_TCL))
