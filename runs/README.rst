@@ -294,6 +294,9 @@ Other records
   change that catches one.
 * ``own_checks.rst``: each of the project's own checks failing on a bad
   input.
+* ``21_build_by_content.rst``: stages judged by the content of their
+  inputs, on a touched checkout, a changed picture and a changed flow
+  script.
 * ``08_integration_trial.rst``: the hand-off views of run 20 read into a
   three-carrier stack and timed at its ports.
 * ``10_scan_en.rst``: the ``scan_en`` window at every scan flop of run 20.

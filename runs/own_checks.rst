@@ -104,3 +104,8 @@ and are not kept in the repository.
        whose compare of power bit 19 was fed floor bit 2 in place of bit 3
      - ``INCONCLUSIVE (exit 2): unmatched-registers
        u_threshold.compare_keep0$_DFF_P_:data differs``, which fails
+   * - Stages by content (``make check-content``)
+     - A comment line added to ``flow/post_detail_route.tcl`` on the built
+       checkout of ``21_build_by_content.rst``
+     - ``FAIL touched: make -n NUM_CORES=4 final eco-layout-b would redo
+       stages``, listing ``do-5_2_route`` to ``do-6_report``, exit 2
