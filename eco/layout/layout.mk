@@ -37,11 +37,13 @@ ECO_$(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 eco-layout-$(1): $$(ECO_$(1)_RESULTS)/6_final.gds $$(ECO_$(1)_REPORTS)/6_0_eco_timing.txt eco-layout-$(1)-chains eco-layout-$(1)-equiv
 
 # Synthesis of the patched copy, redone when its RTL, its constraints, the
-# script or the parameters change
+# script or the parameters change. Under make -n the copy may not be made
+# yet, and the stamp then says so.
 $$(ECO_$(1)_SYNTH)/inputs.sha256: $$(ECO_$(1)_SOURCES)/.patched FORCE
-	$$(call content_stamp,$$@,sha256sum tools/synth.tcl && cd $$(ECO_$(1)_SOURCES) && sha256sum $(FUNC_SDC) \
-	  $$$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	  && echo 'parameters $(SYNTH_PARAMETERS)')
+	$$(call content_stamp,$$@,sha256sum tools/synth.tcl && if test -f $$(ECO_$(1)_SOURCES)/.patched; then \
+	  cd $$(ECO_$(1)_SOURCES) && sha256sum $(FUNC_SDC) \
+	  $$$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); \
+	  else echo 'no copy yet'; fi && echo 'parameters $(SYNTH_PARAMETERS)')
 
 $$(ECO_$(1)_SYNTH)/$(DESIGN).v: $$(ECO_$(1)_SYNTH)/inputs.sha256
 	$$(call synthesize_eco,$$(ECO_$(1)_SOURCES),$$(ECO_$(1)_SYNTH))
