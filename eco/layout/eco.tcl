@@ -994,13 +994,32 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+
+# The repair's design pass splits every tie net that it reads as too long,
+# the base's own too: on a release 1.4 trial base it gave 21 SRAM BIST pins
+# new tie cells, far from the ECO, and took ECO (b) past 300 cells. The
+# base's tie nets passed sign-off, so they are held through the repair.
+set held_ties {}
+foreach inst [$block getInsts] {
+    if {[dict exists $base_cells [$inst getName]] && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        set net [[output_of $inst] getNet]
+        if {$net ne "NULL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_ties $net
+        }
+    }
+}
 source $::env(ECO_REPAIR_TCL)
+foreach net $held_ties {
+    $net setDoNotTouch 0
+}
 dict for {name placement} $repair_status {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
         $inst setPlacementStatus $placement
     }
 }
+puts "eco: [llength $held_ties] tie nets of the base held through the repair"
 puts "eco: timing repaired after [elapsed], with [dict size $repair_status] cells locked"
 
 # Late clock wires put back
