@@ -104,10 +104,12 @@ export ROUTED_HOLD_MARGIN = 0.11
 export SRAM_HOLD_MARGIN = 0.125
 
 # Trunk nets on Metal4 and Metal5, matched in length by clock and level
-# (flow/trunk_routing.tcl), and two rounds of trimming the routed tree's
-# outlying branches by sizes.
+# (flow/trunk_routing.tcl), and three rounds of trimming the routed tree's
+# outlying branches by sizes. With the leaves sized to their load, each of
+# two rounds used all its 40 steps and left 144 ps of skew at slow on a
+# release 1.4 trial base, where the ECO revisions have added up to 13 ps.
 export TRUNK_MATCHED_ROUTING ?= 1
-export ROUTED_TRIM_ROUNDS ?= 2
+export ROUTED_TRIM_ROUNDS ?= 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Stage inputs that the stock rules do not list
