@@ -4,6 +4,9 @@
 // in halves, so no adder here spans all 27 bits.
 module complex_multiplier (
     input  logic clk,
+    input  logic rst,
+    input  logic scan_en,
+    input  logic operand_valid,
     input  logic [12:0] a_i,
     input  logic [12:0] a_q,
     input  logic [12:0] b_i,
@@ -43,10 +46,22 @@ module complex_multiplier (
     parts_t qq;
     parts_t qi;
     parts_t iq;
+    logic real_parts_clk;
 
-    always_ff @(posedge clk) begin
+    // Real parts
+    clock_gate u_real_parts_gate (
+        .clk(clk),
+        .enable(operand_valid || rst),
+        .test_enable(scan_en),
+        .gated_clk(real_parts_clk)
+    );
+
+    always_ff @(posedge real_parts_clk) begin
         ii <= split_product(a_i, b_i);
         qq <= split_product(a_q, b_q);
+    end
+
+    always_ff @(posedge clk) begin
         qi <= split_product(a_q, b_i);
         iq <= split_product(a_i, b_q);
     end

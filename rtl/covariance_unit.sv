@@ -232,6 +232,9 @@ module covariance_unit (
 
     complex_multiplier u_multiplier (
         .clk(clk),
+        .rst(rst),
+        .scan_en(scan_en),
+        .operand_valid(select_valid),
         .a_i(operand_a_i),
         .a_q(operand_a_q),
         .b_i(operand_b_i),
