@@ -47,6 +47,7 @@ module complex_multiplier (
     parts_t qi;
     parts_t iq;
     logic real_parts_clk;
+    logic imaginary_parts_clk;
 
     // Real parts
     clock_gate u_real_parts_gate (
@@ -61,7 +62,15 @@ module complex_multiplier (
         qq <= split_product(a_q, b_q);
     end
 
-    always_ff @(posedge clk) begin
+    // Imaginary parts
+    clock_gate u_imaginary_parts_gate (
+        .clk(clk),
+        .enable(operand_valid || rst),
+        .test_enable(scan_en),
+        .gated_clk(imaginary_parts_clk)
+    );
+
+    always_ff @(posedge imaginary_parts_clk) begin
         qi <= split_product(a_q, b_i);
         iq <= split_product(a_i, b_q);
     end
