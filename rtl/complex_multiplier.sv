@@ -7,6 +7,7 @@ module complex_multiplier (
     input  logic rst,
     input  logic scan_en,
     input  logic operand_valid,
+    input  logic parts_valid,
     input  logic [12:0] a_i,
     input  logic [12:0] a_q,
     input  logic [12:0] b_i,
@@ -122,7 +123,17 @@ module complex_multiplier (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Product registers
+    logic sums_clk;
+
+    clock_gate u_sums_gate (
+        .clk(clk),
+        .enable(parts_valid || rst),
+        .test_enable(scan_en),
+        .gated_clk(sums_clk)
+    );
+
+    always_ff @(posedge sums_clk) begin
         product_re_low <= re_low_sum;
         product_im_low <= im_low_sum;
         product_re_high <= 13'(re_high_sum);

@@ -235,6 +235,7 @@ module covariance_unit (
         .rst(rst),
         .scan_en(scan_en),
         .operand_valid(select_valid),
+        .parts_valid(product_valid[0]),
         .a_i(operand_a_i),
         .a_q(operand_a_q),
         .b_i(operand_b_i),
