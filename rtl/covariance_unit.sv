@@ -387,6 +387,7 @@ module covariance_unit (
     sram_64x64 u_cov (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .enable(write_go || send_go),
         .write(write_go),
         .address(write_go ? write_address : send_entry),

@@ -2,6 +2,7 @@
 module sram_64x64 (
     input  logic clk,
     input  logic rst,
+    input  logic scan_en,
     input  logic enable,
     input  logic write,
     input  logic [5:0] address,
@@ -14,6 +15,7 @@ module sram_64x64 (
     logic [5:0] address_q;
     logic [63:0] write_data_q;
     logic [63:0] macro_dout;
+    logic write_data_clk;
 
     // Request registers beside the macro
     always_ff @(posedge clk) begin
@@ -28,6 +30,16 @@ module sram_64x64 (
 
     always_ff @(posedge clk) begin
         address_q <= address;
+    end
+
+    clock_gate u_write_data_gate (
+        .clk(clk),
+        .enable(write || rst),
+        .test_enable(scan_en),
+        .gated_clk(write_data_clk)
+    );
+
+    always_ff @(posedge write_data_clk) begin
         write_data_q <= write_data;
     end
 
