@@ -16,6 +16,8 @@ module sram_64x64 (
     logic [63:0] write_data_q;
     logic [63:0] macro_dout;
     logic write_data_clk;
+    logic read_issue;
+    logic read_data_clk;
 
     // Request registers beside the macro
     always_ff @(posedge clk) begin
@@ -65,7 +67,24 @@ module sram_64x64 (
     );
 
     // Capture register with no logic in front: the read path is 5.15 ns at the slow corner
+    // Its gate opens on the read that the macro sampled a cycle earlier, kept in a register. The read data
+    // itself comes too late for the gate, whose clock runs ahead of the capture register's.
     always_ff @(posedge clk) begin
+        if (rst) begin
+            read_issue <= 1'b0;
+        end else begin
+            read_issue <= enable_q && !write_q;
+        end
+    end
+
+    clock_gate u_read_data_gate (
+        .clk(clk),
+        .enable(read_issue || rst),
+        .test_enable(scan_en),
+        .gated_clk(read_data_clk)
+    );
+
+    always_ff @(posedge read_data_clk) begin
         read_data <= macro_dout;
     end
 
