@@ -50,6 +50,7 @@ module reconstruction_bank #(
         return {value[20], {15{~value[20]}}};
     endfunction
 
+    logic root_clk;
     logic root_valid;
     logic [2:0] root_antenna;
     logic [15:0] root_i;
@@ -91,7 +92,14 @@ module reconstruction_bank #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_root_gate (
+        .clk(clk),
+        .enable(in_valid | rst),
+        .test_enable(scan_en),
+        .gated_clk(root_clk)
+    );
+
+    always_ff @(posedge root_clk) begin
         root_antenna <= in_antenna;
         root_i <= in_i;
         root_q <= in_q;
