@@ -60,6 +60,7 @@ module reconstruction_bank #(
     logic [255:0] ring;
     logic group_end;
 
+    logic feed_clk;
     logic feed_valid;
     logic feed_tail;
     logic feed_first;
@@ -168,7 +169,14 @@ module reconstruction_bank #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_feed_gate (
+        .clk(clk),
+        .enable(root_valid | rst),
+        .test_enable(scan_en),
+        .gated_clk(feed_clk)
+    );
+
+    always_ff @(posedge feed_clk) begin
         feed_tail <= (group == GROUP_BITS'(GROUPS - 1));
         feed_first <= (tap == 7'd0);
         feed_last <= (tap == 7'd127);
@@ -186,8 +194,11 @@ module reconstruction_bank #(
             assign choice[g] = ring[2 * ring_place(g, lane) +: 2];
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge feed_clk) begin
             feed_symbol[lane] <= choice[group];
+        end
+
+        always_ff @(posedge clk) begin
             lane_select[lane] <= 4'd1 << feed_symbol[lane];
             lane_negate_i[lane] <= feed_symbol[lane][1] ^ feed_symbol[lane][0];
             lane_negate_q[lane] <= feed_symbol[lane][1];
