@@ -69,6 +69,7 @@ module reconstruction_bank #(
     logic [15:0] feed_q;
     logic [1:0] feed_symbol [LANES];
 
+    logic cluster_clk;
     logic cluster_valid [CLUSTERS];
     logic cluster_first [CLUSTERS];
     logic cluster_last [CLUSTERS];
@@ -205,6 +206,16 @@ module reconstruction_bank #(
         end
     end
 
+    // Cluster stage taps
+    // The clusters share one gate. A gate for each cluster would write each of these arrays on three clocks,
+    // which reads as a multi-clock memory instead of registers.
+    clock_gate u_cluster_gate (
+        .clk(clk),
+        .enable(feed_valid | rst),
+        .test_enable(scan_en),
+        .gated_clk(cluster_clk)
+    );
+
     for (genvar c = 0; c < CLUSTERS; c++) begin : g_cluster
         logic lane_clk;
         logic shadow_clk;
@@ -220,7 +231,7 @@ module reconstruction_bank #(
             end
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge cluster_clk) begin
             cluster_first[c] <= feed_first;
             cluster_last[c] <= feed_last;
             cluster_i[c] <= feed_i;
