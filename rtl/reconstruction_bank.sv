@@ -76,6 +76,7 @@ module reconstruction_bank #(
     logic cluster_store [CLUSTERS];
     logic [15:0] cluster_i [CLUSTERS];
     logic [15:0] cluster_q [CLUSTERS];
+    logic select_clk;
     logic [3:0] lane_select [LANES];
     logic lane_negate_i [LANES];
     logic lane_negate_q [LANES];
@@ -188,6 +189,13 @@ module reconstruction_bank #(
     // Symbol select, registered in the feed stage and again per lane in the cluster stage, where it
     // becomes the lane's one-hot operand select and negate bits: j^s negates I for s = 1, 2 and Q for
     // s = 2, 3.
+    clock_gate u_select_gate (
+        .clk(clk),
+        .enable(feed_valid | rst),
+        .test_enable(scan_en),
+        .gated_clk(select_clk)
+    );
+
     for (genvar lane = 0; lane < LANES; lane++) begin : g_symbol
         logic [1:0] choice [GROUPS];
 
@@ -199,7 +207,7 @@ module reconstruction_bank #(
             feed_symbol[lane] <= choice[group];
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge select_clk) begin
             lane_select[lane] <= 4'd1 << feed_symbol[lane];
             lane_negate_i[lane] <= feed_symbol[lane][1] ^ feed_symbol[lane][0];
             lane_negate_q[lane] <= feed_symbol[lane][1];
