@@ -85,6 +85,7 @@ module reconstruction_bank #(
 
     logic unloading;
     logic [LANE_BITS-1:0] unload_lane;
+    logic out_clk;
 
     // Root stage
     always_ff @(posedge clk) begin
@@ -309,7 +310,14 @@ module reconstruction_bank #(
     end
 
     // Lane 0's last carry goes into its high half here, giving sum >>> 3 in 21 bits
-    always_ff @(posedge clk) begin
+    clock_gate u_out_gate (
+        .clk(clk),
+        .enable(unloading | rst),
+        .test_enable(scan_en),
+        .gated_clk(out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
         out_i <= saturate({shadow_i[0][20:9] + {11'd0, shadow_i[0][21]}, shadow_i[0][8:0]});
         out_q <= saturate({shadow_q[0][20:9] + {11'd0, shadow_q[0][21]}, shadow_q[0][8:0]});
     end
