@@ -44,6 +44,7 @@ module correlator_bank #(
         return (128 - tap) % 128;
     endfunction
 
+    logic root_clk;
     logic root_valid;
     logic [2:0] root_antenna;
     logic root_pass;
@@ -76,7 +77,14 @@ module correlator_bank #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_root_gate (
+        .clk(clk),
+        .enable(in_valid | rst),
+        .test_enable(scan_en),
+        .gated_clk(root_clk)
+    );
+
+    always_ff @(posedge root_clk) begin
         root_antenna <= in_antenna;
         root_pass <= in_pass;
         root_i <= in_i;
