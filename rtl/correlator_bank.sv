@@ -55,6 +55,7 @@ module correlator_bank #(
     logic [255:0] ring;
     logic group_end;
 
+    logic cluster_clk;
     logic cluster_valid [CLUSTERS];
     logic cluster_first [CLUSTERS];
     logic cluster_last [CLUSTERS];
@@ -144,6 +145,16 @@ module correlator_bank #(
         end
     end
 
+    // Cluster stage gate
+    // The clusters share one gate. A gate for each cluster would write each of the stage's arrays on three
+    // clocks, which reads as a multi-clock memory instead of registers.
+    clock_gate u_cluster_gate (
+        .clk(clk),
+        .enable(root_valid | rst),
+        .test_enable(scan_en),
+        .gated_clk(cluster_clk)
+    );
+
     // Symbol select, registered per lane in the cluster stage
     for (genvar lane = 0; lane < LANES; lane++) begin : g_symbol
         logic [1:0] choice [GROUPS];
@@ -152,7 +163,7 @@ module correlator_bank #(
             assign choice[g] = ring[2 * ring_place(g, lane) +: 2];
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge cluster_clk) begin
             symbol[lane] <= choice[group];
         end
     end
@@ -172,7 +183,7 @@ module correlator_bank #(
             end
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge cluster_clk) begin
             cluster_first[c] <= (chip == 7'd0);
             cluster_last[c] <= (chip == 7'd127);
             cluster_i[c] <= root_i;
