@@ -68,6 +68,7 @@ module correlator_bank #(
 
     logic unloading;
     logic [LANE_BITS-1:0] unload_lane;
+    logic tap_clk;
 
     // Root stage
     always_ff @(posedge clk) begin
@@ -251,7 +252,14 @@ module correlator_bank #(
     end
 
     // Lane 0's last carry goes into its high half here, giving sum >>> 4
-    always_ff @(posedge clk) begin
+    clock_gate u_tap_gate (
+        .clk(clk),
+        .enable(unloading | rst),
+        .test_enable(scan_en),
+        .gated_clk(tap_clk)
+    );
+
+    always_ff @(posedge tap_clk) begin
         tap_i <= {shadow_i[0][15:6] + {9'd0, shadow_i[0][16]}, shadow_i[0][5:0]};
         tap_q <= {shadow_q[0][15:6] + {9'd0, shadow_q[0][16]}, shadow_q[0][5:0]};
     end
