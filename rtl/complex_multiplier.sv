@@ -4,6 +4,10 @@
 // in halves, so no adder here spans all 27 bits.
 module complex_multiplier (
     input  logic clk,
+    input  logic rst,
+    input  logic scan_en,
+    input  logic operand_valid,
+    input  logic parts_valid,
     input  logic [12:0] a_i,
     input  logic [12:0] a_q,
     input  logic [12:0] b_i,
@@ -43,10 +47,31 @@ module complex_multiplier (
     parts_t qq;
     parts_t qi;
     parts_t iq;
+    logic real_parts_clk;
+    logic imaginary_parts_clk;
 
-    always_ff @(posedge clk) begin
+    // Real parts
+    clock_gate u_real_parts_gate (
+        .clk(clk),
+        .enable(operand_valid || rst),
+        .test_enable(scan_en),
+        .gated_clk(real_parts_clk)
+    );
+
+    always_ff @(posedge real_parts_clk) begin
         ii <= split_product(a_i, b_i);
         qq <= split_product(a_q, b_q);
+    end
+
+    // Imaginary parts
+    clock_gate u_imaginary_parts_gate (
+        .clk(clk),
+        .enable(operand_valid || rst),
+        .test_enable(scan_en),
+        .gated_clk(imaginary_parts_clk)
+    );
+
+    always_ff @(posedge imaginary_parts_clk) begin
         qi <= split_product(a_q, b_i);
         iq <= split_product(a_i, b_q);
     end
@@ -98,7 +123,17 @@ module complex_multiplier (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Product registers
+    logic sums_clk;
+
+    clock_gate u_sums_gate (
+        .clk(clk),
+        .enable(parts_valid || rst),
+        .test_enable(scan_en),
+        .gated_clk(sums_clk)
+    );
+
+    always_ff @(posedge sums_clk) begin
         product_re_low <= re_low_sum;
         product_im_low <= im_low_sum;
         product_re_high <= 13'(re_high_sum);

@@ -44,6 +44,7 @@ module correlator_bank #(
         return (128 - tap) % 128;
     endfunction
 
+    logic root_clk;
     logic root_valid;
     logic [2:0] root_antenna;
     logic root_pass;
@@ -54,6 +55,7 @@ module correlator_bank #(
     logic [255:0] ring;
     logic group_end;
 
+    logic cluster_clk;
     logic cluster_valid [CLUSTERS];
     logic cluster_first [CLUSTERS];
     logic cluster_last [CLUSTERS];
@@ -66,6 +68,7 @@ module correlator_bank #(
 
     logic unloading;
     logic [LANE_BITS-1:0] unload_lane;
+    logic tap_clk;
 
     // Root stage
     always_ff @(posedge clk) begin
@@ -76,7 +79,14 @@ module correlator_bank #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_root_gate (
+        .clk(clk),
+        .enable(in_valid | rst),
+        .test_enable(scan_en),
+        .gated_clk(root_clk)
+    );
+
+    always_ff @(posedge root_clk) begin
         root_antenna <= in_antenna;
         root_pass <= in_pass;
         root_i <= in_i;
@@ -136,6 +146,16 @@ module correlator_bank #(
         end
     end
 
+    // Cluster stage gate
+    // The clusters share one gate. A gate for each cluster would write each of the stage's arrays on three
+    // clocks, which reads as a multi-clock memory instead of registers.
+    clock_gate u_cluster_gate (
+        .clk(clk),
+        .enable(root_valid | rst),
+        .test_enable(scan_en),
+        .gated_clk(cluster_clk)
+    );
+
     // Symbol select, registered per lane in the cluster stage
     for (genvar lane = 0; lane < LANES; lane++) begin : g_symbol
         logic [1:0] choice [GROUPS];
@@ -144,7 +164,7 @@ module correlator_bank #(
             assign choice[g] = ring[2 * ring_place(g, lane) +: 2];
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge cluster_clk) begin
             symbol[lane] <= choice[group];
         end
     end
@@ -164,7 +184,7 @@ module correlator_bank #(
             end
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge cluster_clk) begin
             cluster_first[c] <= (chip == 7'd0);
             cluster_last[c] <= (chip == 7'd127);
             cluster_i[c] <= root_i;
@@ -232,7 +252,14 @@ module correlator_bank #(
     end
 
     // Lane 0's last carry goes into its high half here, giving sum >>> 4
-    always_ff @(posedge clk) begin
+    clock_gate u_tap_gate (
+        .clk(clk),
+        .enable(unloading | rst),
+        .test_enable(scan_en),
+        .gated_clk(tap_clk)
+    );
+
+    always_ff @(posedge tap_clk) begin
         tap_i <= {shadow_i[0][15:6] + {9'd0, shadow_i[0][16]}, shadow_i[0][5:0]};
         tap_q <= {shadow_q[0][15:6] + {9'd0, shadow_q[0][16]}, shadow_q[0][5:0]};
     end

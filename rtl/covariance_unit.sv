@@ -232,6 +232,10 @@ module covariance_unit (
 
     complex_multiplier u_multiplier (
         .clk(clk),
+        .rst(rst),
+        .scan_en(scan_en),
+        .operand_valid(select_valid),
+        .parts_valid(product_valid[0]),
         .a_i(operand_a_i),
         .a_q(operand_a_q),
         .b_i(operand_b_i),
@@ -383,6 +387,7 @@ module covariance_unit (
     sram_64x64 u_cov (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .enable(write_go || send_go),
         .write(write_go),
         .address(write_go ? write_address : send_entry),
