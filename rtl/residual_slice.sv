@@ -428,6 +428,7 @@ module residual_slice #(
     sram_256x64 u_recon (
         .clk(slice_clk),
         .rst(rst),
+        .scan_en(scan_en),
         .enable(recon_enable),
         .write(recon_write),
         .address(recon_address),

@@ -1,8 +1,11 @@
 // Single-port SRAM wrapper: registered request, capture register at the macro's output pins.
 // Writes cover either 32-bit half of the word or both.
-module sram_256x64 (
+module sram_256x64 #(
+    parameter bit CAPTURE_GATE = 1'b0
+) (
     input  logic clk,
     input  logic rst,
+    input  logic scan_en,
     input  logic enable,
     input  logic write,
     input  logic [7:0] address,
@@ -57,7 +60,31 @@ module sram_256x64 (
     );
 
     // Capture register with no logic in front: the read path is 5.15 ns at the slow corner
-    always_ff @(posedge clk) begin
+    logic capture_clk;
+
+    if (CAPTURE_GATE) begin : g_capture_gate
+        logic read_issued;
+
+        // The gate opens for the edge after a read, from a flag registered at the macro's own edge
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                read_issued <= 1'b0;
+            end else begin
+                read_issued <= enable_q && !write_q;
+            end
+        end
+
+        clock_gate u_capture_gate (
+            .clk(clk),
+            .enable(rst || read_issued),
+            .test_enable(scan_en),
+            .gated_clk(capture_clk)
+        );
+    end else begin : g_capture_free
+        assign capture_clk = clk;
+    end
+
+    always_ff @(posedge capture_clk) begin
         read_data <= macro_dout;
     end
 

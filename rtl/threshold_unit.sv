@@ -362,9 +362,12 @@ module threshold_unit #(
 
     assign taps_address = write_go ? word_address : {issue_antenna[1:0], issue_word};
 
-    sram_256x64 u_taps0 (
+    sram_256x64 #(
+        .CAPTURE_GATE(1'b1)
+    ) u_taps0 (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .enable((write_go && !word_macro) || (read_go && !issue_antenna[2])),
         .write(write_go),
         .address(taps_address),
@@ -373,9 +376,12 @@ module threshold_unit #(
         .read_data(taps0_read_data)
     );
 
-    sram_256x64 u_taps1 (
+    sram_256x64 #(
+        .CAPTURE_GATE(1'b0)
+    ) u_taps1 (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .enable((write_go && word_macro) || (read_go && issue_antenna[2])),
         .write(write_go),
         .address(taps_address),
