@@ -469,12 +469,25 @@ module threshold_unit #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Square stage gate
+    logic square_clk;
+
+    clock_gate u_square_gate (
+        .clk(clk),
+        .enable(rst || flight_valid[2]),
+        .test_enable(scan_en),
+        .gated_clk(square_clk)
+    );
+
+    always_ff @(posedge square_clk) begin
         square_kind <= flight_kind[2];
         square_word <= flight_word[2];
         square_last <= flight_last[2];
         square_taps <= read_word;
         power_word <= read_word;
+    end
+
+    always_ff @(posedge clk) begin
         product_kind <= square_kind;
         product_word <= square_word;
         product_last <= square_last;
