@@ -528,7 +528,17 @@ module threshold_unit #(
         threshold_entry_select <= flight_entry[1];
     end
 
-    always_ff @(posedge clk) begin
+    // Store read gate
+    logic store_read_clk;
+
+    clock_gate u_store_read_gate (
+        .clk(clk),
+        .enable(rst || flight_valid[2]),
+        .test_enable(scan_en),
+        .gated_clk(store_read_clk)
+    );
+
+    always_ff @(posedge store_read_clk) begin
         square_sum <= sum_entry[flight_bank[2]][flight_entry[2]];
         square_odd <= sum_entry[flight_bank[2]][{flight_word[2][2:0], 1'b1}][31:0];
         square_threshold <= threshold_entry[threshold_bank_select][threshold_entry_select];
