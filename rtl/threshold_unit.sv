@@ -487,10 +487,23 @@ module threshold_unit #(
         power_word <= read_word;
     end
 
-    always_ff @(posedge clk) begin
+    // Product stage gate
+    logic product_clk;
+
+    clock_gate u_product_gate (
+        .clk(clk),
+        .enable(rst || square_valid),
+        .test_enable(scan_en),
+        .gated_clk(product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
         product_kind <= square_kind;
         product_word <= square_word;
         product_last <= square_last;
+    end
+
+    always_ff @(posedge clk) begin
         powered_kind <= product_kind;
         powered_word <= product_word;
         powered_last <= product_last;
@@ -547,7 +560,7 @@ module threshold_unit #(
     // Compare reference and noise words
     // C keeps a tap when W p <= S, which for an integer p is p <= S >> log2(W), so both compares are
     // 32 bits wide.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
         if (square_kind == KIND_CENSOR) begin
             product_reference <= 32'(over_width(square_sum, reference_shift));
         end else begin
