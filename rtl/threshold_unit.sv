@@ -503,7 +503,17 @@ module threshold_unit #(
         product_last <= square_last;
     end
 
-    always_ff @(posedge clk) begin
+    // Powered stage gate
+    logic powered_clk;
+
+    clock_gate u_powered_gate (
+        .clk(clk),
+        .enable(rst || product_valid),
+        .test_enable(scan_en),
+        .gated_clk(powered_clk)
+    );
+
+    always_ff @(posedge powered_clk) begin
         powered_kind <= product_kind;
         powered_word <= product_word;
         powered_last <= product_last;
