@@ -1,6 +1,9 @@
 // Tap power I^2 + Q^2 in two stages: the two squares, then their sum
 module tap_power (
     input  logic clk,
+    input  logic rst,
+    input  logic scan_en,
+    input  logic square_enable,
     input  logic [15:0] tap_i,
     input  logic [15:0] tap_q,
     output logic [31:0] power
@@ -11,9 +14,19 @@ module tap_power (
     logic [16:0] low;
     logic [15:0] high;
     logic [15:0] high_carry;
+    logic square_clk;
+
+    // Square stage gate
+    // The enable is the registered valid of the tap the squares are about to take.
+    clock_gate u_square_gate (
+        .clk(clk),
+        .enable(rst || square_enable),
+        .test_enable(scan_en),
+        .gated_clk(square_clk)
+    );
 
     // Squares
-    always_ff @(posedge clk) begin
+    always_ff @(posedge square_clk) begin
         square_i <= 31'(signed'(tap_i) * signed'(tap_i));
         square_q <= 31'(signed'(tap_q) * signed'(tap_q));
     end

@@ -180,6 +180,9 @@ module threshold_unit #(
 
     tap_power u_intake_power (
         .clk(clk),
+        .rst(rst),
+        .scan_en(scan_en),
+        .square_enable(intake_valid),
         .tap_i(power_tap_i),
         .tap_q(power_tap_q),
         .power(intake_power)
@@ -523,6 +526,9 @@ module threshold_unit #(
 
     tap_power u_read_power0 (
         .clk(clk),
+        .rst(rst),
+        .scan_en(scan_en),
+        .square_enable(square_valid),
         .tap_i(power_word[15:0]),
         .tap_q(power_word[31:16]),
         .power(read_power0)
@@ -530,6 +536,9 @@ module threshold_unit #(
 
     tap_power u_read_power1 (
         .clk(clk),
+        .rst(rst),
+        .scan_en(scan_en),
+        .square_enable(square_valid),
         .tap_i(power_word[47:32]),
         .tap_q(power_word[63:48]),
         .power(read_power1)
