@@ -4,6 +4,7 @@ module tap_power (
     input  logic rst,
     input  logic scan_en,
     input  logic square_enable,
+    input  logic power_enable,
     input  logic [15:0] tap_i,
     input  logic [15:0] tap_q,
     output logic [31:0] power
@@ -15,14 +16,22 @@ module tap_power (
     logic [15:0] high;
     logic [15:0] high_carry;
     logic square_clk;
+    logic power_clk;
 
-    // Square stage gate
-    // The enable is the registered valid of the tap the squares are about to take.
+    // Stage gates
+    // Each enable is the registered valid of the data the stage is about to take.
     clock_gate u_square_gate (
         .clk(clk),
         .enable(rst || square_enable),
         .test_enable(scan_en),
         .gated_clk(square_clk)
+    );
+
+    clock_gate u_power_gate (
+        .clk(clk),
+        .enable(rst || power_enable),
+        .test_enable(scan_en),
+        .gated_clk(power_clk)
     );
 
     // Squares
@@ -36,7 +45,7 @@ module tap_power (
     assign high = {1'b0, square_i[30:16]} + {1'b0, square_q[30:16]};
     assign high_carry = {1'b0, square_i[30:16]} + {1'b0, square_q[30:16]} + 16'd1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge power_clk) begin
         power <= {low[16] ? high_carry : high, low[15:0]};
     end
 

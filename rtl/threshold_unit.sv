@@ -183,6 +183,7 @@ module threshold_unit #(
         .rst(rst),
         .scan_en(scan_en),
         .square_enable(intake_valid),
+        .power_enable(power_valid[0]),
         .tap_i(power_tap_i),
         .tap_q(power_tap_q),
         .power(intake_power)
@@ -529,6 +530,7 @@ module threshold_unit #(
         .rst(rst),
         .scan_en(scan_en),
         .square_enable(square_valid),
+        .power_enable(product_valid),
         .tap_i(power_word[15:0]),
         .tap_q(power_word[31:16]),
         .power(read_power0)
@@ -539,6 +541,7 @@ module threshold_unit #(
         .rst(rst),
         .scan_en(scan_en),
         .square_enable(square_valid),
+        .power_enable(product_valid),
         .tap_i(power_word[47:32]),
         .tap_q(power_word[63:48]),
         .power(read_power1)
