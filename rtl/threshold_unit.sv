@@ -121,7 +121,17 @@ module threshold_unit #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Intake gate, on the correlator's registered tap_valid
+    logic intake_clk;
+
+    clock_gate u_intake_gate (
+        .clk(clk),
+        .enable(rst || tap_valid),
+        .test_enable(scan_en),
+        .gated_clk(intake_clk)
+    );
+
+    always_ff @(posedge intake_clk) begin
         intake_antenna <= tap_antenna;
         intake_pass <= tap_pass;
         intake_index <= tap_index;
