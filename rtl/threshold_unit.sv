@@ -182,8 +182,17 @@ module threshold_unit #(
     logic [2:0] power_antenna [0:2];
     logic power_pass [0:2];
     logic [6:0] power_index [0:2];
+    logic power_tap_clk;
 
-    always_ff @(posedge clk) begin
+    // Power copy gate, on tap_valid as the intake's
+    clock_gate u_power_tap_gate (
+        .clk(clk),
+        .enable(rst || tap_valid),
+        .test_enable(scan_en),
+        .gated_clk(power_tap_clk)
+    );
+
+    always_ff @(posedge power_tap_clk) begin
         power_tap_i <= tap_i;
         power_tap_q <= tap_q;
     end
