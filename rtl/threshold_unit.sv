@@ -217,8 +217,20 @@ module threshold_unit #(
     end
 
     // The power takes one more register on its way to the window sums, which sit apart
-    always_ff @(posedge clk) begin
+    logic window_power_clk;
+
+    clock_gate u_window_power_gate (
+        .clk(clk),
+        .enable(rst || power_valid[1]),
+        .test_enable(scan_en),
+        .gated_clk(window_power_clk)
+    );
+
+    always_ff @(posedge window_power_clk) begin
         window_power <= intake_power;
+    end
+
+    always_ff @(posedge clk) begin
         power_antenna[0] <= intake_antenna;
         power_pass[0] <= intake_pass;
         power_index[0] <= intake_index;
