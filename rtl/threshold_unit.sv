@@ -255,7 +255,16 @@ module threshold_unit #(
     assign intake_first = tap_offset(power_index[2], window_select) == 6'd0;
     assign intake_last = tap_offset(power_index[2], window_select) == last_offset;
 
-    always_ff @(posedge clk) begin
+    logic window_clk;
+
+    clock_gate u_window_gate (
+        .clk(clk),
+        .enable(rst || power_valid[2]),
+        .test_enable(scan_en),
+        .gated_clk(window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
         if (power_valid[2]) begin
             if (intake_first) begin
                 window_sum <= {6'd0, window_power};
