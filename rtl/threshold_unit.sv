@@ -151,7 +151,17 @@ module threshold_unit #(
     assign word_complete = intake_valid && !intake_pass && intake_index[0];
     assign write_go = word_valid && !odd_cycle;
 
-    always_ff @(posedge clk) begin
+    // Word gate, on the intake's valid; the loads keep their own conditions
+    logic word_clk;
+
+    clock_gate u_word_gate (
+        .clk(clk),
+        .enable(rst || intake_valid),
+        .test_enable(scan_en),
+        .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
         if (intake_valid && !intake_pass && !intake_index[0]) begin
             pair_low <= {intake_q, intake_i};
         end
