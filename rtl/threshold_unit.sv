@@ -714,7 +714,17 @@ module threshold_unit #(
     // added into the high half with the next word, and into the dividend as the divider takes it.
     assign censor_low_sum = {2'd0, censor_first ? 19'd0 : censor_low} + {2'd0, kept0[18:0]} + {2'd0, kept1[18:0]};
 
-    always_ff @(posedge clk) begin
+    // Censor sum gate, on the compare stage's valid
+    logic censor_clk;
+
+    clock_gate u_censor_gate (
+        .clk(clk),
+        .enable(rst || compare_valid),
+        .test_enable(scan_en),
+        .gated_clk(censor_clk)
+    );
+
+    always_ff @(posedge censor_clk) begin
         if (censor_word) begin
             censor_low <= censor_low_sum[18:0];
             censor_carry <= censor_low_sum[20:19];
