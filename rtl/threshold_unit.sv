@@ -762,6 +762,7 @@ module threshold_unit #(
     window_divider u_divider (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .start(divider_start),
         .dividend(censor_sum),
         .divisor(censor_count),

@@ -2,6 +2,7 @@
 module window_divider (
     input  logic clk,
     input  logic rst,
+    input  logic scan_en,
     input  logic start,
     input  logic [37:0] dividend,
     input  logic [6:0] divisor,
@@ -22,6 +23,7 @@ module window_divider (
     logic [9:0] less_3;
     logic [1:0] digit;
     logic [8:0] next_remainder;
+    logic datapath_clk;
 
     // Control
     always_ff @(posedge clk) begin
@@ -68,7 +70,14 @@ module window_divider (
 
     // Datapath
     // The dividend shifts out at the top while quotient digits shift in at the bottom.
-    always_ff @(posedge clk) begin
+    clock_gate u_gate (
+        .clk(clk),
+        .enable(rst || start || busy),
+        .test_enable(scan_en),
+        .gated_clk(datapath_clk)
+    );
+
+    always_ff @(posedge datapath_clk) begin
         if (start) begin
             shifter <= dividend;
             remainder <= 7'd0;
