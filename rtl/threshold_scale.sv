@@ -4,6 +4,7 @@ module threshold_scale #(
 ) (
     input  logic clk,
     input  logic rst,
+    input  logic scan_en,
     input  logic [7:0] alpha,
     input  logic in_valid,
     input  logic [31:0] in_estimate,
@@ -17,6 +18,7 @@ module threshold_scale #(
     logic [TAG_WIDTH-1:0] product_tag;
     logic [15:0] byte_product [0:3];
     logic [39:0] product;
+    logic product_clk;
 
     // Byte products
     always_ff @(posedge clk) begin
@@ -27,7 +29,14 @@ module threshold_scale #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_product_gate (
+        .clk(clk),
+        .enable(rst || in_valid),
+        .test_enable(scan_en),
+        .gated_clk(product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
         product_tag <= in_tag;
         for (int part = 0; part < 4; part++) begin
             byte_product[part] <= alpha * in_estimate[8*part +: 8];

@@ -805,6 +805,7 @@ module threshold_unit #(
     ) u_scale (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .alpha(alpha),
         .in_valid(scale_in_valid),
         .in_estimate(scale_in_estimate),
