@@ -19,6 +19,7 @@ module threshold_scale #(
     logic [15:0] byte_product [0:3];
     logic [39:0] product;
     logic product_clk;
+    logic out_clk;
 
     // Byte products
     always_ff @(posedge clk) begin
@@ -54,7 +55,14 @@ module threshold_scale #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_out_gate (
+        .clk(clk),
+        .enable(rst || product_valid),
+        .test_enable(scan_en),
+        .gated_clk(out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
         out_tag <= product_tag;
         if (product[39:36] != 4'h0) begin
             out_threshold <= 32'hFFFF_FFFF;
