@@ -994,7 +994,17 @@ module threshold_unit #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Kept tap gate, on the compare and hold valids
+    logic recon_clk;
+
+    clock_gate u_recon_gate (
+        .clk(clk),
+        .enable(rst || compare_valid || hold_valid),
+        .test_enable(scan_en),
+        .gated_clk(recon_clk)
+    );
+
+    always_ff @(posedge recon_clk) begin
         if (recon_word) begin
             {r_q, r_i} <= kept0;
             hold_tap <= kept1;
