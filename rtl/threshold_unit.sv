@@ -1028,7 +1028,17 @@ module threshold_unit #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Result gate, on the compare stage's valid
+    logic result_clk;
+
+    clock_gate u_result_gate (
+        .clk(clk),
+        .enable(rst || compare_valid),
+        .test_enable(scan_en),
+        .gated_clk(result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
         if (compare_kind == KIND_NOISE) begin
             result_user <= 2'd1;
             result_data <= compare_data;
