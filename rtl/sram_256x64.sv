@@ -1,7 +1,8 @@
 // Single-port SRAM wrapper: registered request, capture register at the macro's output pins.
 // Writes cover either 32-bit half of the word or both.
 module sram_256x64 #(
-    parameter bit CAPTURE_GATE = 1'b0
+    parameter bit CAPTURE_GATE = 1'b0,
+    parameter bit WRITE_GATE = 1'b0
 ) (
     input  logic clk,
     input  logic rst,
@@ -34,6 +35,23 @@ module sram_256x64 #(
 
     always_ff @(posedge clk) begin
         address_q <= address;
+    end
+
+    // The macro takes the write word and its halves only on a write
+    logic write_clk;
+
+    if (WRITE_GATE) begin : g_write_gate
+        clock_gate u_write_gate (
+            .clk(clk),
+            .enable(rst || write),
+            .test_enable(scan_en),
+            .gated_clk(write_clk)
+        );
+    end else begin : g_write_free
+        assign write_clk = clk;
+    end
+
+    always_ff @(posedge write_clk) begin
         write_data_q <= write_data;
         write_halves_q <= write_halves;
     end

@@ -417,7 +417,8 @@ module threshold_unit #(
     assign taps_address = write_go ? word_address : {issue_antenna[1:0], issue_word};
 
     sram_256x64 #(
-        .CAPTURE_GATE(1'b1)
+        .CAPTURE_GATE(1'b1),
+        .WRITE_GATE(1'b1)
     ) u_taps0 (
         .clk(clk),
         .rst(rst),
@@ -431,7 +432,8 @@ module threshold_unit #(
     );
 
     sram_256x64 #(
-        .CAPTURE_GATE(1'b1)
+        .CAPTURE_GATE(1'b1),
+        .WRITE_GATE(1'b0)
     ) u_taps1 (
         .clk(clk),
         .rst(rst),
