@@ -433,7 +433,7 @@ module threshold_unit #(
 
     sram_256x64 #(
         .CAPTURE_GATE(1'b1),
-        .WRITE_GATE(1'b0)
+        .WRITE_GATE(1'b1)
     ) u_taps1 (
         .clk(clk),
         .rst(rst),
