@@ -121,7 +121,17 @@ module threshold_unit #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Intake gate, on the correlator's registered tap_valid
+    logic intake_clk;
+
+    clock_gate u_intake_gate (
+        .clk(clk),
+        .enable(rst || tap_valid),
+        .test_enable(scan_en),
+        .gated_clk(intake_clk)
+    );
+
+    always_ff @(posedge intake_clk) begin
         intake_antenna <= tap_antenna;
         intake_pass <= tap_pass;
         intake_index <= tap_index;
@@ -141,7 +151,17 @@ module threshold_unit #(
     assign word_complete = intake_valid && !intake_pass && intake_index[0];
     assign write_go = word_valid && !odd_cycle;
 
-    always_ff @(posedge clk) begin
+    // Word gate, on the intake's valid; the loads keep their own conditions
+    logic word_clk;
+
+    clock_gate u_word_gate (
+        .clk(clk),
+        .enable(rst || intake_valid),
+        .test_enable(scan_en),
+        .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
         if (intake_valid && !intake_pass && !intake_index[0]) begin
             pair_low <= {intake_q, intake_i};
         end
@@ -172,14 +192,27 @@ module threshold_unit #(
     logic [2:0] power_antenna [0:2];
     logic power_pass [0:2];
     logic [6:0] power_index [0:2];
+    logic power_tap_clk;
 
-    always_ff @(posedge clk) begin
+    // Power copy gate, on tap_valid as the intake's
+    clock_gate u_power_tap_gate (
+        .clk(clk),
+        .enable(rst || tap_valid),
+        .test_enable(scan_en),
+        .gated_clk(power_tap_clk)
+    );
+
+    always_ff @(posedge power_tap_clk) begin
         power_tap_i <= tap_i;
         power_tap_q <= tap_q;
     end
 
     tap_power u_intake_power (
         .clk(clk),
+        .rst(rst),
+        .scan_en(scan_en),
+        .square_enable(intake_valid),
+        .power_enable(power_valid[0]),
         .tap_i(power_tap_i),
         .tap_q(power_tap_q),
         .power(intake_power)
@@ -194,8 +227,20 @@ module threshold_unit #(
     end
 
     // The power takes one more register on its way to the window sums, which sit apart
-    always_ff @(posedge clk) begin
+    logic window_power_clk;
+
+    clock_gate u_window_power_gate (
+        .clk(clk),
+        .enable(rst || power_valid[1]),
+        .test_enable(scan_en),
+        .gated_clk(window_power_clk)
+    );
+
+    always_ff @(posedge window_power_clk) begin
         window_power <= intake_power;
+    end
+
+    always_ff @(posedge clk) begin
         power_antenna[0] <= intake_antenna;
         power_pass[0] <= intake_pass;
         power_index[0] <= intake_index;
@@ -220,7 +265,16 @@ module threshold_unit #(
     assign intake_first = tap_offset(power_index[2], window_select) == 6'd0;
     assign intake_last = tap_offset(power_index[2], window_select) == last_offset;
 
-    always_ff @(posedge clk) begin
+    logic window_clk;
+
+    clock_gate u_window_gate (
+        .clk(clk),
+        .enable(rst || power_valid[2]),
+        .test_enable(scan_en),
+        .gated_clk(window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
         if (power_valid[2]) begin
             if (intake_first) begin
                 window_sum <= {6'd0, window_power};
@@ -362,9 +416,13 @@ module threshold_unit #(
 
     assign taps_address = write_go ? word_address : {issue_antenna[1:0], issue_word};
 
-    sram_256x64 u_taps0 (
+    sram_256x64 #(
+        .CAPTURE_GATE(1'b1),
+        .WRITE_GATE(1'b1)
+    ) u_taps0 (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .enable((write_go && !word_macro) || (read_go && !issue_antenna[2])),
         .write(write_go),
         .address(taps_address),
@@ -373,9 +431,13 @@ module threshold_unit #(
         .read_data(taps0_read_data)
     );
 
-    sram_256x64 u_taps1 (
+    sram_256x64 #(
+        .CAPTURE_GATE(1'b1),
+        .WRITE_GATE(1'b1)
+    ) u_taps1 (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .enable((write_go && word_macro) || (read_go && issue_antenna[2])),
         .write(write_go),
         .address(taps_address),
@@ -463,15 +525,51 @@ module threshold_unit #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Square stage gate
+    logic square_clk;
+
+    clock_gate u_square_gate (
+        .clk(clk),
+        .enable(rst || flight_valid[2]),
+        .test_enable(scan_en),
+        .gated_clk(square_clk)
+    );
+
+    always_ff @(posedge square_clk) begin
         square_kind <= flight_kind[2];
         square_word <= flight_word[2];
         square_last <= flight_last[2];
         square_taps <= read_word;
         power_word <= read_word;
+    end
+
+    // Product stage gate
+    logic product_clk;
+
+    clock_gate u_product_gate (
+        .clk(clk),
+        .enable(rst || square_valid),
+        .test_enable(scan_en),
+        .gated_clk(product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
         product_kind <= square_kind;
         product_word <= square_word;
         product_last <= square_last;
+    end
+
+    // Powered stage gate
+    logic powered_clk;
+
+    clock_gate u_powered_gate (
+        .clk(clk),
+        .enable(rst || product_valid),
+        .test_enable(scan_en),
+        .gated_clk(powered_clk)
+    );
+
+    always_ff @(posedge powered_clk) begin
         powered_kind <= product_kind;
         powered_word <= product_word;
         powered_last <= product_last;
@@ -481,6 +579,10 @@ module threshold_unit #(
 
     tap_power u_read_power0 (
         .clk(clk),
+        .rst(rst),
+        .scan_en(scan_en),
+        .square_enable(square_valid),
+        .power_enable(product_valid),
         .tap_i(power_word[15:0]),
         .tap_q(power_word[31:16]),
         .power(read_power0)
@@ -488,6 +590,10 @@ module threshold_unit #(
 
     tap_power u_read_power1 (
         .clk(clk),
+        .rst(rst),
+        .scan_en(scan_en),
+        .square_enable(square_valid),
+        .power_enable(product_valid),
         .tap_i(power_word[47:32]),
         .tap_q(power_word[63:48]),
         .power(read_power1)
@@ -509,7 +615,17 @@ module threshold_unit #(
         threshold_entry_select <= flight_entry[1];
     end
 
-    always_ff @(posedge clk) begin
+    // Store read gate
+    logic store_read_clk;
+
+    clock_gate u_store_read_gate (
+        .clk(clk),
+        .enable(rst || flight_valid[2]),
+        .test_enable(scan_en),
+        .gated_clk(store_read_clk)
+    );
+
+    always_ff @(posedge store_read_clk) begin
         square_sum <= sum_entry[flight_bank[2]][flight_entry[2]];
         square_odd <= sum_entry[flight_bank[2]][{flight_word[2][2:0], 1'b1}][31:0];
         square_threshold <= threshold_entry[threshold_bank_select][threshold_entry_select];
@@ -518,7 +634,7 @@ module threshold_unit #(
     // Compare reference and noise words
     // C keeps a tap when W p <= S, which for an integer p is p <= S >> log2(W), so both compares are
     // 32 bits wide.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
         if (square_kind == KIND_CENSOR) begin
             product_reference <= 32'(over_width(square_sum, reference_shift));
         end else begin
@@ -600,7 +716,17 @@ module threshold_unit #(
     // added into the high half with the next word, and into the dividend as the divider takes it.
     assign censor_low_sum = {2'd0, censor_first ? 19'd0 : censor_low} + {2'd0, kept0[18:0]} + {2'd0, kept1[18:0]};
 
-    always_ff @(posedge clk) begin
+    // Censor sum gate, on the compare stage's valid
+    logic censor_clk;
+
+    clock_gate u_censor_gate (
+        .clk(clk),
+        .enable(rst || compare_valid),
+        .test_enable(scan_en),
+        .gated_clk(censor_clk)
+    );
+
+    always_ff @(posedge censor_clk) begin
         if (censor_word) begin
             censor_low <= censor_low_sum[18:0];
             censor_carry <= censor_low_sum[20:19];
@@ -638,6 +764,7 @@ module threshold_unit #(
     window_divider u_divider (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .start(divider_start),
         .dividend(censor_sum),
         .divisor(censor_count),
@@ -680,6 +807,7 @@ module threshold_unit #(
     ) u_scale (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .alpha(alpha),
         .in_valid(scale_in_valid),
         .in_estimate(scale_in_estimate),
@@ -868,7 +996,17 @@ module threshold_unit #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Kept tap gate, on the compare and hold valids
+    logic recon_clk;
+
+    clock_gate u_recon_gate (
+        .clk(clk),
+        .enable(rst || compare_valid || hold_valid),
+        .test_enable(scan_en),
+        .gated_clk(recon_clk)
+    );
+
+    always_ff @(posedge recon_clk) begin
         if (recon_word) begin
             {r_q, r_i} <= kept0;
             hold_tap <= kept1;
@@ -892,7 +1030,17 @@ module threshold_unit #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Result gate, on the compare stage's valid
+    logic result_clk;
+
+    clock_gate u_result_gate (
+        .clk(clk),
+        .enable(rst || compare_valid),
+        .test_enable(scan_en),
+        .gated_clk(result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
         if (compare_kind == KIND_NOISE) begin
             result_user <= 2'd1;
             result_data <= compare_data;
