@@ -15,7 +15,6 @@ module sram_64x64 (
     logic [5:0] address_q;
     logic [63:0] write_data_q;
     logic [63:0] macro_dout;
-    logic write_data_clk;
     logic read_issue;
     logic read_data_clk;
 
@@ -32,16 +31,6 @@ module sram_64x64 (
 
     always_ff @(posedge clk) begin
         address_q <= address;
-    end
-
-    clock_gate u_write_data_gate (
-        .clk(clk),
-        .enable(write || rst),
-        .test_enable(scan_en),
-        .gated_clk(write_data_clk)
-    );
-
-    always_ff @(posedge write_data_clk) begin
         write_data_q <= write_data;
     end
 
