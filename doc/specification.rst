@@ -305,6 +305,18 @@ synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind the
 cluster of eight lanes in both banks, one for each unit, and one for each
 register bank. The threshold unit's window sums and thresholds have a gate
 for each entry, which saves a hold multiplexer on each of their 2,240 bits.
+Since release 1.4 each datapath stage that loads only with a valid bit has
+a gate of its own on that valid (about 32 to 140 flops a gate): the
+threshold unit's read, power, scale, divider and result stages, the
+multiplier and the SRAM capture registers of the covariance unit, and the
+root, feed, cluster, select and output stages of both banks. A gate's enable
+always comes from a register of the stage before, because the gate's clock
+leads its registers' by the depth of its tree. The SRAM capture registers
+gate on the read that the macro took a cycle earlier. Valid bits, counters,
+synchronizers, registers with a reset and state registers stay on the
+ungated clock, as do the compare-and-zero stage, the register block's read
+data, the sequencer's shadow registers, the covariance accumulators and the
+covariance SRAM's write data, which the ECOs are built around.
 
 Capture runs at the shift clock, one 40 ns period after the last shift
 edge. At the block's pin, ``scan_en`` must fall at least 3.10 ns before the
@@ -561,6 +573,12 @@ their gated branches, so each tap gets delay cells ahead of it until the
 middle of its registers' arrival range meets the latest tap's: once on
 placement estimates and once on the global routes. SRAM clock pins are then
 tapped ahead of their registers as in the timing plan.
+
+Each leaf buffer that drives registers alone is then sized to its load:
+the smallest buffer whose slew at its registers' clock pins stays within
+0.13 ns at the slow corner on placement estimates. The builder drove most
+leaves with its largest buffer, and on release 1.3 the trees below the taps
+and gates drew 32.27 mW of the block's 109.00 mW.
 
 Leaves over the register banks, the shadow registers, the compare-and-zero
 stage and the covariance accumulators take at most six sinks within 120 um,
