@@ -151,6 +151,13 @@ A chip takes ``eco_ab`` when its base masks are made new, and
 made: ``eco_ab_metal`` has exactly the cells and places of ``eco_b`` and
 differs in the metal layers alone. The two carry the same function.
 
+Release 1.4 rebuilds every revision on a new base, whose clock enables and
+clock tree were changed to cut power, so its four revisions are a new mask
+set and share no layer with release 1.3's. A chip that already has release
+1.3's ``eco_b`` base masks takes release 1.3's ``eco_ab_metal`` (commit
+5f0f168), and release 1.4's ``eco_ab_metal`` fits only release 1.4's
+``eco_b`` base masks.
+
 .. list-table::
    :header-rows: 1
 
