@@ -675,10 +675,17 @@ foreach flop $new_flops {
 # units can leave a weak gate driving a millimetre of wire: ECO (b) once had
 # a 2.6 ns edge into a sequencer register, which the router's repair did not
 # see. A buffer beside the driver takes every net of a new cell that reaches
-# more than 300 um.
+# more than 300 um and whose edge at its farthest pin, on placement
+# estimates at the slow corner, is slower than 0.6 ns. Buffered by reach
+# alone, ECO (b) took 38 to 45 such buffers on release 1.4's trial bases,
+# most of them on nets of 300 to 550 um into the covariance SRAM's write
+# data, and went past 300 cells.
 set long_reach [expr {300 * $dbu}]
+set long_slew 0.6
 set buffer_master [$db findMaster sg13g2_buf_8]
 set long_nets 0
+set long_kept 0
+estimate_parasitics -placement
 foreach inst $movable {
     if {[dict exists $base_cells [$inst getName]]} {
         continue
@@ -690,12 +697,25 @@ foreach inst $movable {
     set net [$output getNet]
     set here [centre $inst]
     set farthest 0
+    set far_pin ""
     foreach iterm [$net getITerms] {
         if {$iterm ne $output} {
-            set farthest [expr {max($farthest, [distance [centre [$iterm getInst]] $here])}]
+            set reach [distance [centre [$iterm getInst]] $here]
+            if {$reach > $farthest} {
+                set farthest $reach
+                set far_pin $iterm
+            }
         }
     }
     if {$farthest <= $long_reach} {
+        continue
+    }
+    set edge [get_property [sta::find_pin "[[$far_pin getInst] getName]/[[$far_pin getMTerm] getName]"] slew_max]
+    if {![string is double -strict $edge]} {
+        error "eco: no slew at the far pin of [$net getName]"
+    }
+    if {$edge <= $long_slew} {
+        incr long_kept
         continue
     }
     set name "eco_drive_$long_nets"
@@ -720,7 +740,7 @@ foreach inst $movable {
     dict set touched [$driven getName] 1
     incr long_nets
 }
-puts $report "long nets: $long_nets buffers beside their new drivers"
+puts $report "long nets: $long_nets buffers beside their new drivers, $long_kept nets over 300 um driven well enough unbuffered"
 
 # Placement
 # Only the new and resized cells move. Every other cell is locked while the
