@@ -50,6 +50,7 @@ module reconstruction_bank #(
         return {value[20], {15{~value[20]}}};
     endfunction
 
+    logic root_clk;
     logic root_valid;
     logic [2:0] root_antenna;
     logic [15:0] root_i;
@@ -59,6 +60,7 @@ module reconstruction_bank #(
     logic [255:0] ring;
     logic group_end;
 
+    logic feed_clk;
     logic feed_valid;
     logic feed_tail;
     logic feed_first;
@@ -67,12 +69,14 @@ module reconstruction_bank #(
     logic [15:0] feed_q;
     logic [1:0] feed_symbol [LANES];
 
+    logic cluster_clk;
     logic cluster_valid [CLUSTERS];
     logic cluster_first [CLUSTERS];
     logic cluster_last [CLUSTERS];
     logic cluster_store [CLUSTERS];
     logic [15:0] cluster_i [CLUSTERS];
     logic [15:0] cluster_q [CLUSTERS];
+    logic select_clk;
     logic [3:0] lane_select [LANES];
     logic lane_negate_i [LANES];
     logic lane_negate_q [LANES];
@@ -81,6 +85,7 @@ module reconstruction_bank #(
 
     logic unloading;
     logic [LANE_BITS-1:0] unload_lane;
+    logic out_clk;
 
     // Root stage
     always_ff @(posedge clk) begin
@@ -91,7 +96,14 @@ module reconstruction_bank #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_root_gate (
+        .clk(clk),
+        .enable(in_valid | rst),
+        .test_enable(scan_en),
+        .gated_clk(root_clk)
+    );
+
+    always_ff @(posedge root_clk) begin
         root_antenna <= in_antenna;
         root_i <= in_i;
         root_q <= in_q;
@@ -160,7 +172,14 @@ module reconstruction_bank #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_feed_gate (
+        .clk(clk),
+        .enable(root_valid | rst),
+        .test_enable(scan_en),
+        .gated_clk(feed_clk)
+    );
+
+    always_ff @(posedge feed_clk) begin
         feed_tail <= (group == GROUP_BITS'(GROUPS - 1));
         feed_first <= (tap == 7'd0);
         feed_last <= (tap == 7'd127);
@@ -171,6 +190,13 @@ module reconstruction_bank #(
     // Symbol select, registered in the feed stage and again per lane in the cluster stage, where it
     // becomes the lane's one-hot operand select and negate bits: j^s negates I for s = 1, 2 and Q for
     // s = 2, 3.
+    clock_gate u_select_gate (
+        .clk(clk),
+        .enable(feed_valid | rst),
+        .test_enable(scan_en),
+        .gated_clk(select_clk)
+    );
+
     for (genvar lane = 0; lane < LANES; lane++) begin : g_symbol
         logic [1:0] choice [GROUPS];
 
@@ -178,13 +204,26 @@ module reconstruction_bank #(
             assign choice[g] = ring[2 * ring_place(g, lane) +: 2];
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge feed_clk) begin
             feed_symbol[lane] <= choice[group];
+        end
+
+        always_ff @(posedge select_clk) begin
             lane_select[lane] <= 4'd1 << feed_symbol[lane];
             lane_negate_i[lane] <= feed_symbol[lane][1] ^ feed_symbol[lane][0];
             lane_negate_q[lane] <= feed_symbol[lane][1];
         end
     end
+
+    // Cluster stage taps
+    // The clusters share one gate. A gate for each cluster would write each of these arrays on three clocks,
+    // which reads as a multi-clock memory instead of registers.
+    clock_gate u_cluster_gate (
+        .clk(clk),
+        .enable(feed_valid | rst),
+        .test_enable(scan_en),
+        .gated_clk(cluster_clk)
+    );
 
     for (genvar c = 0; c < CLUSTERS; c++) begin : g_cluster
         logic lane_clk;
@@ -201,7 +240,7 @@ module reconstruction_bank #(
             end
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge cluster_clk) begin
             cluster_first[c] <= feed_first;
             cluster_last[c] <= feed_last;
             cluster_i[c] <= feed_i;
@@ -271,7 +310,14 @@ module reconstruction_bank #(
     end
 
     // Lane 0's last carry goes into its high half here, giving sum >>> 3 in 21 bits
-    always_ff @(posedge clk) begin
+    clock_gate u_out_gate (
+        .clk(clk),
+        .enable(unloading | rst),
+        .test_enable(scan_en),
+        .gated_clk(out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
         out_i <= saturate({shadow_i[0][20:9] + {11'd0, shadow_i[0][21]}, shadow_i[0][8:0]});
         out_q <= saturate({shadow_q[0][20:9] + {11'd0, shadow_q[0][21]}, shadow_q[0][8:0]});
     end
