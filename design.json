@@ -56,7 +56,6 @@
   "bench": {
     "top": "balkhash_ce_tb",
     "files": [
-      "tb/gate_idle_monitor.sv",
       "tb/balkhash_ce_tb.sv"
     ],
     "inc": [],

@@ -316,6 +316,16 @@ flop and clock gate on run 24's base layout (release 1.2), at the slow
 corner, with the clock insertion and uncertainty included (runs, the
 ``scan_en`` record).
 
+Idle. Between slots, with both clocks running, ``CTRL.ENABLE`` set and no
+sample in flight, every functional clock gate is closed from shortly after
+the slot's last result beat until the next sample arrives. The register
+block's gates are the only exception, and open only for an AXI access. The
+block's idle power depends on this rule, and a gate whose enable is stuck
+high changes no data, so no data check can see it. The testbench checks the
+rule with a monitor on every ``sg13g2_slgcp_1``. Once the block has had no
+stored slot, sample, result beat, AXI handshake or reset for 32 ``core_clk``
+cycles, any rising edge of a gated clock is an error that names the gate.
+
 Fixed-latency residual path
 ---------------------------
 

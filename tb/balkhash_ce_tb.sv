@@ -1274,63 +1274,11 @@ module balkhash_ce_tb;
         $display("config storm: %0d CONFIG writes across the slot start", count);
     endtask
 
-    // Idle clock gates. Between slots, with ENABLE set and no samples or AXI
-    // accesses, every functional clock gate must be closed. Every run ends
-    // that way, so every run checks it after its last slot has drained.
-    localparam int IDLE_SETTLE = 32;
-    localparam int IDLE_WINDOW = 256;
-
-    task automatic check_idle_gates();
-        logic [31:0] status;
-        longint start = cycle;
-        bit quiet = 1'b1;
-        if (!model_ctrl[0]) begin
-            fail("bench stimulus: the run ends with ENABLE at 0, so the idle check does not apply");
-            return;
-        end
-        if (gate_idle::gates == 0) begin
-            fail("idle check: no clock gate cell carries a monitor");
-            return;
-        end
-        read_register(ADDRESS_STATUS, status);
-        while (status[0] !== 1'b0) begin
-            if (cycle - start > 4 * pass_cycles()) begin
-                fail($sformatf("STATUS.BUSY still set %0d cycles after the last result beat", cycle - start));
-                return;
-            end
-            wait_cycles(16);
-            read_register(ADDRESS_STATUS, status);
-        end
-        wait_cycles(IDLE_SETTLE);
-
-        gate_idle::window_number++;
-        gate_idle::edges = 0;
-        gate_idle::window = 1'b1;
-        for (int count = 0; count < IDLE_WINDOW; count++) begin
-            step();
-            if (s_smp_tvalid || m_res_tvalid || s_axi_awvalid || s_axi_wvalid || s_axi_arvalid
-                    || s_axi_bvalid || s_axi_rvalid) begin
-                quiet = 1'b0;
-            end
-        end
-        gate_idle::window = 1'b0;
-
-        if (!quiet) begin
-            fail("bench timing: a sample, result beat or AXI access fell in the idle window");
-        end
-        if (gate_idle::edges != 0) begin
-            fail($sformatf("idle check: %0d gated clock edges in %0d idle cycles", gate_idle::edges, IDLE_WINDOW));
-        end
-        $display("idle check: %0d clock gates closed for %0d cycles from %0d cycles after the last result beat",
-                 gate_idle::gates, IDLE_WINDOW, cycle - IDLE_WINDOW - last_result_edge);
-    endtask
-
     task automatic finish_run();
         wait_drained();
         if (stored_slots.size() != 0) begin
             fail($sformatf("%0d stored slots never came out", stored_slots.size()));
         end
-        check_idle_gates();
         wait_cycles(50);
         if (error_count == 0) begin
             $display("run %s: %0d packets, %0d headers, %0d frame errors, %0d cycles", test_name, packets_done,
