@@ -71,9 +71,12 @@ report_spread $core_root "as built"
 # smallest buffer whose slew at its registers' clock pins stays within
 # 0.13 ns at the slow corner on placement estimates. That leaves room for
 # the routed wires under the sign-off limit of 150 ps at typical, where
-# slews are about 0.7 of slow. Reserved ECO leaves keep their buffer.
+# slews are about 0.7 of slow. Reserved ECO leaves keep their buffer. The
+# smallest size is buf_4, so that the routed trim can still slow an early
+# leaf by a size: with buf_2 leaves it had nothing left to trim early
+# branches with, and left 179 ps of skew at slow on a trial base.
 set leaf_slew_limit 0.13
-set leaf_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 proc leaf_worst_slew {registers} {
     set worst 0.0

@@ -464,7 +464,11 @@ proc balance_taps {estimate branches} {
 # A cell that only changes its size keeps its nets and their parasitics, so
 # the timer reads a trial as it will be, within the pin moves. A size that
 # gives any clock pin below it an edge over size_slew_limit is not taken.
-set ::size_slew_limit 0.17
+# At 0.20 ns at the slow corner a trimmed leaf stays near 0.14 ns at
+# typical, under sign-off's 150 ps; at 0.17 ns the trim stopped at 157 ps of
+# skew on a trial base with the leaves sized to their load, and at 0.20 ns
+# it reached 148 ps.
+set ::size_slew_limit 0.20
 
 # Worst edge at the loads of a cell's output
 proc output_slew {inst} {
