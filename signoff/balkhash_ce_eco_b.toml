@@ -15,6 +15,25 @@ build = "build"
 rev = "eco_b"
 patches = "b"
 
+# The idle clock gate check of the base's configuration, around the
+# revision's own patched bench, for coverage and mutants (not at a release).
+# The runs name the patched cases as the revision's design file does, for
+# the build folder that make passes.
+[[extra_bench]]
+top = "balkhash_ce_tb"
+files = ["$build/eco/$patches/src/tb/gate_idle_monitor.sv", "$build/eco/$patches/src/tb/balkhash_ce_tb.sv"]
+plusargs = ["+test=workload +cases=build/eco/b/src/tests/cases",
+            "+test=windows +cases=build/eco/b/src/tests/cases",
+            "+test=strong_path +cases=build/eco/b/src/tests/cases",
+            "+test=stalls +seed=1 +cases=build/eco/b/src/tests/cases",
+            "+test=stalls +seed=2 +cases=build/eco/b/src/tests/cases",
+            "+test=core_reset +cases=build/eco/b/src/tests/cases",
+            "+test=axi_reset +seed=1 +cases=build/eco/b/src/tests/cases",
+            "+test=reset_offsets +cases=build/eco/b/src/tests/cases",
+            "+test=registers +cases=build/eco/b/src/tests/cases",
+            "+test=saturation +cases=build/eco/b/src/tests/cases",
+            "+test=framing +cases=build/eco/b/src/tests/cases"]
+
 [files]
 synth = "$build/$rev/synth/balkhash_ce.v"
 def = "$build/$rev/flow/results/6_final.def"
