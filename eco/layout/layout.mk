@@ -161,11 +161,18 @@ $(METAL_FLOW)/outline.mk: $(ECO_b_RESULTS)/6_final.odb
 	mkdir -p $(METAL_RESULTS) $(METAL_REPORTS)
 	cp $(ECO_b_FLOW)/outline.mk $@
 
-$(METAL_RESULTS)/6_1_fill.odb: $(ECO_b_RESULTS)/6_final.odb $(METAL_FLOW)/outline.mk \
+# The patch's inputs from the register block are synthesized nets, found
+# again by their function on eco_b's routed netlist
+$(METAL_FLOW)/anchors.tcl: $(ECO_b_RESULTS)/6_final.odb $(call kept,eco/layout/metal_anchors.py)
+	mkdir -p $(METAL_FLOW)
+	$(PYTHON) eco/layout/metal_anchors.py --netlist $(ECO_b_RESULTS)/6_final.v --liberty $(STDCELL_SLOW_LIB) \
+	  --output $@
+
+$(METAL_RESULTS)/6_1_fill.odb: $(ECO_b_RESULTS)/6_final.odb $(METAL_FLOW)/outline.mk $(METAL_FLOW)/anchors.tcl \
   $(call kept,$(METAL_PATCH) eco/layout/metal.tcl eco/layout/hold_wires.tcl flow/kit_resistance.tcl flow/spare_check.tcl $(METAL_ROUTE_TCL))
 	$(METAL_ORFS) run RUN_SCRIPT=$(abspath eco/layout/metal.tcl) RUN_LOG_NAME_STEM=6_0_metal \
 	  METAL_BASE_ODB=$(ECO_b_RESULTS)/6_final.odb METAL_BASE_SDC=$(ECO_b_RESULTS)/6_final.sdc \
-	  METAL_PATCH=$(abspath $(METAL_PATCH)) METAL_REPORT=$(METAL_REPORTS)/6_0_metal.rpt \
+	  METAL_PATCH=$(abspath $(METAL_PATCH)) METAL_ANCHORS=$(METAL_FLOW)/anchors.tcl METAL_REPORT=$(METAL_REPORTS)/6_0_metal.rpt \
 	  METAL_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null \
 	  || { tail -30 $(METAL_FLOW)/logs/6_0_metal.log; exit 1; }
 	cp $(ECO_b_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc

@@ -9,9 +9,8 @@
 #
 # Only registers, ports and the kit cells that the RTL instantiates keep
 # their names through synthesis. The anchors of the register block below
-# are synthesized cells of release 1.2's routed eco_b, and they must be
-# found again on any other database. The ECO stage's netlist before the
-# clock gate copies already uses the same names for other cells.
+# are synthesized nets, found by function on the eco_b database that the
+# patch is laid on.
 
 # Existing nets
 proc read_power {word bit} {
@@ -31,14 +30,16 @@ set core_reset {pin:u_core_reset.u_bypass/X}
 set slot_start {pin:u_sequencer.start_q$_SDFF_PP0_/Q}
 set axi_reset {pin:u_axi_reset.u_bypass/X}
 
-# Register block anchors on release 1.2's eco_b
-# Write data bits 23:16 are taken at the inverters behind the data muxes,
-# after the hold buffers that four of those muxes have.
-set axi_reset_n {pin:_077341_/Y}
-set write_config_n {pin:_077975_/Y}
-set write_strobe2_n {pin:_078978_/Y}
-set config_read {pin:_101259_/X}
-set write_data_inverters {_062975_ _078982_ _062977_ _062979_ _078984_ _062981_ _062983_ _062985_}
+# Register block anchors
+# Synthesis renames the cells behind the register block with every change of
+# the RTL, so eco/layout/metal_anchors.py finds these nets by function on the
+# eco_b database before the patch (METAL_ANCHORS). Write data bits 23:16 are
+# taken after the hold buffers that some of their muxes have.
+source $::env(METAL_ANCHORS)
+set axi_reset_n $metal_anchor(axi_reset_n)
+set write_config_n $metal_anchor(write_config_n)
+set write_strobe2_n $metal_anchor(write_strobe2_n)
+set config_read $metal_anchor(config_read)
 
 # Spare flop regions
 # The clock reference serves the proof alone, where the region's gate is
@@ -77,7 +78,7 @@ add_cell registers registers_enable_late sg13g2_dlygate4sd3_1 [list A registers_
 # stays within the fanout limit.
 add_cell registers registers_reset sg13g2_buf_2 [list A $axi_reset]
 for {set bit 0} {$bit < 8} {incr bit} {
-    set write_data "pin:[lindex $write_data_inverters $bit]/Y"
+    set write_data $metal_anchor(write_data_[expr {16 + $bit}])
     add_cell registers config_floor_d_$bit sg13g2_mux2_1 [list S registers_reset A0 $write_data A1 tie0]
     add_cell registers config_floor_$bit ff [list D config_floor_d_$bit region registers \
         register [format {u_registers.floor[%d]$_SDFFE_PP0P_} $bit]]
