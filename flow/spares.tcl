@@ -14,7 +14,6 @@ set group_kinds {
     standard {ff 2 nand2 2 nor2 2 xnor2 2 mux2 2 aoi21 2 oai21 2 inv 2 buf 2 delay 1 diode 1}
     dense {ff 4 nand2 6 nor2 6 xnor2 4 mux2 4 aoi21 2 oai21 2 inv 2 buf 2 delay 1 diode 1}
     repeat {ff 4 nand2 6 nor2 6 xnor2 4 mux2 4 aoi21 2 oai21 2 inv 2 buf 6 delay 1 diode 1}
-    delayed {ff 4 nand2 6 nor2 6 xnor2 4 mux2 4 aoi21 2 oai21 2 inv 2 buf 2 delay 2 diode 1}
     wide {ff 2 nand2 8 nor2 8 xnor2 2 mux2 2 aoi21 8 oai21 2 inv 8 buf 3 delay 1 diode 1}
 }
 
@@ -24,12 +23,10 @@ set group_kinds {
 # The counts come from ECO (a) and ECO (b) mapped onto the spare types.
 # The sequencer's groups carry six buffers each, because the metal-only
 # patch repeats its long nets there: it took 9 of the 10 buffers of dense
-# groups on release 1.3, and 13 of 20 on a release 1.4 trial base. The
-# register block's groups carry two delay cells each, since the patch's two
-# and its hold repair took 5 of the 8 there on that trial.
+# groups on release 1.3, and 13 of 20 on a release 1.4 trial base.
 set dense_places {
     compare    {u_threshold.compare_*}                                  core_clk dense    12
-    registers  {u_registers.alpha* u_registers.ksel* u_registers.rdata_q*} axi_clk delayed 8
+    registers  {u_registers.alpha* u_registers.ksel* u_registers.rdata_q*} axi_clk dense   8
     sequencer  {u_sequencer.alpha*}                                     core_clk repeat    5
     status     {u_sequencer.frame_err*}                                 core_clk standard  2
     accumulate {u_covariance.accumulator*}                              core_clk dense     8
