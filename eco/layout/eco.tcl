@@ -847,14 +847,24 @@ if {[llength $far_flops] > 0} {
     puts "eco: [llength $far_flops] registers that the legalizer put far from their leaves legalized again beside them"
 }
 
+# A register still far from its leaf first joins another leaf of its clock
+# with room, within the limit of its legal place. On run 31's first build,
+# with 345 late nets and their wires blocked around the accumulators, ECO
+# (b)'s u_covariance.accumulator_im[2][36] stayed 116 um from its leaf and
+# took a copy, which the frozen clock-tree check counts as added.
 set far_copies {}
 foreach flop $new_flops {
     set driver [[driver_of [[$flop findITerm CLK] getNet]] getInst]
     if {[distance [centre $driver] [centre $flop]] > $leaf_limit_um * $dbu} {
         set far [expr {[distance [centre $driver] [centre $flop]] / double($dbu)}]
-        set leaf_reach 0
-        set join_reach 0
-        lassign [join_leaf $flop] buffer
+        set leaf_reach [expr {$leaf_limit_um * $dbu}]
+        set join_reach [expr {$leaf_limit_um * $dbu}]
+        lassign [join_leaf $flop] buffer kind
+        if {![string match "new copy*" $kind]} {
+            puts $report [format "clock %s on %s (%s), %.1f um from it where the legalizer put it" [$flop getName] \
+                              [$buffer getName] $kind [expr {[distance [centre $buffer] [centre $flop]] / double($dbu)}]]
+            continue
+        }
         set box [$buffer getBBox]
         $flop setLocation [$box xMin] [$box yMin]
         lappend far_copies $buffer $flop
