@@ -755,8 +755,9 @@ The binding types are these:
      - 32 MUX2, 32 flops, 8 delay cells
    * - Sequencer shadow
      - ECO (a)
-     - 9 MUX2, 8 flops
-     - 20 MUX2, 20 flops
+     - 9 MUX2, 8 flops, and up to 14 buffers that repeat the patch's long
+       nets
+     - 20 MUX2, 20 flops, 30 buffers
    * - Covariance accumulators
      - ECO (b)
      - 16 flops, 16 MUX2, 10 XNOR2
@@ -775,9 +776,12 @@ The binding types are these:
      - 4 flops, 4 NOR2, 4 INV
 
 The write data's saturation takes an AOI21 and an inverter a bit, which
-sets the wide kind. The lattice adds 137 standard groups, 203 groups in
-all. With the spare clock gates and their enable flops and ties, the bases
-of runs 29 and 30 hold these spares:
+sets the wide kind. The sequencer's groups carry six buffers each, because
+the metal-only patch repeats its long nets there with spare buffers (9 of
+the 10 in dense groups on release 1.3, 14 of 30 on run 31). The lattice adds
+136 standard groups on run 31, 202 groups in all (137 and 203 on run 30,
+where the places' middles fell elsewhere). With the spare clock gates and
+their enable flops and ties, run 31's base holds these spares:
 
 .. list-table::
    :header-rows: 1
@@ -785,33 +789,33 @@ of runs 29 and 30 hold these spares:
    * - Cell
      - Count
      - Area (um2)
-   * - Scan flop ``sdfrbpq_1`` (17 of them gate enables)
-     - 489
-     - 31,054
+   * - Scan flop ``sdfrbpq_1`` (18 of them gate enables)
+     - 488
+     - 30,990
    * - NAND2, NOR2
-     - 724 each
-     - 10,509
+     - 722 each
+     - 10,480
    * - AOI21, OAI21
-     - 592, 406
-     - 9,054
+     - 590, 404
+     - 9,018
    * - XNOR2, MUX2
-     - 472 each
-     - 15,415
+     - 470 each
+     - 15,350
    * - INV, BUF (drive 2)
-     - 592, 437
-     - 7,187
+     - 590, 455
+     - 7,339
    * - Delay cell, diode
-     - 203 each
-     - 4,420
+     - 202 each
+     - 4,398
    * - Clock gate ``slgcp_1``
-     - 17
-     - 524
+     - 18
+     - 555
    * - Tie-low, tie-high
-     - 1,350, 220
-     - 11,395
+     - 1,346, 220
+     - 11,365
    * - All
-     - 6,901
-     - 89,557
+     - 6,899
+     - 89,495
 
 That is 5.9% of the scan-mapped cell area, and 1.7 points of the core's
 utilization (47.1% at the floorplan). The spares leak 1.1 uW at the
@@ -822,7 +826,8 @@ trees below the gates and the 19 delay cells ahead of the gates draw
 rest of the tree aside (below).
 
 The spare flops of each clock and tap region hang below a spare clock gate
-of their own (17 gates: 16 on ``core_clk``, one on ``axi_clk``), placed on
+of their own (18 gates on run 31: 16 on ``core_clk``, two on ``axi_clk``,
+whose register block groups fall on both sides of the channel), placed on
 the ungated tree (below). Its test enable is ``scan_en``, so the spare
 flops shift with the chains. Its functional enable comes from a flop of its
 own on the ungated clock, whose data is tied low, so the gate shuts at the first edge
