@@ -48,6 +48,13 @@ set eco_patterns {
 set eco_limit 6
 set eco_span [expr {round(120.0 * [$block getDbUnitsPerMicron])}]
 
+# Each clock net of the register block keeps room on its leaves for the
+# registers that both ECOs add to one gate: ECO (a)'s eight CONFIG.FLOOR
+# flops and ECO (b)'s clear join the control gate's leaves. On run 31 that
+# gate's registers took two leaves with six free places, and ECO (a) copied
+# a leaf, which sign-off's frozen clock-tree check counts as added.
+set eco_room {registers 10}
+
 proc split_cluster {members limit span} {
     set xs [lmap member $members {lindex $member 1}]
     set ys [lmap member $members {lindex $member 2}]
@@ -86,9 +93,19 @@ foreach {region patterns} $eco_patterns {
     }
     set region_leaves 0
     set region_flops 0
+    set room [expr {[dict exists $eco_room $region] ? [dict get $eco_room $region] : 0}]
     dict for {net_name members} $by_net {
         set net [$block findNet $net_name]
-        foreach cluster [split_cluster $members $eco_limit $eco_span] {
+        set clusters [split_cluster $members $eco_limit $eco_span]
+        while {8 * [llength $clusters] - [llength $members] < $room} {
+            set clusters [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $clusters]
+            set largest [lindex $clusters 0]
+            if {[llength $largest] < 2} {
+                break
+            }
+            set clusters [concat [lrange $clusters 1 end] [split_cluster $largest [expr {[llength $largest] - 1}] $eco_span]]
+        }
+        foreach cluster $clusters {
             set buffer [odb::dbInst_create $block $leaf_master "eco_leaf_${region}_$region_leaves"]
             set leaf_net [odb::dbNet_create $block "eco_leaf_${region}_clock_$region_leaves"]
             $leaf_net setSigType CLOCK
