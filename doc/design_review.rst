@@ -7,7 +7,9 @@ with a concrete case, the change that followed, and the test or run that
 covers it. A second review of the plan added rows S1 to S4, and a review of
 the layout, its records and scripts (run 20) added rows L1 to L6. A review of
 the plan's spare cells and metal-only changes against release 1.2 added rows
-M1 to M5, whose status is that of run 30. Bench runs are
+M1 to M5, whose status is that of run 30, and a review of the plan's power
+recovery for release 1.4 added rows P1 to P5, whose status is that of run
+31. Bench runs are
 named by their ``+test=`` argument. The last column says whether that test
 or run exists and passes on the design at the RTL freeze (commit 29cced1),
 with the bench's runs and the whole sign-off run 14.
@@ -281,3 +283,58 @@ with the bench's runs and the whole sign-off run 14.
        their taps, and the block missed the target by 3.25 mW; the spare
        gates and their enable flops now join the tree after it is built
        (``runs/19_release_1_3.rst``, ``runs/20_release_1_3_run30.rst``)
+   * - P1
+     - Gating a residual slice by the antenna pair it reads stops the
+       traffic that passes through it: during the sixth pass stream slices
+       0 to 2 would close, the pass stream's output registers would not
+       load, and the correlator would take stale data marked valid
+     - high
+     - The slices keep their clock open for all the traffic through them;
+       release 1.4 gates none of their registers
+     - The sustained workload and every bench run on the release 1.4 RTL,
+       compared with the model
+     - passes: 11 of 11 bench runs on the RTL of 5f194bf, and sign-off's bench on every run 31 configuration; no slice register was gated
+   * - P2
+     - Nothing held ECO (b) within 300 cells on a rebuilt base: the same
+       patch gave 292 to 298 cells on three bases
+     - medium
+     - The ECO (b) stage runs on every trial base before it is accepted. On
+       release 1.4's trial bases it gave 324 and 312 cells, so the ECO
+       stage now holds the base's tie nets through its repair, buffers a
+       long new net only where its edge is slower than 0.6 ns, and the
+       covariance SRAM's write data keeps its free clock
+     - Sign-off's cells_added on ``balkhash_ce_eco_b`` and
+       ``balkhash_ce_eco``; the trial counts in
+       ``runs/22_release_1_4_run31.rst``
+     - passes on run 31: 294 cells on ``balkhash_ce_eco_b``, 195 for ECO (a) (489 on ``balkhash_ce_eco``); the trial bases gave 324, 312, 293, 291 and 295 on the way
+   * - P3
+     - Gates on the compare words or the register read data would move the
+       clocks that both ECO (a) flows are built around: ECO (a)'s floor
+       registers would find too few places on the one leaf with their
+       clock, and the metal-only proof would compare a gated reference with
+       an ungated stage netlist
+     - medium
+     - The compare-and-zero registers, ``rdata_q``, the shadow registers
+       and the covariance accumulators keep their clocks and reserved leaves
+     - The all-layer ECO stages' frozen clock-tree check and the metal-only
+       equivalence proof on the rebuilt revisions
+     - the metal-only proof passes on run 31; the frozen clock-tree check fails on ``balkhash_ce_eco`` and ``balkhash_ce_eco_a``, because ECO (a) copied a leaf of the control gate, which kept its clock but had too little room on its leaves; commit 8c8d8f9 keeps room for ten, tried on a trial base only
+   * - P4
+     - The plan loosened the mean insertion target: release 1.3's 2.874 ns
+       was marked an open aim, and a first draft's bound would have let
+       2.851 to 2.873 ns pass
+     - low
+     - The target stays below 2.850 ns at the slow corner, aiming at
+       2.22 ns; release 1.3's figure is listed in ``signoff/pending`` as a
+       miss until it is met
+     - The clock report on the base
+     - met on run 31: 2.793 ns at slow (2.874 ns on run 30); the aim stays open
+   * - P5
+     - The idle rule cannot hold on the metal-only revision, whose patch
+       ties the compare region's spare gate enable high
+     - low
+     - The idle rule applies to the base's gates; on ``eco_ab_metal`` the
+       spare gate that the patch opens is listed with its flops and power
+     - The idle check on the base and on ``eco_ab_metal`` (``make
+       idle-check``)
+     - passes on run 31: every functional gate of the base shuts in the idle window; on ``eco_ab_metal`` ``spare_cg_core_clk_south6`` opens, with 80 spare flops, 0.91 mW on the workload and 0.67 mW idle (``runs/idle_check_run31_eco_ab_metal.txt``)

@@ -211,9 +211,14 @@ register joins a clock leaf of its own clock within 100 um of its data and
 is placed beside it, or a leaf buffer is copied beside it where no leaf with
 room is that near. A register that the legalizer put more than 100 um
 from its leaf is first placed beside that leaf again and legalized alone,
-and only one still too far gets a leaf copy: on a trial base of run 30 two
-floor registers of the register block got copies, which sign-off's frozen
-clock tree check counts as added cells. The stage log and ``6_0_eco.rpt``
+and one still too far first joins another leaf of its clock with room
+within 100 um of where it stands; only then is a leaf copied, which
+sign-off's frozen clock tree check counts as an added cell (two floor
+registers on a trial base of run 30, and one on run 31's ECO (a), where the
+control gate's leaves had too little room). The base's tie nets are held
+through the repair, so that its design pass splits none of them, and a new
+cell's net longer than 300 um gets a drive buffer only where its edge at
+the far pin is slower than 0.6 ns at slow on placement estimates. The stage log and ``6_0_eco.rpt``
 give every new register's distance to its leaf, and the stage fails above
 100 um. It then
 compares timing, traces and flushes the chains and proves the ECO netlist
@@ -284,8 +289,14 @@ difference on the base logic:
   stage copy) take spare flops behind one spare clock gate each, whose
   enable is rewired to the register's write enable, the slot start or high.
 
-Each place stands at the registers that the spare insertion names for it
-(``metal_anchors``). Its new registers take the spare gate whose free flops
+The patch reads the register block at synthesized nets (the inverted
+domain reset, the CONFIG write and byte strobe 2, the CONFIG read select
+and write data bits 23:16), whose cell names change with every synthesis.
+``eco/layout/metal_anchors.py`` finds each on ``eco_b``'s routed netlist by
+function before the patch is laid, as the net whose cone reads exactly the
+registers and ports of that function and computes it on every pattern
+tried. Each place stands at the registers that the spare insertion names
+for it (``metal_anchors``). Its new registers take the spare gate whose free flops
 lie nearest, and they and the cells that feed them stand at the place. Any
 other patch cell takes the nearest free spare of its type to the middle of
 the place and the cells it reads there. A database net is read at the

@@ -280,6 +280,17 @@ over by run 17, and only its skew was kept.
      - 1,859,185
      - 116
      - ``20_release_1_3_run30.rst``
+   * - 31
+     - GDS, sign-off (release 1.4: clock enables on the datapath stages,
+       leaf buffers sized to their load; one call)
+     - +0.584
+     - 0
+     - +0.102
+     - 1
+     - 0
+     - 1,807,952
+     - 114
+     - ``22_release_1_4_run31.rst``
 
 The flow's hold figures include a 0.25 ns pad on ``axi_clk`` checks that
 sign-off does not ask for (``01_first_route.rst``), so a small negative value
@@ -314,4 +325,7 @@ Other records
   ``19_release_1_3.rst`` has the spare trials (r13 to r13c) and the two
   trial fixes for the spare branches' power (x13, x14), and
   ``20_release_1_3_run30.rst`` the six trial bases (x15 to x21) that led to
-  run 30.
+  run 30, and ``22_release_1_4_run31.rst`` the clock tree trials c1 to c4
+  and the trial bases x22 to x29 that led to run 31, with the power tables
+  (``power_table_run30.txt``, ``power_table_run31.txt``) and the idle checks
+  (``idle_check_run30*.txt``, ``idle_check_run31*.txt``).
