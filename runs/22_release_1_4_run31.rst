@@ -14,7 +14,8 @@ threads and exits with status 2 (below). The release bars then ran in the
 same folder on the three configurations that gave SIGNOFF PASS (``make
 release-bars-base release-bars-eco_b release-bars-eco_ab_metal``, two at a
 time, started while the own checks ran); the other two were not run, since
-their sign-off already fails. The bars of the base and ``eco_b`` took 1,338 s together; each fails on the mutants alone (below).
+their sign-off already fails. The bars of the base and ``eco_b`` took 1,338 s together and those of
+``eco_ab_metal`` 1,368 s; each fails on the mutants alone (below).
 
 ::
 
@@ -55,7 +56,7 @@ Verdicts
      - not run
    * - ``balkhash_ce_eco_ab_metal``
      - SIGNOFF PASS, 30 passed
-     - @@BAR_METAL@@
+     - **FAIL**, mutants alone (25 of 30 caught); 30 passed
 
 ECO (a)'s floor registers of the register block, ``u_registers.floor[7:0]``,
 must join the leaves of the control gate. On run 31 that gate's registers
