@@ -103,9 +103,15 @@ reroute_changed
 extract_slow
 routed_spread "balanced"
 
-# Outliers trimmed by sizes, each round routed and extracted again
+# Outliers trimmed by sizes, each round routed and extracted again. The
+# axi_clk registers are trimmed too: with the leaves sized to their load,
+# run 31's base kept 156 ps of axi_clk skew at slow.
 for {set round 1} {$round <= $::env(ROUTED_TRIM_ROUNDS)} {incr round} {
-    if {[trim_outliers core_clk 40] == 0} {
+    set resized [trim_outliers core_clk 40]
+    set core_changed $::balance_changed
+    incr resized [trim_outliers axi_clk 40]
+    set ::balance_changed [concat $core_changed $::balance_changed]
+    if {$resized == 0} {
         break
     }
     reroute_changed
