@@ -128,10 +128,16 @@ registers, ``u_registers.rdata_q`` and ``phase_toggle`` on
 below a chain in which the tap balance left ``buf_2`` and ``buf_4`` cells
 (``clkbuf_0_axi_clk_north_tap_298_clock`` is ``buf_2``), and the earliest,
 ``u_registers.code_word``, at 3.16 ns. The routed trim
-(``trim_outliers``) works on ``core_clk`` alone. A trial of trimming both
-clocks was made on a copy of the build, but the copy's stage read the
-flow's scripts from the release build's folder, so it tried nothing; it is
-not a result. Release 1.3 had 80 to 114 ps on ``axi_clk``.
+(``trim_outliers``) works on ``core_clk`` alone. Release 1.3 had 80 to
+114 ps on ``axi_clk``. A first trial of trimming both clocks, on a copy of
+the build, read the flow's scripts from the release build's folder and
+tried nothing. Commit 878642a, after the run, trims both; on trial base x30
+(that flow with commit 8c8d8f9, a whole build with sign-off's power and
+timing and the clock report on its parasitics) ``axi_clk`` skew is 136, 92
+and 63 ps at slow, typical and fast, ``core_clk`` 115, 105 and 105 ps,
+``axi_clk`` arrives 0.048 ns after ``core_clk`` at slow, insertion is
+2.813 ns, power 85.87 mW, setup +0.656 ns and hold +0.099 ns. Its ECO
+stages and full sign-off were not run.
 
 Power
 -----
@@ -554,7 +560,8 @@ What failed or went unchecked
   at a release. ``signoff/pending`` lists it with a ``tool:`` reason, and
   ``make idle-check`` stands in on every routed revision.
 * The clock report fails on ``axi_clk`` skew at slow on every revision
-  (156 to 175 ps); ``core_clk`` passes (114 to 134 ps).
+  (156 to 175 ps); ``core_clk`` passes (114 to 134 ps). Commit 878642a
+  trims ``axi_clk`` too (136 ps on trial base x30), without a release run.
 * The ECO skew check fails on ``eco_ab`` and ``eco_ab_metal``.
 * Insertion is 2.793 ns at slow, below the 2.850 ns target; the aim of
   2.22 ns stays open.
@@ -566,5 +573,5 @@ What failed or went unchecked
 * Run 31's trial bases x22 to x29 were built from trial worktrees; their
   builds are not kept. The clock tree stage trials c1 to c4 were judged
   with OpenROAD's power report on placement parasitics, not sign-off's.
-* Not run on run 31: a trace of ``eco_ab``'s extra skew, the ``axi_clk``
-  trim, and the unit benches under ``tests/unit``.
+* Not run on run 31: a trace of ``eco_ab``'s extra skew and the unit
+  benches under ``tests/unit``.
