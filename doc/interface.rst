@@ -115,7 +115,8 @@ A beat transfers on a ``core_clk`` edge with ``s_smp_tvalid`` and
 beat ``128 a + n`` carries chip ``n`` (0 to 127) of antenna ``a`` (0 to 7).
 The source may hold ``s_smp_tvalid`` low for any number of cycles. The block
 may hold ``s_smp_tready`` low while its storage for the next slot is full or
-busy.
+busy. It also holds it low while the write buffer of the beat's antenna has
+no credit, so a packet takes up to about 1,770 cycles on an idle block.
 
 Framing. The ingress counts beats from the start of each packet. A packet is
 stored when ``CTRL.ENABLE`` is 1 at its first beat and stays 1 through its
@@ -124,7 +125,9 @@ last, and its only ``s_smp_tlast`` is on beat 1,023. A packet whose
 a framing error: it is dropped and ``STATUS.FRAME_ERR`` is set. While
 ``CTRL.ENABLE`` is 0, the bit is set at the second ``core_clk`` edge after the
 edge that transfers the beat at which the error is found (the beat with the
-early ``s_smp_tlast``, or beat 1,023 without it). After an
+early ``s_smp_tlast``, or beat 1,023 without it). While ``ENABLE`` is 1, the
+failing beat can wait in the ingress while the storage is full or busy, so
+the bit is set by the end of the slot in progress at the latest. After an
 early ``s_smp_tlast`` the next beat starts a new packet. After a beat 1,023
 without it, the ingress discards beats up to and including the next beat
 with ``s_smp_tlast`` high. Framing is checked on every packet once the
@@ -238,10 +241,12 @@ The slave follows AXI4-Lite with 12-bit addresses and 32-bit data on
 
 It takes one write and one read at a time. A write is accepted when both its
 address and its data are present (in either order), and its response follows
-one cycle later at the earliest. A read is answered one cycle after its
+one cycle later at the earliest. The address and data handshakes are
+independent, and the write is accepted at the later of the two. A read is answered one cycle after its
 address at the earliest. Every response is OKAY. The protection bits are
 ignored. Address bits 1:0 are ignored. Unmapped addresses read as 0 and
-ignore writes. Byte strobes apply to read-write fields.
+ignore writes. Byte strobes apply to read-write fields and to the
+write-one-to-clear bits.
 
 Registers
 ---------
@@ -291,7 +296,9 @@ Registers
      - 0
      - RO
      - 0
-     - ``BUSY``: a slot is in progress
+     - ``BUSY``: a slot is in progress, from its start until its packet is
+       wholly in the result buffer (the edge at which ``SLOT_COUNT`` counts
+       it)
    * -
      -
      - 1

@@ -240,8 +240,9 @@ inputs:
 * Samples are 12-bit, so a 128-chip correlation reaches ``128 x 2,048 =
   2^18`` and fits the 20-bit lane accumulators. Taps are the sums shifted
   right by 4 and fit 16 bits.
-* Residuals saturate to 13 bits, so in pass 2 the sums reach ``2^19`` and
-  still fit 20 bits.
+* Residuals saturate to 13 bits, so in pass 2 the sums reach ``2^19`` in
+  magnitude. The one sum of ``+2^19`` wraps to ``-2^19`` in the 20-bit
+  lanes, which gives the same power.
 * Powers are at most ``2 x 2^30``, unsigned 32 bits. A window sum of up to
   64 powers needs 38 bits.
 * A reconstruction sums 128 taps of up to ``2^15``, so 24 bits hold it
