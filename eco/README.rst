@@ -40,21 +40,33 @@ repository root in name order. ``eco/b`` is made against the base tree and
        each reset does to it
    * - ``a/01-rtl.patch``
      - ``FLOOR`` in the registers (read-write, reset 0), its shadow in the
-       sequencer, a copy beside the compare stage and the floor compare on
-       both taps of a word
+       sequencer, a copy beside the compare stage, the floor compare on
+       both taps of a word, and a strict threshold compare
    * - ``a/02-tests.patch``
-     - The model takes the floor, with its own checks, the floor-edge case
-       is added and every expected packet carries its floor
+     - The model takes the floor and the strict compare, with its own
+       checks, the floor-edge and threshold-edge cases are added, the
+       saturation slots move to ``ALPHA`` 0, and every expected packet
+       carries its floor
    * - ``a/03-bench.patch``
-     - The ``floor`` run, the floor in the bench's settings, and the
-       ``CONFIG`` reads of the register run
+     - The ``floor`` run, the floor in the bench's settings, the
+       saturation run's slots at ``ALPHA`` 0, and the ``CONFIG`` reads of
+       the register run
    * - ``a/04-doc.patch``
      - ``CONFIG.FLOOR``, its scale against the tap power, the keep rule and
        the passes it acts in
 
-The floor patch leaves every expected packet of the base runs as it was (the
-case files only gain lines), because a floor of 0 zeroes only taps of power
-0, which are zero already.
+ECO (a) keeps a tap only if its power exceeds both its threshold and the
+floor, where the base keeps a tap equal to its threshold. A floor of 0
+therefore changes the base's packets only where a tap's power equals its
+threshold. The saturation slots of the base runs set ``ALPHA`` to 1.0 on
+windows of equal taps, so that every tap was kept. Under the strict
+compare their pass-1 threshold equals the taps' power, nothing is
+reconstructed and no entry saturates, so the patch moves those slots to
+``ALPHA`` 0, whose threshold of 0 keeps every tap of non-zero power again.
+Their taps then also pass the second threshold, so their tap beats differ
+from the base's. Every other expected packet of the base runs is the same
+under both rules: the case files before and after the change were compared
+packet by packet.
 
 Building the revisions
 ----------------------
@@ -106,9 +118,11 @@ entries and the high limit on the diagonal, the only one a diagonal entry
 can reach.
 
 (a) adds ``+test=floor``: taps at the floor, just above it and at the nearest
-power below it that a tap can have, the floor against the scaled noise at
-K = 2, 4, 8 and 16, and a last slot with a floor of 0 that must give the
-base packet. Each slot's floor is written while the slot before it runs, and
+power below it that a tap can have (at ``ALPHA`` 0, so that the floor alone
+decides), taps equal to their threshold in both passes with a floor of 16
+and of 0, the floor against the scaled noise at K = 2, 4, 8 and 16, and a
+last slot with a floor of 0 whose case has no tap at its threshold, so that
+it must give the base packet. Each slot's floor is written while the slot before it runs, and
 ``tests/gen_cases.py`` checks that the packets concerned change with the
 floor, so a floor taken from the wrong slot fails.
 

@@ -131,7 +131,7 @@ index dfe036d..237f7d0 100644
          end
      end
 diff --git a/rtl/threshold_unit.sv b/rtl/threshold_unit.sv
-index e813e8a..a6e41ff 100644
+index 0b3de40..bb09f4a 100644
 --- a/rtl/threshold_unit.sv
 +++ b/rtl/threshold_unit.sv
 @@ -11,6 +11,7 @@ module threshold_unit #(
@@ -163,25 +163,24 @@ index e813e8a..a6e41ff 100644
          mean_shift <= 4'd1 << ksel;
          reference_shift <= 4'd1 << ksel;
          last_offset <= 6'd63 >> ksel;
-@@ -533,7 +536,9 @@ module threshold_unit #(
+@@ -649,7 +652,8 @@ module threshold_unit #(
  
      // Compare
      // The powers and the reference come straight from registers, and the result is registered before it
 -    // selects the taps, so that this stage keeps its slack for a second compare.
-+    // selects the taps. R and F also hold each power against the floor, FLOOR x 2^16, which a tap must
-+    // exceed. The threshold compare stays inclusive, and with FLOOR at 0 only taps of power 0, which
-+    // are zero already, fail the floor.
++    // selects the taps. R and F keep a tap only if its power exceeds both the threshold and the floor,
++    // FLOOR x 2^16. Both compares are strict, where the base kept a tap equal to its threshold.
      logic compare_valid;
      logic [1:0] compare_kind;
      logic [5:0] compare_word;
-@@ -559,8 +564,8 @@ module threshold_unit #(
+@@ -675,8 +679,8 @@ module threshold_unit #(
              compare_keep1 <= (read_power1 <= reference);
              compare_data <= {read_power1, read_power0};
          end else begin
 -            compare_keep0 <= (read_power0 >= reference);
 -            compare_keep1 <= (read_power1 >= reference);
-+            compare_keep0 <= read_power0 >= reference && read_power0 > {8'd0, power_floor, 16'd0};
-+            compare_keep1 <= read_power1 >= reference && read_power1 > {8'd0, power_floor, 16'd0};
++            compare_keep0 <= read_power0 > reference && read_power0 > {8'd0, power_floor, 16'd0};
++            compare_keep1 <= read_power1 > reference && read_power1 > {8'd0, power_floor, 16'd0};
              compare_data <= powered_taps;
          end
      end

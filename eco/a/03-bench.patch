@@ -13,7 +13,7 @@ index 8b9dcae..512bde4 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/balkhash_ce_tb.sv b/tb/balkhash_ce_tb.sv
-index 82a9e31..a0190a0 100644
+index 82a9e31..5df32aa 100644
 --- a/tb/balkhash_ce_tb.sv
 +++ b/tb/balkhash_ce_tb.sv
 @@ -22,6 +22,7 @@ module balkhash_ce_tb;
@@ -140,7 +140,25 @@ index 82a9e31..a0190a0 100644
                  end
              end
          end
-@@ -1462,6 +1471,27 @@ module balkhash_ce_tb;
+@@ -1378,7 +1387,7 @@ module balkhash_ce_tb;
+         run_plan();
+         expect_register(ADDRESS_STATUS, 32'h0);
+         plan.delete();
+-        plan_slot(14, CODE_MINUS, 3, 8'h10);
++        plan_slot(14, CODE_MINUS, 3, 8'h00);
+         plan_slot(14, CODE_MINUS, 1, 8'hFF);
+         run_plan();
+ 
+@@ -1400,7 +1409,7 @@ module balkhash_ce_tb;
+         // W1C against the only saturated beat at every offset. The receiver
+         // holds entry (6, 7), and entry (7, 7) is offered when it lets go.
+         realign();
+-        apply_setting(CODE_MINUS, 3, 8'h10);
++        apply_setting(CODE_MINUS, 3, 8'h00);
+         set_enable(1'b1);
+         for (offset = -5; offset <= 4; offset++) begin
+             write_register(ADDRESS_STATUS, 32'h4);
+@@ -1462,6 +1471,32 @@ module balkhash_ce_tb;
          end
      endtask
  
@@ -149,9 +167,14 @@ index 82a9e31..a0190a0 100644
 +    // case gives another packet under the next slot's floor, and so does the
 +    // last slot under a floor of 3.
 +    task automatic run_floor();
-+        // Taps at, just above and just below the floor
-+        plan_slot(20, CODE_ZERO, 3, 8'h10, 16);
-+        plan_slot(20, CODE_ZERO, 3, 8'h10, 15);
++        // Taps at, just above and just below the floor, with a threshold of 0
++        plan_slot(20, CODE_ZERO, 3, 8'h00, 16);
++        plan_slot(20, CODE_ZERO, 3, 8'h00, 15);
++
++        // Taps at their threshold in both passes, above a floor of 16 and with
++        // no floor, are zeroed
++        plan_slot(21, CODE_ZERO, 0, 8'h10, 16);
++        plan_slot(21, CODE_ZERO, 0, 8'h10, 0);
 +
 +        // The floor against the scaled noise at K = 2, 4, 8 and 16
 +        plan_slot(0, CODE_A, 0, 8'hFF, 6);
@@ -168,7 +191,7 @@ index 82a9e31..a0190a0 100644
      // Samples of the next slot arrive in bursts while the covariance runs
      task automatic run_stalls();
          int covariance_start = pass_cycles() + 900;
-@@ -1872,8 +1902,10 @@ module balkhash_ce_tb;
+@@ -1872,8 +1907,10 @@ module balkhash_ce_tb;
          write_register(ADDRESS_CONFIG, 32'h0000_A700, 4'b0010);
          expect_register(ADDRESS_CONFIG, 32'h0000_A703);
          write_register(ADDRESS_CONFIG, 32'hFFFF_0000, 4'b1100);
@@ -180,7 +203,7 @@ index 82a9e31..a0190a0 100644
          expect_register(ADDRESS_CONFIG, 32'h0000_A703);
          write_register(ADDRESS_CODE + 12'h0C, 32'h1122_3344);
          write_register(ADDRESS_CODE + 12'h0C, 32'hAABB_CCDD, 4'b0101);
-@@ -2102,6 +2134,7 @@ module balkhash_ce_tb;
+@@ -2102,6 +2139,7 @@ module balkhash_ce_tb;
              "registers": run_registers();
              "saturation": run_saturation();
              "framing": run_framing();

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 8acf6a9..8e4fac1 100644
+index e2645e6..d474813 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -223,6 +223,9 @@ Header beat:
+@@ -226,6 +226,9 @@ Header beat:
     * - others
       - 0
  
@@ -12,7 +12,7 @@ index 8acf6a9..8e4fac1 100644
  A header always starts a new packet. A receiver that sees a header while a
  packet is unfinished (after a core reset of the block) discards the
  unfinished packet.
-@@ -286,9 +289,9 @@ Registers
+@@ -291,9 +294,9 @@ Registers
     * -
       -
       - 23:16
@@ -24,17 +24,23 @@ index 8acf6a9..8e4fac1 100644
     * - 0x00C
       - STATUS
       - 0
-@@ -377,7 +380,16 @@ Window ``w`` holds taps ``w W`` to ``w W + W - 1``.
+@@ -383,8 +386,21 @@ Windows. The K windows split the taps in order, ``W = 128 / K`` taps each.
+ Window ``w`` holds taps ``w W`` to ``w W + W - 1``.
  
  Threshold. From a noise estimate ``v`` (unsigned 32 bits), the threshold is
- ``T = min((ALPHA v) >> 4, 2^32 - 1)``. A tap is kept when ``p[k] >= T`` of its
+-``T = min((ALPHA v) >> 4, 2^32 - 1)``. A tap is kept when ``p[k] >= T`` of its
 -window, and is zeroed (both parts 0) otherwise.
-+window and ``p[k] > FLOOR x 2^16``, and is zeroed (both parts 0) otherwise.
-+The threshold compare includes equality and the floor compare does not. With
-+``FLOOR`` = 16, for example, the floor is 1,048,576, so a tap ``(1024, 0)``
-+is zeroed and a tap ``(1024, 1)`` is kept if the threshold keeps it.
-+``FLOOR`` = 0 gives the same taps as the threshold alone, because a tap
-+whose power is 0 is zero already. The floor applies wherever taps are kept,
++``T = min((ALPHA v) >> 4, 2^32 - 1)``. A tap is kept only if ``p[k] > T`` of
++its window and ``p[k] > FLOOR x 2^16``, and is zeroed (both parts 0)
++otherwise. Both compares are strict. With ``FLOOR`` = 16, for example, the
++floor is 1,048,576, so a tap ``(1024, 0)`` is zeroed and a tap ``(1024, 1)``
++is kept if its power also exceeds ``T``. The base revision keeps a tap whose
++power equals ``T``, so with ``FLOOR`` = 0 this revision differs from the
++base only where a tap's power equals its threshold. Such a tap is zeroed,
++and the residual, the estimates and the covariance that follow from it
++change with it. In a window of equal taps at ``ALPHA`` = 1.0, for example,
++the pass-1 threshold equals the taps' power, so none of them is
++reconstructed. The floor applies wherever taps are kept,
 +in the reconstruction against ``T1`` and in the final taps against ``T2``, so
 +it also changes the residual, the final estimates and the covariance. It
 +plays no part in the censored estimate. The slot uses the ``FLOOR`` that it
@@ -43,7 +49,7 @@ index 8acf6a9..8e4fac1 100644
  Pass 1, with ``x = r_a``, gives the taps ``h_a`` and powers ``p_a``. For each
  window the sum ``S = sum of p[k]`` is formed exactly. The censored set is the
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 30ad63c..6a857ae 100644
+index 51a74e1..48b2e39 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -47,8 +47,8 @@ Units
@@ -66,10 +72,10 @@ index 30ad63c..6a857ae 100644
  core-domain shadow registers and loads both code rings from ``CODE0`` to
  ``CODE7``. The rings are the code's shadow copy for the slot.
  
-@@ -244,6 +244,13 @@ inputs:
-   right by 4 and fit 16 bits.
- * Residuals saturate to 13 bits, so in pass 2 the sums reach ``2^19`` and
-   still fit 20 bits.
+@@ -245,6 +245,13 @@ inputs:
+ * Residuals saturate to 13 bits, so in pass 2 the sums reach ``2^19`` in
+   magnitude. The one sum of ``+2^19`` wraps to ``-2^19`` in the 20-bit
+   lanes, which gives the same power.
 +* A tap power has 32 bits and is at most ``2^31``. The 8-bit ``FLOOR`` lines
 +  up with power bits 23:16. Since ``FLOOR x 2^16 = (256 sqrt(FLOOR))^2``,
 +  floors of 1 to 255 are the powers of taps of magnitude 256 to 4,088, which
@@ -80,7 +86,7 @@ index 30ad63c..6a857ae 100644
  * Powers are at most ``2 x 2^30``, unsigned 32 bits. A window sum of up to
    64 powers needs 38 bits.
  * A reconstruction sums 128 taps of up to ``2^15``, so 24 bits hold it
-@@ -405,7 +412,7 @@ Threshold unit (``threshold_unit #(LANES)``)
+@@ -438,7 +445,7 @@ Threshold unit (``threshold_unit #(LANES)``)
     * - Signal
       - Dir
       - Meaning
@@ -89,7 +95,7 @@ index 30ad63c..6a857ae 100644
       - in
       - The slot's shadow configuration
     * - ``tap_*``
-@@ -523,8 +530,11 @@ Timing plan
+@@ -556,8 +563,11 @@ Timing plan
    then one register per cluster of eight lanes), so no broadcast net spans
    more than one cluster.
  * A wire over about 1 mm crosses a register stage.

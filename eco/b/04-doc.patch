@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 893f63e..8acf6a9 100644
+index 5564b0f..e2645e6 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -62,8 +62,9 @@ Core reset alone (``core_rst_n`` low, ``axi_rst_n`` high):
@@ -23,7 +23,7 @@ index 893f63e..8acf6a9 100644
  * The slot in progress completes with the configuration it copied at its
    start, and its packet is sent in full. No new slot starts until
    ``CTRL.ENABLE`` is set again, and the rules for ``ENABLE`` = 0 below apply.
-@@ -298,6 +301,12 @@ Registers
+@@ -305,6 +308,12 @@ Registers
       - W1C
       - 0
       - ``FRAME_ERR``: a packet had a framing error
@@ -32,11 +32,11 @@ index 893f63e..8acf6a9 100644
 +     - 2
 +     - W1C
 +     - 0
-+     - ``COV_SAT``: a covariance entry saturated
++     - ``COV_SAT``: a covariance part read ``0x7FFFFFFF`` or ``0x80000000``
     * - 0x010
       - SLOT_COUNT
       - 15:0
-@@ -326,6 +335,9 @@ Requests that meet
+@@ -333,6 +342,9 @@ Requests that meet
    stays 1. Each write acts at exactly one ``core_clk`` edge, the first one
    after the ``axi_clk`` edge that accepts the write, so an error at any
    later edge is kept.
@@ -46,7 +46,7 @@ index 893f63e..8acf6a9 100644
  * A write to ``CONFIG`` or ``CODE`` during a slot: the slot keeps the values
    it copied at its start. The new values apply from the next slot start.
    A write on the same edge as a slot start is either wholly in that slot or
-@@ -393,8 +405,22 @@ Covariance. For ``a <= b``,
+@@ -400,8 +412,22 @@ Covariance. For ``a <= b``,
      ``R[a][b] = sum over n = 0..127 of e_a[n] conj(e_b[n])``
  
  with the real part ``sum (eI_a eI_b + eQ_a eQ_b)`` and the imaginary part
@@ -72,7 +72,7 @@ index 893f63e..8acf6a9 100644
  Throughput
  ----------
 diff --git a/doc/specification.rst b/doc/specification.rst
-index dac8eee..30ad63c 100644
+index 1ded294..51a74e1 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -56,11 +56,13 @@ Units
@@ -92,7 +92,7 @@ index dac8eee..30ad63c 100644
     * - Registers
       - ``axi_registers``
       - AXI4-Lite slave on ``axi_clk`` and the register file.
-@@ -247,8 +249,17 @@ inputs:
+@@ -248,8 +250,17 @@ inputs:
  * A reconstruction sums 128 taps of up to ``2^15``, so 24 bits hold it
    before the shift by 3 and the saturation to 16.
  * A covariance product is at most ``2^24``, a real or imaginary part of one
@@ -112,7 +112,7 @@ index dac8eee..30ad63c 100644
  * The censored estimate is an exact floor division of a 38-bit sum by a count
    of 1 to 64. The divider retires two quotient bits a cycle.
  
-@@ -280,7 +291,7 @@ Core-side phase. A one-cycle strobe from ``axi_clk`` is high at two
+@@ -281,7 +292,7 @@ Core-side phase. A one-cycle strobe from ``axi_clk`` is high at two
  ``core_clk`` edges. The register domain toggles a flop on every ``axi_clk``
  edge, and the core samples it, so that the core knows which of its edges
  coincides with an ``axi_clk`` edge. Write strobes for core-domain bits

@@ -46,16 +46,18 @@ module eco_a_sequencer_shadow (
 
 endmodule
 
-// Floor copy and floor test at the compare-and-zero stage
-// keep0 and keep1 take the place of the D inputs of compare_keep0 and compare_keep1. The base's
-// next values already hold the threshold compare, so the floor only masks them outside the censor
-// pass (censor is the base's decode of powered_kind for that pass).
+// Floor copy, floor test and strict threshold at the compare-and-zero stage
+// keep0 and keep1 take the place of the D inputs of compare_keep0 and compare_keep1. Outside the
+// censor pass the base's next values hold power >= reference, so a power equal to the reference
+// is masked along with one at or under the floor (censor is the base's decode of powered_kind for
+// that pass).
 module eco_a_threshold_compare (
     input  logic clk,
     input  logic [7:0] floor,
     input  logic censor,
     input  logic [31:0] read_power0,
     input  logic [31:0] read_power1,
+    input  logic [31:0] reference,
     input  logic compare_keep0_next,
     input  logic compare_keep1_next,
     output logic keep0,
@@ -68,7 +70,9 @@ module eco_a_threshold_compare (
         power_floor <= floor;
     end
 
-    assign keep0 = compare_keep0_next && (censor || read_power0 > {8'd0, power_floor, 16'd0});
-    assign keep1 = compare_keep1_next && (censor || read_power1 > {8'd0, power_floor, 16'd0});
+    assign keep0 = compare_keep0_next
+                   && (censor || read_power0 > {8'd0, power_floor, 16'd0} && read_power0 != reference);
+    assign keep1 = compare_keep1_next
+                   && (censor || read_power1 > {8'd0, power_floor, 16'd0} && read_power1 != reference);
 
 endmodule
