@@ -17,6 +17,10 @@ proc read_power {word bit} {
     format {pin:u_threshold.u_read_power%d.power[%d]$_DFF_P_/Q} $word $bit
 }
 
+proc reference {bit} {
+    format {pin:u_threshold.reference[%d]$_DFF_P_/Q} $bit
+}
+
 proc keep_input {word} {
     format {pin:u_threshold.compare_keep%d$_DFF_P_/D} $word
 }
@@ -112,7 +116,10 @@ for {set bit 0} {$bit < 8} {incr bit} {
         register [format {u_threshold.power_floor[%d]$_DFF_P_} $bit]]
 }
 
-# Compare stage: floor test on each tap of the word
+# Compare stage: the censor pass, shared by both taps
+add_cell compare censor sg13g2_nor2_1 [list A [lindex $powered_kind 0] B [lindex $powered_kind 1]]
+
+# Compare stage: floor test and strict threshold on each tap of the word
 # A tap passes when power > {8'd0, floor, 16'd0}: a high byte that is not 0,
 # or bits 23:16 with "any of bits 15:0" below them above {floor, 0}. The
 # compare of bits 23:16 is a tree of equal flags and muxes, so the floor
@@ -169,11 +176,39 @@ foreach word {0 1} {
     add_cell compare ${cell}_greater8 sg13g2_mux2_1 [list S ${cell}_equal4_1 A0 ${cell}_greater4_1 A1 ${cell}_greater4_0]
     add_cell compare ${cell}_above sg13g2_mux2_1 [list S ${cell}_differ8 A0 ${cell}_low_any A1 ${cell}_greater8]
 
+    # Power equal to the reference
+    # The old keep is power >= reference, so a strict compare zeroes the
+    # taps equal to it as well. The base has no equality net, so the 32 bits
+    # are compared here and reduced in a tree of five levels.
+    for {set bit 0} {$bit < 32} {incr bit} {
+        add_cell compare ${cell}_same_$bit sg13g2_xnor2_1 [list A [read_power $word $bit] B [reference $bit]]
+    }
+    for {set pair 0} {$pair < 16} {incr pair} {
+        add_cell compare ${cell}_differ_2_$pair sg13g2_nand2_1 \
+            [list A ${cell}_same_[expr {2 * $pair}] B ${cell}_same_[expr {2 * $pair + 1}]]
+    }
+    for {set quad 0} {$quad < 8} {incr quad} {
+        add_cell compare ${cell}_same_4_$quad sg13g2_nor2_1 \
+            [list A ${cell}_differ_2_[expr {2 * $quad}] B ${cell}_differ_2_[expr {2 * $quad + 1}]]
+    }
+    for {set octet 0} {$octet < 4} {incr octet} {
+        add_cell compare ${cell}_differ_8_$octet sg13g2_nand2_1 \
+            [list A ${cell}_same_4_[expr {2 * $octet}] B ${cell}_same_4_[expr {2 * $octet + 1}]]
+    }
+    foreach half {0 1} {
+        add_cell compare ${cell}_same_16_$half sg13g2_nor2_1 \
+            [list A ${cell}_differ_8_[expr {2 * $half}] B ${cell}_differ_8_[expr {2 * $half + 1}]]
+    }
+    add_cell compare ${cell}_differ_32 sg13g2_nand2_1 [list A ${cell}_same_16_0 B ${cell}_same_16_1]
+    add_cell compare ${cell}_at_reference sg13g2_nor2_1 [list A censor B ${cell}_differ_32]
+
     # Keep
-    # The censor pass (powered_kind 0) keeps its old compare alone.
+    # The censor pass (powered_kind 0) keeps its old compare alone. Outside
+    # it a tap is kept when it passes the floor and is not at the reference.
     add_cell compare ${cell}_exempt sg13g2_o21ai_1 \
         [list A1 [lindex $powered_kind 0] A2 [lindex $powered_kind 1] B1 ${cell}_high_none]
     add_cell compare ${cell}_below_floor sg13g2_nor2_1 [list A ${cell}_above B ${cell}_exempt]
-    add_cell compare ${cell}_floor sg13g2_mux2_1 [list S ${cell}_below_floor A0 [keep_input $word] A1 tie0]
+    add_cell compare ${cell}_pass sg13g2_nor2_1 [list A ${cell}_below_floor B ${cell}_at_reference]
+    add_cell compare ${cell}_floor sg13g2_mux2_1 [list S ${cell}_pass A0 tie0 A1 [keep_input $word]]
     lappend metal_cuts [list [string range [keep_input $word] 4 end] ${cell}_floor]
 }
