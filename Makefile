@@ -225,6 +225,7 @@ signoff: final
 	$(MAKE) --no-print-directory clock-gate-spans || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-compare-report || status=1; \
+	$(MAKE) --no-print-directory scan-en-window || status=1; \
 	$(MAKE) --no-print-directory release-views || status=1; \
 	exit $$status
 
@@ -330,6 +331,31 @@ eco-compare-report:
 	  $(MAKE) --no-print-directory eco-report ECO_REPORT_STAGE=after FINAL_DEF=$(METAL_RESULTS)/6_final.def \
 	  SPEF_slow=$(SIGNOFF_OUT_eco_ab_metal)/parasitics/slow_1p08V_125C.spef MEASURE_DIR=$(BUILD_DIR)/eco_ab_metal/measure \
 	  || status=1; \
+	exit $$status
+
+# The scan_en window that test is given holds for every delivered revision,
+# so scan-en-report runs on each with its own sign-off parasitics, and the
+# window is the worst of them. A revision without its figures fails.
+SCAN_EN_REVISIONS := base eco_b eco_ab eco_ab_metal
+SCAN_EN_DEF_base := $(FINAL_DEF)
+SCAN_EN_DEF_eco_b := $(BUILD_DIR)/eco_b/flow/results/6_final.def
+SCAN_EN_DEF_eco_ab := $(BUILD_DIR)/eco_ab/flow/results/6_final.def
+SCAN_EN_DEF_eco_ab_metal := $(METAL_RESULTS)/6_final.def
+SCAN_EN_DIR_base := $(BUILD_DIR)/measure
+SCAN_EN_DIR_eco_b := $(BUILD_DIR)/eco_b/measure
+SCAN_EN_DIR_eco_ab := $(BUILD_DIR)/eco_ab/measure
+SCAN_EN_DIR_eco_ab_metal := $(BUILD_DIR)/eco_ab_metal/measure
+
+.PHONY: scan-en-window
+
+scan-en-window:
+	status=0; \
+	$(foreach revision,$(SCAN_EN_REVISIONS),rm -f $(SCAN_EN_DIR_$(revision))/scan_en_slow.txt $(SCAN_EN_DIR_$(revision))/scan_en_fast.txt; \
+	  $(MAKE) --no-print-directory scan-en-report FINAL_DEF=$(SCAN_EN_DEF_$(revision)) MEASURE_DIR=$(SCAN_EN_DIR_$(revision)) \
+	    SPEF_slow=$(SIGNOFF_OUT_$(revision))/parasitics/slow_1p08V_125C.spef \
+	    SPEF_fast=$(SIGNOFF_OUT_$(revision))/parasitics/fast_1p32V_m40C.spef || status=1;) \
+	$(PYTHON) scripts/scan_en_window.py --output $(BUILD_DIR)/measure/scan_en_window.txt \
+	  $(foreach revision,$(SCAN_EN_REVISIONS),$(revision)=$(SCAN_EN_DIR_$(revision))) || status=1; \
 	exit $$status
 
 # Hand-off views of every revision, and the stack trial on each
