@@ -320,14 +320,11 @@ data, the sequencer's shadow registers, the covariance accumulators and the
 covariance SRAM's write data, which the ECOs are built around.
 
 Capture runs at the shift clock, one 40 ns period after the last shift
-edge. At the block's pin, ``scan_en`` must fall at least 3.10 ns before the
-capture edge and no earlier than 1.78 ns after the last shift edge, and it
-may rise again from 1.74 ns after the capture edge, at least 3.35 ns before
-the first unload edge. Sign-off holds ``scan_en`` constant in both modes, so
-these figures come from our own measurement of its arrival at every scan
-flop and clock gate on run 24's base layout (release 1.2), at the slow
-corner, with the clock insertion and uncertainty included (runs, the
-``scan_en`` record).
+edge. Sign-off holds ``scan_en`` constant in both modes, so the window in
+which the tester may switch it around the capture edge is measured on every
+delivered revision by ``make scan-en-window``, which ``make signoff`` runs,
+from its arrival at every scan flop and clock gate. The integration notes
+(section "Test") give the window that holds for all of them.
 
 Idle. Between slots, with both clocks running, ``CTRL.ENABLE`` set and no
 sample in flight, every functional clock gate is closed from shortly after
@@ -613,7 +610,7 @@ A spare is a placed cell whose inputs sit on tie cells and whose output is
 open. A metal-only change rewires it into the logic and leaves every cell
 where it is.
 
-Spares come in groups of three kinds. Every gate input, flop data pin and
+Spares come in groups of four kinds. Every gate input, flop data pin and
 diode is on a tie-low cell, and the flops' reset pins on a tie-high cell,
 with at most eight inputs to a tie cell (the kit's fanout limit). Areas and
 leakage are the typical corner's, ties included.
@@ -685,6 +682,22 @@ leakage are the typical corner's, ties included.
      - 57
      - 579 um2
      - 7.0 nW
+   * - compare
+     - 4
+     - 12
+     - 12
+     - 14
+     - 4
+     - 2
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 14 + 1
+     - 71
+     - 900 um2
+     - 10.8 nW
 
 Standard groups stand on a lattice of four per tap region's width (about
 145 um apart) in rows 160 um apart, so that a register in a channel has a
@@ -704,7 +717,7 @@ the registers by name after global placement (``flow/spares.tcl``).
    * - Compare-and-zero stage
      - ``u_threshold.compare_*``
      - core_clk
-     - 12 dense
+     - 12 compare
    * - Register block
      - ``u_registers.alpha*``, ``ksel*``, ``rdata_q*``
      - axi_clk
@@ -712,7 +725,7 @@ the registers by name after global placement (``flow/spares.tcl``).
    * - Sequencer shadow registers
      - ``u_sequencer.alpha*``
      - core_clk
-     - 5 dense
+     - 5 dense, with six buffers each
    * - Sequencer status
      - ``u_sequencer.frame_err*``
      - core_clk
@@ -748,8 +761,8 @@ The binding types are these:
      - Spares within 150 um
    * - Compare-and-zero
      - ECO (a)
-     - 36 NOR2, 24 NAND2, 18 MUX2, 16 XNOR2, 8 flops
-     - 72 NOR2, 72 NAND2, 48 MUX2, 48 XNOR2, 48 flops
+     - 80 XNOR2, 66 NAND2, 61 NOR2, 18 MUX2, 8 flops
+     - 168 XNOR2, 144 NAND2, 144 NOR2, 48 MUX2, 48 flops
    * - Register block
      - ECO (a)
      - 16 MUX2, 8 flops, 2 delay cells
@@ -777,7 +790,10 @@ The binding types are these:
      - 4 flops, 4 NOR2, 4 INV
 
 The write data's saturation takes an AOI21 and an inverter a bit, which
-sets the wide kind. The sequencer's groups carry six buffers each, because
+sets the wide kind. ECO (a)'s strict threshold compare finds no equality
+net in the base, so the patch compares each tap's 32 power bits with the
+reference in XNOR2 gates and reduces them in NAND2 and NOR2, which sets the
+compare kind. The sequencer's groups carry six buffers each, because
 the metal-only patch repeats its long nets there with spare buffers (9 of
 the 10 in dense groups on release 1.3, 14 of 30 on run 31). The lattice adds
 136 standard groups on run 31, 202 groups in all (137 and 203 on run 30,
