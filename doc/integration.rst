@@ -189,9 +189,13 @@ The ECOs add no port and no timing arc, so the four Liberty models list
 the same pins and arcs. Their figures differ by the few hundred cells that
 each ECO placed and the nets it routed again, and each revision is timed
 from its own parasitics. A ``FLOOR`` of 0 and a ``COV_SAT`` that software
-never reads give the base revision's behaviour on ``eco_ab``. The interface
-document of each revision, patched by make from eco/, gives the bits in
-full.
+never reads do not give the base revision's behaviour on ``eco_ab``. ECO (b)
+saturates each covariance part where the base wraps it: residuals of
+``-4,096`` in both parts on antennas 0 and 1 give ``R[0][1]`` a real sum of
+``2^32``, which the base reads as 0 and ``eco_ab`` as ``0x7FFFFFFF``. ECO (a)
+zeroes a tap whose power equals its threshold, which the base keeps. The
+interface document of each revision, patched by make from eco/, gives the
+bits in full.
 
 Deliverables
 ------------

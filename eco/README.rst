@@ -293,9 +293,15 @@ the metal layers alone, into ``build/eco_ab_metal``
 (``eco/layout/metal.tcl``). The patch (``eco/layout/metal_patch_a.tcl``) is a
 difference on the base logic:
 
-* The compare stage's keep becomes the old keep AND the floor test, a
-  spare MUX2 in front of each ``compare_keep`` register, and the floor test
-  takes 47 spare gates a tap word.
+* The compare stage's keep becomes the old keep AND the floor test AND
+  NOT power equal to the reference, outside the censor pass, through a
+  spare MUX2 in front of each ``compare_keep`` register. The old keep is
+  ``power >= reference``, and the base has no net for equality (the
+  compare cone of the synthesized base was searched for one), so each tap
+  word compares its 32 power bits with the reference in spare XNOR2 gates
+  and reduces them in a tree of five levels. The floor test takes 47
+  spare gates a tap word, the equality and its keep term 65 more, and one
+  NOR2 for both words decodes the censor pass.
 * The read data's bits 23:16 take the floor field under the CONFIG read
   select, a spare MUX2 in front of each ``rdata_q`` register, since the old
   data is 0 in those bits for that word.
