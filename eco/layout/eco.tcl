@@ -406,9 +406,12 @@ set copies 0
 # of the nearest leaf buffer whose input net has room, placed beside that
 # buffer. Returns the leaf buffer, its kind and its distance from the
 # register.
+set join_copy 1
+set join_skip ""
+
 proc join_leaf {flop} {
     upvar #0 block block leaves leaves leaf_limit leaf_limit leaf_reach leaf_reach join_reach join_reach \
-        copies copies touched touched movable movable late_leaves late_leaves late_joins late_joins
+        copies copies touched touched movable movable late_leaves late_leaves late_joins late_joins join_copy join_copy join_skip join_skip
     set clock_pin [$flop findITerm CLK]
     set current [$clock_pin getNet]
     set source [clock_source $current]
@@ -420,7 +423,7 @@ proc join_leaf {flop} {
     }
     dict for {name leaf} $leaves {
         lassign $leaf buffer leaf_source eco origin
-        if {$leaf_source ne $source} {
+        if {$leaf_source ne $source || $name eq $join_skip} {
             continue
         }
         set net [$block findNet $name]
@@ -458,6 +461,8 @@ proc join_leaf {flop} {
         set kind eco
     } elseif {$nearest(tree) ne "" && $nearest_distance(tree) <= $join_reach} {
         set kind tree
+    } elseif {!$join_copy} {
+        return {}
     } elseif {$nearest(copy) ne ""} {
         set kind copy
     } else {
@@ -852,30 +857,18 @@ if {[llength $far_flops] > 0} {
 # with 345 late nets and their wires blocked around the accumulators, ECO
 # (b)'s u_covariance.accumulator_im[2][36] stayed 116 um from its leaf and
 # took a copy, which the frozen clock-tree check counts as added.
-set far_copies {}
-foreach flop $new_flops {
-    set driver [[driver_of [[$flop findITerm CLK] getNet]] getInst]
-    if {[distance [centre $driver] [centre $flop]] > $leaf_limit_um * $dbu} {
-        set far [expr {[distance [centre $driver] [centre $flop]] / double($dbu)}]
-        set leaf_reach [expr {$leaf_limit_um * $dbu}]
-        set join_reach [expr {$leaf_limit_um * $dbu}]
-        lassign [join_leaf $flop] buffer kind
-        if {![string match "new copy*" $kind]} {
-            puts $report [format "clock %s on %s (%s), %.1f um from it where the legalizer put it" [$flop getName] \
-                              [$buffer getName] $kind [expr {[distance [centre $buffer] [centre $flop]] / double($dbu)}]]
-            continue
-        }
-        set box [$buffer getBBox]
-        $flop setLocation [$box xMin] [$box yMin]
-        lappend far_copies $buffer $flop
-        puts $report [format "clock %s on %s (new copy of a leaf), placed %.1f um from its first leaf" [$flop getName] \
-                          [$buffer getName] $far]
-    }
-}
-if {[llength $far_copies] > 0} {
+#
+# Failing that, it joins the nearest leaf of its clock with room wherever
+# that is, and is legalized alone beside it. On run 32 the rows around the
+# register block's control leaf had room for one of four far floor
+# registers, and u_registers.floor[0] stayed 204 um from it with no other
+# leaf in reach, so it took a copy; the other two leaves of that clock had
+# room. Only a register still far after that gets a copy.
+proc legalize_alone {cells} {
+    upvar #0 block block
     set held [dict create]
     foreach inst [$block getInsts] {
-        if {$inst ni $far_copies && [$inst getPlacementStatus] ne "LOCKED"} {
+        if {$inst ni $cells && [$inst getPlacementStatus] ne "LOCKED"} {
             dict set held [$inst getName] [$inst getPlacementStatus]
             $inst setPlacementStatus LOCKED
         }
@@ -887,8 +880,74 @@ if {[llength $far_copies] > 0} {
         [$block findInst $name] setPlacementStatus $placement
     }
     check_placement
+}
+
+proc far_from_leaf {flop} {
+    upvar #0 leaf_limit_um leaf_limit_um dbu dbu
+    set driver [[driver_of [[$flop findITerm CLK] getNet]] getInst]
+    return [expr {[distance [centre $driver] [centre $flop]] > $leaf_limit_um * $dbu}]
+}
+
+set saved_reach [list $leaf_reach $join_reach]
+set leaf_reach [expr {$leaf_limit_um * $dbu}]
+set far_moves {}
+foreach flop $new_flops {
+    if {![far_from_leaf $flop]} {
+        continue
+    }
+    set join_copy 0
+    set join_reach [expr {$leaf_limit_um * $dbu}]
+    set joined [join_leaf $flop]
+    if {$joined ne ""} {
+        lassign $joined buffer kind
+        puts $report [format "clock %s on %s (%s), %.1f um from it where the legalizer put it" [$flop getName] \
+                          [$buffer getName] $kind [expr {[distance [centre $buffer] [centre $flop]] / double($dbu)}]]
+        continue
+    }
+    set join_reach 1e15
+    set join_skip [[[$flop findITerm CLK] getNet] getName]
+    set joined [join_leaf $flop]
+    set join_skip ""
+    if {$joined ne ""} {
+        lassign $joined buffer kind
+        set box [$buffer getBBox]
+        $flop setLocation [$box xMin] [$box yMin]
+        lappend far_moves $flop
+        puts $report [format "clock %s on %s (%s), moved beside it from %.1f um" [$flop getName] [$buffer getName] \
+                          $kind [expr {[lindex $joined 2] / double($dbu)}]]
+    }
+}
+if {[llength $far_moves] > 0} {
+    legalize_alone $far_moves
+    puts "eco: [llength $far_moves] registers still far from their leaves joined another leaf of their clock and were legalized beside it"
+}
+
+set far_copies {}
+set join_copy 1
+set join_reach [expr {$leaf_limit_um * $dbu}]
+foreach flop $new_flops {
+    if {![far_from_leaf $flop]} {
+        continue
+    }
+    set driver [[driver_of [[$flop findITerm CLK] getNet]] getInst]
+    set far [expr {[distance [centre $driver] [centre $flop]] / double($dbu)}]
+    lassign [join_leaf $flop] buffer kind
+    if {![string match "new copy*" $kind]} {
+        puts $report [format "clock %s on %s (%s), %.1f um from it where the legalizer put it" [$flop getName] \
+                          [$buffer getName] $kind [expr {[distance [centre $buffer] [centre $flop]] / double($dbu)}]]
+        continue
+    }
+    set box [$buffer getBBox]
+    $flop setLocation [$box xMin] [$box yMin]
+    lappend far_copies $buffer $flop
+    puts $report [format "clock %s on %s (new copy of a leaf), placed %.1f um from its first leaf" [$flop getName] \
+                      [$buffer getName] $far]
+}
+if {[llength $far_copies] > 0} {
+    legalize_alone $far_copies
     puts "eco: [expr {[llength $far_copies] / 2}] leaf copies made for registers that the legalizer put far from their leaves"
 }
+lassign $saved_reach leaf_reach join_reach
 set farthest 0.0
 set farthest_name ""
 foreach flop $new_flops {
