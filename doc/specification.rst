@@ -691,13 +691,13 @@ leakage are the typical corner's, ties included.
      - 2
      - 2
      - 2
-     - 2
+     - 4
      - 1
      - 1
      - 14 + 1
-     - 71
-     - 900 um2
-     - 10.8 nW
+     - 73
+     - 918 um2
+     - 11.2 nW
 
 Standard groups stand on a lattice of four per tap region's width (about
 145 um apart) in rows 160 um apart, so that a register in a channel has a

@@ -15,7 +15,7 @@ set group_kinds {
     dense {ff 4 nand2 6 nor2 6 xnor2 4 mux2 4 aoi21 2 oai21 2 inv 2 buf 2 delay 1 diode 1}
     repeat {ff 4 nand2 6 nor2 6 xnor2 4 mux2 4 aoi21 2 oai21 2 inv 2 buf 6 delay 1 diode 1}
     wide {ff 2 nand2 8 nor2 8 xnor2 2 mux2 2 aoi21 8 oai21 2 inv 8 buf 3 delay 1 diode 1}
-    compare {ff 4 nand2 12 nor2 12 xnor2 14 mux2 4 aoi21 2 oai21 2 inv 2 buf 2 delay 1 diode 1}
+    compare {ff 4 nand2 12 nor2 12 xnor2 14 mux2 4 aoi21 2 oai21 2 inv 2 buf 4 delay 1 diode 1}
 }
 
 # Places of likely change
@@ -26,7 +26,8 @@ set group_kinds {
 # patch repeats its long nets there: it took 9 of the 10 buffers of dense
 # groups on release 1.3, and 13 of 20 on a release 1.4 trial base. The
 # compare stage's groups carry the XNOR2 and NAND2 of a 32-bit equality on
-# each tap, which ECO (a)'s strict threshold compare needs.
+# each tap, which ECO (a)'s strict threshold compare needs, and four buffers
+# each: the floor's long nets took 13 of 24 buffers there on run 32.
 set dense_places {
     compare    {u_threshold.compare_*}                                  core_clk compare  12
     registers  {u_registers.alpha* u_registers.ksel* u_registers.rdata_q*} axi_clk dense   8
