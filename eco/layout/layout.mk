@@ -19,6 +19,12 @@ include tools/eco.mk
 ECO_SETUP_MARGIN ?= 0.3
 ECO_HOLD_MARGIN ?= 0.1
 
+# Base nets that ECO (a)'s new loads take over the fanout limit are buffered
+# before placement. ECO (b)'s are left to the timing repair, which buffered
+# every one on run 34; buffered first, they took ECO (b) to 310 cells.
+ECO_FANOUT_BUFFERS_b := 0
+ECO_FANOUT_BUFFERS_ab := 1
+
 # Stage rules: $(call eco_stage,NAME,BASE_FLOW_FOLDER)
 define eco_stage
 ECO_$(1)_SOURCES := $(BUILD_DIR)/eco/$(1)/src
@@ -83,7 +89,8 @@ $$(ECO_$(1)_RESULTS)/6_1_fill.odb: $$(ECO_$(1)_RESULTS)/6_0_target.v $$(ECO_$(1)
 	  ECO_BASE_ODB=$$(ECO_$(1)_BASE)/results/6_final.odb ECO_BASE_SDC=$$(ECO_$(1)_BASE)/results/6_final.sdc \
 	  ECO_LEAF_ARRIVALS="$$(ECO_$(1)_RESULTS)/leaf_arrivals_slow.txt $$(ECO_$(1)_RESULTS)/leaf_arrivals_fast.txt" \
 	  ECO_TARGET_NETLIST=$$< ECO_REPORT=$$(ECO_$(1)_REPORTS)/6_0_eco.rpt \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_FANOUT_BUFFERS=$(ECO_FANOUT_BUFFERS_$(1)) > /dev/null \
 	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_eco.log; exit 1; }
 	cp $$(ECO_$(1)_BASE)/results/6_final.sdc $$(ECO_$(1)_RESULTS)/6_1_fill.sdc
 
