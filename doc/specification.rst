@@ -796,9 +796,9 @@ reference in XNOR2 gates and reduces them in NAND2 and NOR2, which sets the
 compare kind. The sequencer's groups carry six buffers each, because
 the metal-only patch repeats its long nets there with spare buffers (9 of
 the 10 in dense groups on release 1.3, 14 of 30 on run 31). The lattice adds
-136 standard groups on run 31, 202 groups in all (137 and 203 on run 30,
+138 standard groups on run 34, 202 groups in all (136 and 202 on run 31,
 where the places' middles fell elsewhere). With the spare clock gates and
-their enable flops and ties, run 31's base holds these spares:
+their enable flops and ties, run 34's base holds these spares:
 
 .. list-table::
    :header-rows: 1
@@ -810,17 +810,17 @@ their enable flops and ties, run 31's base holds these spares:
      - 488
      - 30,990
    * - NAND2, NOR2
-     - 722 each
-     - 10,480
+     - 794 each
+     - 11,526
    * - AOI21, OAI21
      - 590, 404
      - 9,018
    * - XNOR2, MUX2
-     - 470 each
-     - 15,350
+     - 590, 470
+     - 17,092
    * - INV, BUF (drive 2)
-     - 590, 455
-     - 7,339
+     - 590, 479
+     - 7,556
    * - Delay cell, diode
      - 202 each
      - 4,398
@@ -828,13 +828,13 @@ their enable flops and ties, run 31's base holds these spares:
      - 18
      - 555
    * - Tie-low, tie-high
-     - 1,346, 220
-     - 11,365
+     - 1,406, 220
+     - 11,801
    * - All
-     - 6,899
-     - 89,495
+     - 7,247
+     - 92,935
 
-That is 5.9% of the scan-mapped cell area, and 1.7 points of the core's
+That is 6.2% of the scan-mapped cell area, and 1.7 points of the core's
 utilization (47.1% at the floorplan). The spares leak 1.1 uW at the
 typical corner. In function their gates and enable flops, the flops and
 trees below the gates and the 19 delay cells ahead of the gates draw

@@ -224,12 +224,17 @@ only the nets that changed, repairs the timing it broke and fills. Each new
 register joins a clock leaf of its own clock within 100 um of its data and
 is placed beside it, or a leaf buffer is copied beside it where no leaf with
 room is that near. A register that the legalizer put more than 100 um
-from its leaf is first placed beside that leaf again and legalized alone,
-and one still too far first joins another leaf of its clock with room
-within 100 um of where it stands; only then is a leaf copied, which
-sign-off's frozen clock tree check counts as an added cell (two floor
-registers on a trial base of run 30, and one on run 31's ECO (a), where the
-control gate's leaves had too little room). The base's tie nets are held
+from its leaf is first placed beside that leaf again and legalized alone.
+One still too far joins another leaf of its clock with room within 100 um
+of where it stands, or else the nearest other leaf of its clock with room,
+beside which it is legalized again. One still too far after that is put on
+a row spot within 80 um of a leaf of its clock with room, the spot that
+covers the fewest cells and only logic cells, and the cells it covers are
+legalized round it and routed again; the base's among them count as moved.
+Only then is a leaf copied, which sign-off's frozen clock tree check counts
+as an added cell (two floor registers on a trial base of run 30, one on
+run 31's ECO (a), where the control gate's leaves had too little room, and
+one on each of runs 32 and 33, where the rows around them were full). The base's tie nets are held
 through the repair, so that its design pass splits none of them, and a new
 cell's net longer than 300 um gets a drive buffer only where its edge at
 the far pin is slower than 0.6 ns at slow on placement estimates. The stage log and ``6_0_eco.rpt``

@@ -291,6 +291,40 @@ over by run 17, and only its skew was kept.
      - 1,807,952
      - 114
      - ``22_release_1_4_run31.rst``
+   * - 32
+     - ECO stages (release 1.5, first call; stopped at sign-off: ECO (a)
+       copied a clock leaf)
+     - +0.66 (flow)
+     - 0
+     - not read
+     - 1
+     - 0
+     - not read
+     - not measured
+     - ``23_release_1_5_run34.rst``
+   * - 33
+     - ECO stages (release 1.5, second call; stopped in sign-off: ECO (a)
+       copied a clock leaf)
+     - +0.76 (flow)
+     - 0
+     - not read
+     - 1
+     - 0
+     - 1,815,311
+     - not measured
+     - ``23_release_1_5_run34.rst``
+   * - 34
+     - GDS, sign-off (release 1.5: ECO (a)'s strict compare, larger
+       compare spare groups, the ``scan_en`` window on every revision; one
+       call)
+     - +0.562
+     - 0
+     - +0.089
+     - 1
+     - 0
+     - 1,815,311
+     - 117
+     - ``23_release_1_5_run34.rst``
 
 The flow's hold figures include a 0.25 ns pad on ``axi_clk`` checks that
 sign-off does not ask for (``01_first_route.rst``), so a small negative value
@@ -329,3 +363,7 @@ Other records
   and the trial bases x22 to x29 that led to run 31, with the power tables
   (``power_table_run30.txt``, ``power_table_run31.txt``) and the idle checks
   (``idle_check_run30*.txt``, ``idle_check_run31*.txt``).
+  ``23_release_1_5_run34.rst`` has release 1.5: ECO (a)'s strict compare,
+  its metal-only form and spare sizing, the ``scan_en`` window of every
+  revision, runs 32 and 33 and the ECO stage's far-register and fanout
+  fixes.

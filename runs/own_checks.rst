@@ -109,3 +109,13 @@ and are not kept in the repository.
        checkout of ``21_build_by_content.rst``
      - ``FAIL touched: make -n NUM_CORES=4 final eco-layout-b would redo
        stages``, listing ``do-5_2_route`` to ``do-6_report``, exit 2
+   * - ``scan_en`` window of every revision (``make scan-en-window``,
+       ``scripts/scan_en_window.py``)
+     - On trial base t32, each revision's reports read with the flow's own
+       extraction: a revision folder without reports, a slow report without
+       its clock-gate hold line for a rising ``scan_en``, and a fast report
+       with one line appended that is not a report line; then the whole
+       target with ``eco_b``'s parasitics pointed at a missing folder
+     - ``FAIL scan_en_window: ... missing``, ``no worst window for gate
+       hold rise`` and ``unparsed line: junk line``, exit 1 on each; the
+       target gives ``FAIL scan_en_arrival: missing input ...`` and exit 2
