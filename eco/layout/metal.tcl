@@ -186,8 +186,12 @@ proc patch_net {place reference location} {
 # A database net, or the nearest of its copies behind buffers that has room
 # for one more load under the fanout limit of 8. A reset tree's root took
 # a long wire to the patch otherwise, which cost a clock gate's enable
-# 0.56 ns on a trial.
-proc nearest_copy {net location} {
+# 0.56 ns on a trial. When the net and every copy below it are full, the
+# search starts again from the net before the buffer that drives it, so a
+# buffer chain's earlier net takes the load; hold buffers are not climbed,
+# since the patch would then read the signal before them. A net with no
+# copy that has room stops the stage: the load would break the limit.
+proc copies_below {net} {
     set copies [list $net]
     set pending [list $net]
     while {[llength $pending] > 0} {
@@ -205,30 +209,62 @@ proc nearest_copy {net location} {
             }
         }
     }
-    set best ""
-    foreach copy $copies {
-        set loads [expr {[llength [$copy getITerms]] + [llength [$copy getBTerms]] - 1}]
-        if {$loads >= 8 && [llength $copies] > 1} {
+    return $copies
+}
+
+proc net_loads {net} {
+    return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+}
+
+proc buffer_input {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
             continue
         }
-        set driver ""
-        foreach iterm [$copy getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [centre [$iterm getInst]]
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [string match hold* [$inst getName]]
+            || [regexp $::spare_pattern [$inst getName]]} {
+            return NULL
+        }
+        return [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+proc nearest_copy {net location} {
+    set top $net
+    for {set level 0} {$level < 16} {incr level} {
+        set best ""
+        foreach copy [copies_below $top] {
+            if {[net_loads $copy] >= 8} {
+                continue
+            }
+            set driver ""
+            foreach iterm [$copy getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [centre [$iterm getInst]]
+                }
+            }
+            if {$driver eq ""} {
+                continue
+            }
+            set gap [distance $driver $location]
+            if {$best eq "" || $gap < [lindex $best 0]} {
+                set best [list $gap $copy]
             }
         }
-        if {$driver eq ""} {
-            continue
+        if {$best ne ""} {
+            if {$top ne $net} {
+                puts "metal: [$net getName] and its copies are full, [[lindex $best 1] getName] takes the load"
+            }
+            return [lindex $best 1]
         }
-        set gap [distance $driver $location]
-        if {$best eq "" || $gap < [lindex $best 0]} {
-            set best [list $gap $copy]
+        set top [buffer_input $top]
+        if {$top eq "NULL"} {
+            break
         }
     }
-    if {$best eq ""} {
-        return $net
-    }
-    return [lindex $best 1]
+    error "metal: no copy of [$net getName] has room for one more load"
 }
 
 # A spare tie-high net with room for one more load, the nearest one
