@@ -325,7 +325,10 @@ for it (``metal_anchors``). Its new registers take the spare gate whose free flo
 lie nearest, and they and the cells that feed them stand at the place. Any
 other patch cell takes the nearest free spare of its type to the middle of
 the place and the cells it reads there. A database net is read at the
-nearest copy behind buffers that has room under the fanout limit. A net
+nearest copy behind buffers that has room under the fanout limit of 8
+loads; when the net and all its copies are full, at the net before the
+buffer that drives it (never before a hold buffer), and the stage stops
+when no copy has room. A net
 whose new loads lie over 400 um from its driver gets spare buffers about
 400 um apart: the floor field crosses 2.9 mm from the register block to the
 sequencer. Only the changed nets are routed. Every other
