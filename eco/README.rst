@@ -343,7 +343,9 @@ then traces and flushes the chains and proves the routed netlist equal to
 the netlist that ECO (a)'s all-layer stage proves against the RTL.
 
 A chip takes ``eco_ab`` when new base masks are made, and ``eco_ab_metal``
-when ECO (a) comes after ECO (b)'s base masks.
+when ECO (a) comes after ECO (b)'s base masks. The inclusive metal-only
+patches of releases 1.3 and 1.4 stay in ``eco/layout/superseded``, outside
+the build, with the commit at which each runs.
 
 Sign-off counts each ECO's cells. ``make signoff`` runs five
 configurations, two at a time: the base, ``balkhash_ce_eco_b`` (ECO (b)
