@@ -47,7 +47,7 @@ balance ``axi_clk`` against ``core_clk`` to stay inside the window. Inside the
 block each clock runs a trunk from its west pin along both channels, and the
 ``axi_clk`` trunk copies the cells and wire lengths of ``core_clk``'s down to
 its taps, so the two clocks reach their registers together at every corner.
-On run 34 (release 1.5) the mean register arrival of ``core_clk`` is
+On run 35 (release 1.6, whose base is release 1.5's) the mean register arrival of ``core_clk`` is
 2.953, 1.922 and 1.334 ns at the slow, typical and fast corners, and ``axi_clk``'s is
 0.043, 0.038 and 0.028 ns earlier (run 31, release 1.4: 2.793, 1.824 and 1.273 ns, with
 ``axi_clk`` 0.014, 0.007 and 0.004 ns later). Clock gates whose
@@ -114,14 +114,18 @@ netlist of each revision. A spare flop shifts in test and takes no clock in
 function.
 
 Capture runs at the shift clock, one 40 ns period after the last shift
-edge. At the block's pin, ``scan_en`` must fall at least 2.91 ns before
-the capture edge and no earlier than 2.18 ns after the last shift edge,
-and may rise again from 2.12 ns after the capture edge, at least
-3.39 ns before the first unload edge. The window holds for every
-revision of release 1.5: it is the worst of the base, ``eco_b``, ``eco_ab``
-and ``eco_ab_metal`` at the slow and fast corners on run 34, each on its own
+edge. At the block's pin, ``scan_en`` must fall at least 2.93 ns before
+the capture edge and no earlier than 2.11 ns after the last shift edge,
+and may rise again from 2.05 ns after the capture edge, at least
+3.41 ns before the first unload edge. The window holds for every
+revision of release 1.6: it is the worst of the base, ``eco_b``, ``eco_ab``
+and ``eco_ab_metal`` at the slow and fast corners on run 35, each on its own
 sign-off parasitics, with clock insertion and uncertainty included (``make
-scan-en-window``, which ``make signoff`` runs). The latest setup is at a correlator lane flop for both edges, on ``eco_b``, and the latest hold at ECO (a)'s ``u_registers.floor[5]`` on ``eco_ab``; on the base, ``eco_b`` and ``eco_ab_metal`` it is at a spare flop, 0.39 ns less. Neither
+scan-en-window``, which ``make signoff`` runs). Every figure comes from
+``eco_ab``: the latest setup is at a correlator lane flop for both edges,
+and the latest hold at ECO (a)'s ``u_registers.floor[5]``; on the base,
+``eco_b`` and ``eco_ab_metal`` the latest hold is at a spare flop, 0.31 to
+0.34 ns less. Neither
 delivered SDC times ``scan_en``, because both modes hold it constant.
 
 Power
@@ -133,11 +137,11 @@ The chip's own drop down to TopMetal2 comes on top, since the drops of the
 levels add. The block's analysis assumes horizontal TopMetal2 straps of the
 chip, 150 um apart for each net, joined to the block's TopMetal1 straps
 where they cross. A sparser chip grid raises the block's share of the
-drop. On that assumption the block's own drop on run 34 is 0.15% on ``VDD``
+drop. On that assumption the block's own drop on run 35 is 0.15% on ``VDD``
 and 0.17% on ``VSS`` (1.8 and 2.0 mV; run 31: 0.08% and 0.19%), which
 leaves the chip more than 2.5% of the 3% from its pads down to TopMetal2.
 
-The block draws 87.52 mW at typical on the sustained workload (run 34) and
+The block draws 87.52 mW at typical on the sustained workload (run 35) and
 16.15 mW when idle between slots, with both clocks running and ENABLE
 set: every functional clock gate is then shut, and only the register
 block's gate opens for an AXI access (``make idle-check``). Release 1.4
@@ -158,11 +162,14 @@ A chip takes ``eco_ab`` when its base masks are made new, and
 made: ``eco_ab_metal`` has exactly the cells and places of ``eco_b`` and
 differs in the metal layers alone. The two carry the same function.
 
-Release 1.5 rebuilds every revision on a new base, whose clock tree keeps
+Release 1.5 rebuilt every revision on a new base, whose clock tree keeps
 room for ECO (a)'s registers on the register block's leaves and whose
-compare-stage spare groups are larger, so its four revisions are a new mask
-set and share no layer with release 1.4's or 1.3's. Its ``eco_ab_metal``
-fits only release 1.5's ``eco_b`` base masks. A chip that already has the
+compare-stage spare groups are larger, so its revisions are a new mask set
+and share no layer with release 1.4's or 1.3's. Release 1.6 keeps release
+1.5's base and ``eco_b`` byte for byte and lays ``eco_ab`` and
+``eco_ab_metal`` again, since release 1.5's failed sign-off's fanout check;
+release 1.6's ``eco_ab_metal`` fits the ``eco_b`` base masks of release 1.5
+or 1.6, which are the same, and no other. A chip that already has the
 ``eco_b`` base masks of release 1.3 or 1.4 can take that release's
 ``eco_ab_metal`` (commit 5f0f168 or 1ebbc0e), but both keep a tap whose
 power equals its threshold, where ECO (a)'s rule zeroes it: their
@@ -176,7 +183,7 @@ for those masks.
      - Contents
      - Register map
    * - ``base``
-     - The frozen RTL with spare cells (run 34, release 1.5)
+     - The frozen RTL with spare cells (run 35, release 1.6; release 1.5's)
      - ``CONFIG[23:16]`` reads 0, ``STATUS[2]`` reads 0
    * - ``eco_b``
      - ECO (b): the covariance sums saturate at their 32-bit limits
@@ -252,7 +259,7 @@ at each corner, with the derates applied. A top adds it to each input delay
 and subtracts it from each output delay, taking the late arrival for input
 max and output min and the early one for input min and output max. For
 example, at the
-slow corner of run 34's base ``core_clk`` reaches its reference register at
+slow corner of run 35's base ``core_clk`` reaches its reference register at
 2.774 ns early and 3.066 ns late, so the 3.7 ns budget of
 ``s_smp_tdata`` becomes an input delay of 6.766 ns (max) and
 2.774 ns (min) at the block's pin. The chip's
@@ -297,6 +304,6 @@ constraints do. A top that reads the Liberty model adds the clock-to-output
 and the reference register's late arrival with their full derates, and
 loses the common clock path credit that the block's own timing gives back
 (0.136 ns on the AXI read data at the fast corner of run 24). On release
-1.5 (run 34) the trial passes on all four revisions. Its tightest hold at the fast
+1.6 (run 35) the trial passes on all four revisions. Its tightest hold at the fast
 corner is +0.090 ns, on the sample inputs of the base, and the AXI outputs
-keep +0.262 ns or more.
+keep +0.263 ns or more.

@@ -325,6 +325,17 @@ over by run 17, and only its skew was kept.
      - 1,815,311
      - 117
      - ``23_release_1_5_run34.rst``
+   * - 35
+     - GDS, sign-off (release 1.6: the fanout of ECO (a)'s all-layer and
+       metal-only stages mended; base and ``eco_b`` as run 34; one call)
+     - +0.562
+     - 0
+     - +0.089
+     - 1
+     - 0
+     - 1,815,311
+     - 117
+     - ``24_release_1_6_run35.rst``
 
 The flow's hold figures include a 0.25 ns pad on ``axi_clk`` checks that
 sign-off does not ask for (``01_first_route.rst``), so a small negative value
@@ -367,3 +378,6 @@ Other records
   its metal-only form and spare sizing, the ``scan_en`` window of every
   revision, runs 32 and 33 and the ECO stage's far-register and fanout
   fixes.
+  ``24_release_1_6_run35.rst`` has release 1.6: the fanout fixes laid and
+  signed off, the release bars, and the trace of the metal-only revision's
+  skew at the fast corner to one rerouted clock net.

@@ -17,36 +17,36 @@ balkhash_ce,timed_endpoints,67160
 balkhash_ce,wire_length_um,5.46596e+06
 balkhash_ce_eco,bench_lanes,24
 balkhash_ce_eco,bench_slot_cycles,14882
-balkhash_ce_eco,cell_area_um2,1.82245e+06
+balkhash_ce_eco,cell_area_um2,1.82273e+06
 balkhash_ce_eco,core_area_um2,5.33376e+06
 balkhash_ce_eco,die_area_um2,5.42182e+06
 balkhash_ce_eco,excepted_endpoints,2564
 balkhash_ce_eco,exceptions,8
-balkhash_ce_eco,hold_slack_ns,0.092457
+balkhash_ce_eco,hold_slack_ns,0.09346
 balkhash_ce_eco,max_delays_ns,47.44
 balkhash_ce_eco,period_ns,7.44
-balkhash_ce_eco,power_mw,87.8152
-balkhash_ce_eco,setup_slack_ns,0.490107
+balkhash_ce_eco,power_mw,87.8061
+balkhash_ce_eco,setup_slack_ns,0.501321
 balkhash_ce_eco,slot_cycle_margin,-1118
 balkhash_ce_eco,synth_cells,70592
 balkhash_ce_eco,timed_endpoints,67332
-balkhash_ce_eco,wire_length_um,5.56619e+06
+balkhash_ce_eco,wire_length_um,5.56768e+06
 balkhash_ce_eco_a,bench_lanes,24
 balkhash_ce_eco_a,bench_slot_cycles,14882
-balkhash_ce_eco_a,cell_area_um2,1.82245e+06
+balkhash_ce_eco_a,cell_area_um2,1.82273e+06
 balkhash_ce_eco_a,core_area_um2,5.33376e+06
 balkhash_ce_eco_a,die_area_um2,5.42182e+06
 balkhash_ce_eco_a,excepted_endpoints,2564
 balkhash_ce_eco_a,exceptions,8
-balkhash_ce_eco_a,hold_slack_ns,0.092457
+balkhash_ce_eco_a,hold_slack_ns,0.09346
 balkhash_ce_eco_a,max_delays_ns,47.44
 balkhash_ce_eco_a,period_ns,7.44
-balkhash_ce_eco_a,power_mw,87.8152
-balkhash_ce_eco_a,setup_slack_ns,0.490107
+balkhash_ce_eco_a,power_mw,87.8061
+balkhash_ce_eco_a,setup_slack_ns,0.501321
 balkhash_ce_eco_a,slot_cycle_margin,-1118
 balkhash_ce_eco_a,synth_cells,70592
 balkhash_ce_eco_a,timed_endpoints,67332
-balkhash_ce_eco_a,wire_length_um,5.56619e+06
+balkhash_ce_eco_a,wire_length_um,5.56768e+06
 balkhash_ce_eco_ab_metal,bench_lanes,24
 balkhash_ce_eco_ab_metal,bench_slot_cycles,14882
 balkhash_ce_eco_ab_metal,cell_area_um2,1.81939e+06
@@ -54,15 +54,15 @@ balkhash_ce_eco_ab_metal,core_area_um2,5.33376e+06
 balkhash_ce_eco_ab_metal,die_area_um2,5.42182e+06
 balkhash_ce_eco_ab_metal,excepted_endpoints,2568
 balkhash_ce_eco_ab_metal,exceptions,8
-balkhash_ce_eco_ab_metal,hold_slack_ns,0.054933
+balkhash_ce_eco_ab_metal,hold_slack_ns,0.054932
 balkhash_ce_eco_ab_metal,max_delays_ns,47.44
 balkhash_ce_eco_ab_metal,period_ns,7.44
-balkhash_ce_eco_ab_metal,power_mw,88.6513
-balkhash_ce_eco_ab_metal,setup_slack_ns,0.48109
+balkhash_ce_eco_ab_metal,power_mw,88.6516
+balkhash_ce_eco_ab_metal,setup_slack_ns,0.481088
 balkhash_ce_eco_ab_metal,slot_cycle_margin,-1118
 balkhash_ce_eco_ab_metal,synth_cells,70592
 balkhash_ce_eco_ab_metal,timed_endpoints,67282
-balkhash_ce_eco_ab_metal,wire_length_um,5.57383e+06
+balkhash_ce_eco_ab_metal,wire_length_um,5.57384e+06
 balkhash_ce_eco_b,bench_lanes,24
 balkhash_ce_eco_b,bench_slot_cycles,14882
 balkhash_ce_eco_b,cell_area_um2,1.81939e+06
