@@ -119,3 +119,10 @@ and are not kept in the repository.
      - ``FAIL scan_en_window: ... missing``, ``no worst window for gate
        hold rise`` and ``unparsed line: junk line``, exit 1 on each; the
        target gives ``FAIL scan_en_arrival: missing input ...`` and exit 2
+   * - Room for a metal-only patch's load (``eco/layout/metal.tcl``, the
+       copy search of ``make eco-layout-metal``)
+     - The stage of commit aa27a66 on trial x35's ``eco_b`` (run 34's, byte
+       for byte), in a scratch copy whose room test took every net with one
+       load or more for full, so that no net and no copy had room
+     - ``metal: no copy of _037967_ has room for one more load``, and
+       ``make eco-layout-metal`` stops with exit 2
