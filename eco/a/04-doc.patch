@@ -35,8 +35,8 @@ index e2645e6..d474813 100644
 +otherwise. Both compares are strict. With ``FLOOR`` = 16, for example, the
 +floor is 1,048,576, so a tap ``(1024, 0)`` is zeroed and a tap ``(1024, 1)``
 +is kept if its power also exceeds ``T``. The base revision keeps a tap whose
-+power equals ``T``, so with ``FLOOR`` = 0 this revision differs from the
-+base only where a tap's power equals its threshold. Such a tap is zeroed,
++power equals ``T``, so with ``FLOOR`` = 0, ECO (a) changes the base's taps
++only where a tap's power equals its threshold. Such a tap is zeroed,
 +and the residual, the estimates and the covariance that follow from it
 +change with it. In a window of equal taps at ``ALPHA`` = 1.0, for example,
 +the pass-1 threshold equals the taps' power, so none of them is
