@@ -582,6 +582,16 @@ middle of its registers' arrival range meets the latest tap's: once on
 placement estimates and once on the global routes. SRAM clock pins are then
 tapped ahead of their registers as in the timing plan.
 
+The builder can leave more than eight loads on the root of a tap's tree. The
+loads past eight then go, in order of x, to copies of the tap driver on the
+tap's own input, so that they keep their depth, and each copy is a tap of
+its own to the balance. A buffer in series would put them a level later,
+and the balance pads every other tap to the latest register. For the same
+reason, each SRAM clock tap and each spare gate (section "Spare cells")
+joins, of the tree nets that it tries, one that keeps the latest register
+below it within its clock's latest register before they joined, where one
+does.
+
 Each leaf buffer that drives registers alone is then sized to its load:
 the smallest buffer whose slew at its registers' clock pins stays within
 0.13 ns at the slow corner on placement estimates. The builder drove most
@@ -864,7 +874,8 @@ built (``flow/pre_cts.tcl``). After the tree (``flow/post_cts.tcl``) each
 enable flop joins the nearest leaf of its clock with room, outside the ECO
 regions' leaves, and each spare gate joins the net of its clock's tap trees
 whose arrival brings its latest spare flop nearest 100 ps ahead of the
-latest register of that net's tap. The tap balance pads a spare gate that
+latest register of that net's tap, among those that keep their own latest
+register within the clock's. The tap balance pads a spare gate that
 comes early, but never aims another branch or tap at one
 (``flow/tap_balance.tcl``). On run 30 the trees below the taps and gates
 draw 32.3 mW and the block 109.00 mW, and the spare flops lie inside the

@@ -126,14 +126,40 @@ report_spread $core_root "with the leaves sized"
 # Fanout of the tap nets
 # The builder can leave more than the kit's eight loads on the root of a
 # tree that it builds below a given net, and the clock gates' copies by
-# region hang on their tap nets as well. The loads past the first few move
-# to new buffers on that net, at most eight each, in order of x, so that
-# the net keeps eight loads with the buffers; the balance below evens out
-# the extra level. With one buffer, loads 8 and on move to it.
+# region hang on their tap nets as well. A tap's net gives its loads past
+# eight to copies of the tap on the tap's own input, eight each at most, in
+# order of x, so that they keep their depth; each copy is a tap of its own
+# to the balance below (named after the tap with a number). A buffer in
+# series would put its loads a level later, and the balance pads every
+# other branch and tap to the latest register. Any other net keeps its
+# first loads and gives the rest to new buffers on it, at most eight each,
+# in order of x, so that the net keeps eight loads with the buffers; the
+# balance below evens out the extra level.
 set split_master [$db findMaster sg13g2_buf_16]
+proc move_loads {group driver net below} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+        lassign [iterm_location $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $below
+        $inst setDoNotTouch $held
+    }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$driver findITerm A] connect $net
+    $net setDoNotTouch $held
+    [$driver findITerm X] connect $below
+    return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
 foreach root [list $core_root $axi_root] {
     foreach record [walk_clock_tree $root] {
-        set net [lindex $record 0]
+        lassign $record net driver
         set loads {}
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} {
@@ -141,6 +167,28 @@ foreach root [list $core_root $axi_root] {
             }
         }
         if {[llength $loads] <= 8 || $net eq $root} {
+            continue
+        }
+        set tap [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+        if {$tap ne "NULL" && [regexp {^(core|axi)_clk_(north|south)_tap_[0-9]+$} [$tap getName]]} {
+            set sorted [lsort -command [list compare_x] $loads]
+            set drivers [expr {([llength $loads] + 7) / 8}]
+            set size [expr {([llength $loads] + $drivers - 1) / $drivers}]
+            set feed [[$tap findITerm A] getNet]
+            for {set index 1} {$index < $drivers} {incr index} {
+                set group [lrange $sorted [expr {$index * $size}] [expr {$index * $size + $size - 1}]]
+                set name "[$tap getName]_$index"
+                set copy [odb::dbInst_create $block [$tap getMaster] $name]
+                set below [odb::dbNet_create $block "${name}_clock"]
+                $below setSigType CLOCK
+                move_loads $group $copy $feed $below
+                set location [$tap getLocation]
+                $copy setLocation [lindex $location 0] [lindex $location 1]
+                $copy setPlacementStatus PLACED
+                $copy setDoNotTouch [$tap isDoNotTouch]
+                $below setDoNotTouch [$net isDoNotTouch]
+                puts "post_cts: [llength $group] of the [llength $loads] loads of [$net getName] moved to the tap copy $name"
+            }
             continue
         }
         set buffers [expr {([llength $loads] - 8 + 6) / 7}]
@@ -155,27 +203,28 @@ foreach root [list $core_root $axi_root] {
             set buffer [odb::dbInst_create $block $split_master $name]
             set below [odb::dbNet_create $block "${name}_clock"]
             $below setSigType CLOCK
-            set sum_x 0
-            set sum_y 0
-            foreach iterm $group {
-                lassign [iterm_location $iterm] x y
-                incr sum_x $x
-                incr sum_y $y
-                set inst [$iterm getInst]
-                set held [$inst isDoNotTouch]
-                $inst setDoNotTouch 0
-                $iterm disconnect
-                $iterm connect $below
-                $inst setDoNotTouch $held
-            }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $below
-            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            lassign [move_loads $group $buffer $net $below] x y
+            $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             puts "post_cts: [llength $group] of the [llength $loads] loads of [$net getName] moved to $name"
         }
     }
 }
+
+estimate_parasitics -placement
+report_spread $core_root "with the tap nets split"
+
+# Latest registers before the SRAM taps and spare gates join the tree
+proc latest_below {net} {
+    set latest -1e12
+    foreach arrival [register_arrivals $net] {
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return $latest
+}
+set ::latest_limit [dict create core_clk [latest_below $core_root] axi_clk [latest_below $axi_root]]
+puts [format "post_cts: latest registers before the SRAM taps and spare gates: core_clk %.3f ns, axi_clk %.3f ns" \
+          [dict get $::latest_limit core_clk] [dict get $::latest_limit axi_clk]]
 
 # SRAM clock taps
 # Each SRAM clock pin is fed by a buffer that stands beside a net of its own
@@ -214,6 +263,23 @@ proc tap_candidates {root} {
         }
     }
     return $candidates
+}
+
+# A net that takes an SRAM tap or a spare gate carries more load, which
+# delays every register below it, and the tap balance then pads every other
+# branch to the latest register. So each trial also reads the latest
+# register below the net that it joins, and one that stays within its
+# clock's latest register before these attachments beats any that goes
+# past it; among those that go past, the least rise wins.
+proc latest_over {net clock} {
+    return [expr {max(0.0, [latest_below $net] - [dict get $::latest_limit $clock])}]
+}
+# Whether a trial (rise past the limit, miss of its own aim) beats the best
+proc better_trial {over miss best_over best_miss} {
+    if {abs($over - $best_over) > 0.0005} {
+        return [expr {$over < $best_over}]
+    }
+    return [expr {$miss < $best_miss}]
 }
 
 set halo [expr {round(10.0 * $dbu)}]
@@ -261,15 +327,18 @@ foreach entry $::sram_clock_pins {
     }
     set best ""
     set best_error 1e12
+    set best_over 1e12
     foreach trial [lrange [lsort -real -index 0 $ranked] 0 [expr {$trials - 1}]] {
         lassign $trial guess tree_net near_x near_y
         $drive setLocation $near_x $near_y
         $input connect $tree_net
         estimate_parasitics -placement
         set lead [expr {$register_mean - [late_arrival $pin]}]
-        if {abs($lead - $sram_lead) < $best_error} {
+        set over [latest_over $tree_net core_clk]
+        if {[better_trial $over [expr {abs($lead - $sram_lead)}] $best_over $best_error]} {
             set best $trial
             set best_error [expr {abs($lead - $sram_lead)}]
+            set best_over $over
         }
         $input disconnect
     }
@@ -277,8 +346,8 @@ foreach entry $::sram_clock_pins {
     $drive setLocation $near_x $near_y
     $input connect $tree_net
     estimate_parasitics -placement
-    puts [format "post_cts: %s/A_CLK leads the registers by %.3f ns from %s" \
-              $name [expr {$register_mean - [late_arrival $pin]}] [$tree_net getName]]
+    puts [format "post_cts: %s/A_CLK leads the registers by %.3f ns from %s, latest register below it %+.3f ns past the limit" \
+              $name [expr {$register_mean - [late_arrival $pin]}] [$tree_net getName] $best_over]
     incr index
 }
 detailed_placement
@@ -358,7 +427,7 @@ set spare_lead 0.10
 # Each tap's net and aim, before any spare gate joins
 set spare_tap_nets {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(core|axi)_clk_(north|south)_tap_[0-9]+$} [$inst getName] -> clock]} {
+    if {[regexp {^(core|axi)_clk_(north|south)_tap_[0-9]+(_[0-9]+)?$} [$inst getName] -> clock]} {
         set net [[clock_cell_output $inst] getNet]
         set latest -1e12
         foreach arrival [register_arrivals $net] {
@@ -410,22 +479,25 @@ foreach entry $::spare_gate_taps {
     }
     set best ""
     set best_miss 1e12
+    set best_over 1e12
     foreach trial [lrange [lsort -real -index 0 $ranked] 0 [expr {$spare_trials - 1}]] {
         lassign $trial guess tree_net target
         $clock_pin connect $tree_net
         estimate_parasitics -placement
         set latest [spare_gate_latest $gate]
         set miss [spare_miss $latest $target]
-        if {$miss < $best_miss} {
-            set best [list $tree_net [expr {$latest - $target}] $target]
+        set over [latest_over $tree_net $clock]
+        if {[better_trial $over $miss $best_over $best_miss]} {
+            set best [list $tree_net [expr {$latest - $target}] $target $over]
             set best_miss $miss
+            set best_over $over
         }
         $clock_pin disconnect
     }
-    lassign $best tree_net offset target
+    lassign $best tree_net offset target over
     $clock_pin connect $tree_net
-    puts [format "post_cts: %s on %s (was on %s), latest spare flop %+.3f ns from its aim of %.3f ns" \
-              $gate_name [$tree_net getName] $tap_name $offset $target]
+    puts [format "post_cts: %s on %s (was on %s), latest spare flop %+.3f ns from its aim of %.3f ns, latest register below it %+.3f ns past the limit" \
+              $gate_name [$tree_net getName] $tap_name $offset $target $over]
 }
 estimate_parasitics -placement
 report_spread $core_root "with the spare gates"

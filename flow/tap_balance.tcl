@@ -270,7 +270,7 @@ proc trim_size {point estimate need} {
 proc clock_taps {} {
     set taps {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^(core|axi)_clk_(north|south)_tap_[0-9]+$} [$inst getName]]} {
+        if {[regexp {^(core|axi)_clk_(north|south)_tap_[0-9]+(_[0-9]+)?$} [$inst getName]]} {
             lappend taps [$inst getName]
         }
     }
@@ -537,7 +537,7 @@ proc path_handles {pin} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || [regexp {_tap_[0-9]+$} [$driver getName]]} {
+        if {$driver eq "" || [regexp {_tap_[0-9]+(_[0-9]+)?$} [$driver getName]]} {
             break
         }
         set kind [clock_cell_kind [[$driver getMaster] getName]]
