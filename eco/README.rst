@@ -253,15 +253,27 @@ at the slow and at the fast corner, each alone, on the flow's copy of
 sign-off's extraction (``eco/layout/leaf_arrivals.tcl``). A leaf or net is
 late when a register below it comes within 0.5% of its clock's latest
 register at either corner (14 ps at slow, 7 ps at fast). The stage then
-does three things:
+does two things:
 
 * It hangs new registers on leaves off the late branches wherever one is
   in reach.
 * It legalizes new cells clear of the late nets' Metal1 and Metal2 wires.
-* It holds the late nets' wires as special wires in each route
-  (``eco/layout/hold_wires.tcl``). Where the timing repair's own reroutes
-  moved a late net all the same, the net gets its saved wire back, once its
-  new neighbours are moved clear.
+
+Every clock net but the leaves whose pins change keeps the starting
+database's wires, since the clock tree is frozen for ECOs. A clock net that
+the stage touched on the way but that ends with its starting pins gets its
+starting wire back. Each route holds all of these nets' wires as special
+wires (``eco/layout/hold_wires.tcl``). A special wire keeps only the layer's
+own spacing, so each wire segment of a held net with a non-default rule
+stands wider by the rule's extra spacing while it is held, and the router
+keeps new wires at the rule's spacing. If the held nets shut a new pin in,
+the stage routes once with nothing held, and ``6_0_eco.rpt`` says so.
+Where a route or the timing repair moved a held net all the same, the net
+gets its saved wire back once its new neighbours are moved clear. The stage
+fails if a held net's wire still differs at its end, and make then compares
+every clock net of the stage's DEF with the starting DEF
+(``scripts/clock_wires.py``, ``clock_wires.txt`` in the stage's reports),
+passing only nets whose pins changed.
 
 The reason is run 24's ECO (b). It made the registers on
 ``eco_leaf_accumulators_48`` 2.5 ps later, which took ``core_clk`` skew from
@@ -275,10 +287,6 @@ branches ranked at the slow corner alone, it kept the base's skew at slow
 and typical but widened it at the fast corner from 121 to 125 ps, where
 other registers are the latest; ranked at both corners, it gave the base's
 121 ps.
-
-Holding every clock net did not work: it shut in 11 new pins. If the
-held nets shut a pin in, the stage routes again with nothing held, and
-``6_0_eco.rpt`` says so.
 
 From release 1.3 the base carries spare cells (specification, section
 "Spare cells"). Each stage lists the base's spares with the nets of their
@@ -331,9 +339,13 @@ buffer that drives it (never before a hold buffer), and the stage stops
 when no copy has room. A net
 whose new loads lie over 400 um from its driver gets spare buffers about
 400 um apart: the floor field crosses 2.9 mm from the register block to the
-sequencer. Only the changed nets are routed. Every other
-net within 30 um of them is held as special wires, and the stage fails if
-one of those wires changes. Where the held wires shut in a spare's pin, the
+sequencer. Only the changed nets are routed. Every clock net, and every
+other net within 30 um of them, is held as special wires (clock wires
+widened by their rule's extra spacing, as in the all-layer stages), and the
+stage fails if one of those wires changes. The patch adds no clock pin, so
+the stage also fails if any clock net's wire differs from ``eco_b``'s at its
+end, and make compares every clock net of the two DEFs
+(``scripts/clock_wires.py``). Where the held wires shut in a spare's pin, the
 spare hands its connections to the next free one of its kind. Patch ends
 under 0.1 ns of hold at fast take spare delay cells, and antenna faults
 would take spare diodes. ``6_0_metal.rpt`` lists the spares used, their

@@ -8,6 +8,24 @@
 # the copy goes and the net gets its own wire back. With both on the net at
 # once, the router's last check read 2,801 cut shorts between the two.
 
+# A special wire keeps only the layer's own spacing, where the net's
+# non-default rule asks for more: held that way, a clock trunk on Metal5
+# took an ECO wire one track away and 7 fF more. So each wire segment of a
+# held net with such a rule stands wider by the difference on both long
+# sides, and the router keeps new wires at the rule's spacing. Segments up
+# to 1.5 um long, the tapers at pins, keep their width.
+proc rule_margin {net layer} {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        return 0
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+        return 0
+    }
+    return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+}
+
 # A technology via's offset from its placed origin to the corner of its
 # boxes, in database units
 proc via_corner {via} {
@@ -25,6 +43,8 @@ proc via_corner {via} {
 proc hold_wires {nets} {
     set taken [dict create]
     set shape [odb::dbShape]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set taper [expr {round(1.5 * $dbu)}]
     foreach net $nets {
         set wire [$net getWire]
         if {$wire eq "NULL"} {
@@ -45,7 +65,22 @@ proc hold_wires {nets} {
                 lassign [via_corner $via] dx dy
                 odb::dbSBox_create $swire $via [expr {[$shape xMin] - $dx}] [expr {[$shape yMin] - $dy}] NONE
             } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                set layer [$shape getTechLayer]
+                set x0 [$shape xMin]
+                set y0 [$shape yMin]
+                set x1 [$shape xMax]
+                set y1 [$shape yMax]
+                set margin [rule_margin $net $layer]
+                if {$margin > 0 && max($x1 - $x0, $y1 - $y0) > $taper} {
+                    if {$x1 - $x0 >= $y1 - $y0} {
+                        set y0 [expr {$y0 - $margin}]
+                        set y1 [expr {$y1 + $margin}]
+                    } else {
+                        set x0 [expr {$x0 - $margin}]
+                        set x1 [expr {$x1 + $margin}]
+                    }
+                }
+                odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
             }
         }
         $wire detach
@@ -73,13 +108,17 @@ proc release_wires {block taken} {
 
 # Copies of wires, kept off every net until they are put back. A detached
 # wire can only be attached again or destroyed, so the router never sees
-# it. Each copy is made on a net of its own without pins, which must stay
-# until the copy is attached elsewhere or destroyed.
-proc save_wires {block nets} {
+# it. Each copy is made on a net of its own without pins, named from the
+# prefix, which must stay until the copy is attached elsewhere or
+# destroyed; that net is special and dont_touch, so that the netlist update
+# leaves it alone.
+proc save_wires {block nets {prefix eco_wire_copy}} {
     set copies [dict create]
     set count 0
     foreach net $nets {
-        set carrier [odb::dbNet_create $block eco_wire_copy_$count]
+        set carrier [odb::dbNet_create $block ${prefix}_$count]
+        $carrier setSpecial
+        $carrier setDoNotTouch 1
         incr count
         set copy [odb::dbWire_create $carrier]
         $copy append [$net getWire]
@@ -96,6 +135,7 @@ proc restore_wire {net saved} {
         odb::dbWire_destroy [$net getWire]
     }
     $copy attach $net
+    $carrier setDoNotTouch 0
     odb::dbNet_destroy $carrier
 }
 
@@ -104,6 +144,7 @@ proc drop_wires {copies} {
     dict for {name saved} $copies {
         lassign $saved copy carrier
         odb::dbWire_destroy $copy
+        $carrier setDoNotTouch 0
         odb::dbNet_destroy $carrier
     }
 }

@@ -40,7 +40,8 @@ ECO_$(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: eco-layout-$(1) eco-layout-$(1)-equiv eco-layout-$(1)-chains
 
-eco-layout-$(1): $$(ECO_$(1)_RESULTS)/6_final.gds $$(ECO_$(1)_REPORTS)/6_0_eco_timing.txt eco-layout-$(1)-chains eco-layout-$(1)-equiv
+eco-layout-$(1): $$(ECO_$(1)_RESULTS)/6_final.gds $$(ECO_$(1)_REPORTS)/6_0_eco_timing.txt eco-layout-$(1)-chains eco-layout-$(1)-equiv \
+  $$(ECO_$(1)_REPORTS)/clock_wires.txt
 
 # Synthesis of the patched copy, redone when its RTL, its constraints, the
 # script or the parameters change. Under make -n the copy may not be made
@@ -113,6 +114,14 @@ $$(ECO_$(1)_REPORTS)/6_0_eco_timing.txt: $$(ECO_$(1)_RESULTS)/6_final.gds $$(cal
 	cat $$@
 	awk '$$$$1 ~ /wns/ && $$$$3 < 0 {bad = 1} END {exit bad}' $$@
 
+# Every clock net keeps the starting database's wires, but the leaves
+# that take the ECO's registers
+$$(ECO_$(1)_REPORTS)/clock_wires.txt: $$(ECO_$(1)_RESULTS)/6_final.gds $$(call kept,scripts/clock_wires.py)
+	$(PYTHON) scripts/clock_wires.py --allow-new-pins $$(ECO_$(1)_BASE)/results/6_final.def $$(ECO_$(1)_RESULTS)/6_final.def > $$@.tmp \
+	  || { cat $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+	cat $$@
+
 # Chains traced on the ECO netlist, then shifted in the simulator
 eco-layout-$(1)-chains: $$(ECO_$(1)_RESULTS)/6_final.gds
 	$(PYTHON) scripts/scan_chains.py --netlist $$(ECO_$(1)_RESULTS)/6_final.v
@@ -162,7 +171,7 @@ METAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: eco-layout-metal eco-layout-metal-chains eco-layout-metal-equiv
 
 eco-layout-metal: $(METAL_RESULTS)/6_final.gds $(METAL_REPORTS)/6_0_metal_timing.txt eco-layout-metal-chains \
-  eco-layout-metal-equiv
+  eco-layout-metal-equiv $(METAL_REPORTS)/clock_wires.txt
 
 $(METAL_FLOW)/outline.mk: $(ECO_b_RESULTS)/6_final.odb
 	mkdir -p $(METAL_RESULTS) $(METAL_REPORTS)
@@ -203,6 +212,12 @@ $(METAL_REPORTS)/6_0_metal_timing.txt: $(METAL_RESULTS)/6_final.gds $(ECO_b_REPO
 	  | awk 'BEGIN {print "figure eco_b metal"} {print $$1, $$2, $$4}' | column -t > $@
 	cat $@
 	awk '$$1 ~ /wns/ && $$3 < 0 {bad = 1} END {exit bad}' $@
+
+# Every clock net keeps eco_b's wires
+$(METAL_REPORTS)/clock_wires.txt: $(METAL_RESULTS)/6_final.gds $(ECO_b_RESULTS)/6_final.def $(call kept,scripts/clock_wires.py)
+	$(PYTHON) scripts/clock_wires.py $(ECO_b_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.def > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
 
 eco-layout-metal-chains: $(METAL_RESULTS)/6_final.gds
 	$(PYTHON) scripts/scan_chains.py --netlist $(METAL_RESULTS)/6_final.v

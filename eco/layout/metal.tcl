@@ -16,6 +16,31 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $::env(METAL_REPORT) w]
 
+proc wire_encoding {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return none
+    }
+    set entries {}
+    for {set index 0} {$index < [$wire count]} {incr index} {
+        lappend entries [$wire getOpcode $index] [$wire getData $index]
+    }
+    return $entries
+}
+
+# Clock nets keep their wires
+# The patch adds no clock pin (its flops are spares on their own gates), so
+# every clock net keeps the starting revision's wires. Each route holds all
+# of them as special wires (hold_wires.tcl), and the stage fails at its end
+# if one differs from the start.
+set clock_wires [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+        dict set clock_wires [$net getName] [wire_encoding $net]
+    }
+}
+puts "metal: [dict size $clock_wires] clock nets keep their wires"
+
 proc db_name {name} {
     string map {[ \\[ ] \\]} $name
 }
@@ -568,8 +593,9 @@ puts "metal: [llength $repeaters] spare buffers repeat the long patch nets"
 puts "metal: [llength $taken] spares taken, [dict size $touched] nets changed"
 
 # Routes of the changed nets
-# Every other net near them is held as special wires, which the router
-# leaves alone (hold_wires.tcl), so only the changed nets are routed again.
+# Every clock net, and every other net near them, is held as special wires,
+# which the router leaves alone (hold_wires.tcl), so only the changed nets
+# are routed again.
 proc net_box {net} {
     set box ""
     foreach iterm [$net getITerms] {
@@ -592,7 +618,7 @@ proc net_box {net} {
 }
 
 proc route_changed {nets} {
-    global block dbu report
+    global block dbu report clock_wires
     set margin [expr {round(30 * $dbu)}]
     set areas {}
     foreach net $nets {
@@ -608,6 +634,10 @@ proc route_changed {nets} {
     set held {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $names} {
+            continue
+        }
+        if {[dict exists $clock_wires [$net getName]]} {
+            lappend held $net
             continue
         }
         set box [net_box $net]
@@ -707,17 +737,6 @@ proc route_patch {nets} {
     error "metal: spares still shut in after 40 swaps"
 }
 
-proc wire_encoding {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return none
-    }
-    set entries {}
-    for {set index 0} {$index < [$wire count]} {incr index} {
-        lappend entries [$wire getOpcode $index] [$wire getData $index]
-    }
-    return $entries
-}
 
 set changed {}
 dict for {name _} $touched {
@@ -874,6 +893,20 @@ dict for {place cells} $used {
     }
     puts $report [format "near %s middle %.1f %.1f um" $place [expr {[lindex $middle 0] / double($dbu)}] [expr {[lindex $middle 1] / double($dbu)}]]
 }
+
+# Clock wires against the start
+set moved_clocks {}
+dict for {name wire} $clock_wires {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [wire_encoding $net] ne $wire} {
+        lappend moved_clocks $name
+    }
+}
+puts $report "clock nets [dict size $clock_wires], [llength $moved_clocks] with other wires than at the start"
+if {[llength $moved_clocks] > 0} {
+    error "metal: [llength $moved_clocks] clock nets have other wires than at the start: [lrange $moved_clocks 0 19]"
+}
+puts "metal: all [dict size $clock_wires] clock nets keep their wires"
 
 source [file join [file dirname $::env(DESIGN_CONFIG)] spare_check.tcl]
 close $report
