@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] .. flow clock_tree.tcl]
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set skew_limit 0.150
+# Mean core_clk insertion at the slow corner (README, targets)
+set insertion_limit 2.850
 set fanout_limit 8
 # ECO leaves hold at most six sinks on the base, and the kit's eight once an
 # ECO has hung its registers on them
@@ -81,6 +83,11 @@ foreach clock {core_clk axi_clk} {
     if {$corner eq "slow" && $skew > $skew_limit} {
         set verdict FAIL
         lappend failures [format "%s skew %.3f ns over %.3f ns at %s in %s" $clock $skew $skew_limit $corner $mode]
+    }
+    if {$clock eq "core_clk" && $mode eq "func" && $corner eq "slow" && $mean >= $insertion_limit} {
+        set verdict FAIL
+        lappend failures [format "%s mean insertion %.3f ns not below %.3f ns at %s in %s" $clock $mean \
+                              $insertion_limit $corner $mode]
     }
     say [format "%-5s %-4s %-8s registers %5d  insertion %.3f ns (%.3f to %.3f)  skew %.3f ns  %s" \
              $mode $corner $clock $count $mean $earliest $latest $skew $verdict]
