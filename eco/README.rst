@@ -266,8 +266,13 @@ starting wire back. Each route holds all of these nets' wires as special
 wires (``eco/layout/hold_wires.tcl``). A special wire keeps only the layer's
 own spacing, so each wire segment of a held net with a non-default rule
 stands wider by the rule's extra spacing while it is held, and the router
-keeps new wires at the rule's spacing. If the held nets shut a new pin in,
-the stage routes once with nothing held, and ``6_0_eco.rpt`` says so.
+keeps new wires at the rule's spacing (on Metal3 and above, and not on
+the short tapers at pins). Where the held wires shut in a new cell's pin,
+the router names it (``tools/metal_route.tcl``), the cell is legalized
+clear of the held Metal1 and Metal2 wires within 20 um, and the route is
+taken again, up to five times; if a pin of a cell of the starting database
+is shut in, or a sixth time, the stage routes once with nothing held, and
+``6_0_eco.rpt`` says so.
 Where a route or the timing repair moved a held net all the same, the net
 gets its saved wire back once its new neighbours are moved clear. The stage
 fails if a held net's wire still differs at its end, and make then compares

@@ -13,7 +13,8 @@
 # took an ECO wire one track away and 7 fF more. So each wire segment of a
 # held net with such a rule stands wider by the difference on both long
 # sides, and the router keeps new wires at the rule's spacing. Segments up
-# to 1.5 um long, the tapers at pins, keep their width.
+# to 1.5 um long, the tapers at pins, keep their width, and so do Metal1
+# and Metal2, where new cells' pins are reached.
 proc rule_margin {net layer} {
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL"} {
@@ -71,7 +72,7 @@ proc hold_wires {nets} {
                 set x1 [$shape xMax]
                 set y1 [$shape yMax]
                 set margin [rule_margin $net $layer]
-                if {$margin > 0 && max($x1 - $x0, $y1 - $y0) > $taper} {
+                if {$margin > 0 && [$layer getRoutingLevel] >= 3 && max($x1 - $x0, $y1 - $y0) > $taper} {
                     if {$x1 - $x0 >= $y1 - $y0} {
                         set y0 [expr {$y0 - $margin}]
                         set y1 [expr {$y1 + $margin}]

@@ -85,7 +85,7 @@ $$(ECO_$(1)_RESULTS)/leaf_arrivals_%.txt: $$(ECO_$(1)_BASE)/results/6_final.odb 
 
 $$(ECO_$(1)_RESULTS)/6_1_fill.odb: $$(ECO_$(1)_RESULTS)/6_0_target.v $$(ECO_$(1)_RESULTS)/leaf_arrivals_slow.txt \
   $$(ECO_$(1)_RESULTS)/leaf_arrivals_fast.txt $$(call kept,eco/layout/eco.tcl eco/layout/hold_wires.tcl \
-  flow/kit_resistance.tcl flow/clock_tree.tcl flow/spare_check.tcl $(ECO_NETLIST_TCL) $(ECO_REPAIR_TCL))
+  flow/kit_resistance.tcl flow/clock_tree.tcl flow/spare_check.tcl $(ECO_NETLIST_TCL) $(ECO_REPAIR_TCL) $(METAL_ROUTE_TCL))
 	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE_ODB=$$(ECO_$(1)_BASE)/results/6_final.odb ECO_BASE_SDC=$$(ECO_$(1)_BASE)/results/6_final.sdc \
 	  ECO_LEAF_ARRIVALS="$$(ECO_$(1)_RESULTS)/leaf_arrivals_slow.txt $$(ECO_$(1)_RESULTS)/leaf_arrivals_fast.txt" \
