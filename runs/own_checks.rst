@@ -34,6 +34,32 @@ and are not kept in the repository.
      - Run 14's layout against a 50 ps clock-pin slew limit added to a copy
        of the constraints; run 14 itself fails on its 169 ps skew
      - exit 1
+   * - Clock report's mean insertion limit (``scripts/clock_report.tcl``)
+     - Run 35's base on sign-off's slow parasitics, function mode (mean
+       ``core_clk`` insertion 2.953 ns)
+     - ``FAIL core_clk mean insertion 2.953 ns not below 2.850 ns at slow in
+       func``, exit 1
+   * - Clock wires of an ECO stage (``scripts/clock_wires.py``, a step of
+       ``make eco-layout-b``, ``eco-layout-ab`` and ``eco-layout-metal``)
+     - Run 35's DEFs: ``eco_ab_metal`` against ``eco_b``; ``eco_b`` against
+       the base with ``--allow-new-pins``
+     - ``73 moved``, among them ``MOVED
+       clknet_4_2_0_core_clk_south_tap_878_clock (99 route statements, now
+       169)``, exit 1; ``31 moved``, exit 1
+   * - Clock wires at the end of the metal-only stage
+       (``eco/layout/metal.tcl``)
+     - A scratch copy of the stage of commit 4a60a0c whose routes hold no
+       clock net beyond those within 30 um of the changed nets, on trial
+       x35's ``eco_b`` (the base of run 35 with that commit's ECO stage)
+     - ``metal: 23 clock nets have other wires than at the start:
+       _000711_ _000785_ core_clk_north_1168_2_clock ...``, exit 2
+   * - Clock wires at the end of an all-layer ECO stage
+       (``eco/layout/eco.tcl``)
+     - A scratch copy of the stage of commit 4a60a0c whose routes hold
+       nothing and which puts no wire back after the repair, laying ECO
+       (b) on trial x35's base
+     - ``eco: 11 clock nets that keep their pins have other wires than the
+       starting database: eco_leaf_accumulators_clock_33 ...``, exit 2
    * - Routed netlist against the placed one, with the clock gates' copies
        (``make final-equiv``, second proof; ``tools/equiv_copies.yaml.in``)
      - The routed netlist of a trial of release 1.2's flow with the gate
