@@ -336,6 +336,17 @@ over by run 17, and only its skew was kept.
      - 1,815,311
      - 117
      - ``24_release_1_6_run35.rst``
+   * - 36
+     - GDS, sign-off (release 1.7: tap copies and attachments that keep the
+       latest register, clock wires kept by every ECO stage; one call)
+     - +0.520
+     - 0
+     - +0.089
+     - 1
+     - 0
+     - 1,810,938
+     - 99
+     - ``25_release_1_7_run36.rst``
 
 The flow's hold figures include a 0.25 ns pad on ``axi_clk`` checks that
 sign-off does not ask for (``01_first_route.rst``), so a small negative value
@@ -381,3 +392,7 @@ Other records
   ``24_release_1_6_run35.rst`` has release 1.6: the fanout fixes laid and
   signed off, the release bars, and the trace of the metal-only revision's
   skew at the fast corner to one rerouted clock net.
+  ``25_release_1_7_run36.rst`` has release 1.7: the base's insertion
+  traced to the tap splits and spare gates and mended, the clock wires
+  kept by every ECO stage, the release bars, and the traces of the ECO
+  skew that remains to ECO wires beside clock wires.
