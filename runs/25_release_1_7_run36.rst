@@ -328,9 +328,20 @@ wider than the base at slow, more than release 1.6's 10 ps.
 ``eco_ab_metal``: 4 and 5 ps wider at slow and typical, 1 ps narrower at
 fast, within release 1.4's 20, 5 and 10 ps; not traced.
 
-No mend was laid for these: keeping new wires further from clock wires
-than the rule's spacing would need a wider halo around held clock wires,
-which was not tried.
+No mend was laid for these. Trial x37 (run 36's base and ECO syntheses,
+commit dbf7343's stages with one change) held every clock wire segment
+longer than 20 um wider, so that new wires keep 1.5 um from it on Metal3
+and up. Its ECO (b) stage routed held after moving the same 7 cells, but
+put 175 clock nets back after the repair (6 on run 36), and make stopped
+it: ``scripts/clock_wires.py`` found two clock nets,
+``clknet_2_0_0__000760_`` and
+``u_threshold.g_sum_set[1].g_sum_window[11].u_gate.u_cell_south_2619_clock``,
+whose wires differ from the base's (the same shapes, with a taper's end
+moved from y = 339.48 to 338.94 um on the second), while the stage's own
+check, which compares each held net with its wire when the first route
+began, had passed. The trial was stopped there, with no skew measured.
+Why those two nets changed, and why the stage's own check did not see it,
+were not traced; the make step did see it.
 
 The ``scan_en`` window
 ----------------------
@@ -362,4 +373,10 @@ What failed or went unchecked
   block, over half.
 * ``eco_ab``'s setup, +0.230 ns, is met, but 0.416 ns below what the
   stage's own extraction read; not traced.
+* On trial x37 the all-layer stage's own clock wire check passed where
+  ``scripts/clock_wires.py``, the make step that compares with the
+  starting DEF, found two clock nets changed (above); not traced. By
+  construction the stage's check compares each held net with its wire
+  when the first route began, and so cannot see a change made before
+  that.
 * The unit benches in ``tests/unit`` were not run on the patched sources.
