@@ -149,3 +149,27 @@ proc drop_wires {copies} {
         odb::dbNet_destroy $carrier
     }
 }
+
+# A wire's every shape, layer or via and box, sorted. The wire's encoding
+# read by index ends at the wire's count, which can be short of its length
+# and so leave out the last segments.
+proc wire_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return none
+    }
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set list {}
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set name [expr {$via eq "NULL" ? "block_via" : [$via getName]}]
+        } else {
+            set name [[$shape getTechLayer] getName]
+        }
+        lappend list [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    return [lsort $list]
+}

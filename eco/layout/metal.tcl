@@ -16,16 +16,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $::env(METAL_REPORT) w]
 
+# A wire as its shapes (hold_wires.tcl)
 proc wire_encoding {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return none
-    }
-    set entries {}
-    for {set index 0} {$index < [$wire count]} {incr index} {
-        lappend entries [$wire getOpcode $index] [$wire getData $index]
-    }
-    return $entries
+    return [wire_shapes $net]
 }
 
 # Clock nets keep their wires
