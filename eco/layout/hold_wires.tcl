@@ -173,3 +173,41 @@ proc wire_shapes {net} {
     }
     return [lsort $list]
 }
+
+# Obstructions on the free tracks beside the clock tree's long wires, read
+# from the file that scripts/clock_bands.py writes from the starting DEF.
+# While they stand, the router keeps new wires off those tracks, so that no
+# new neighbour adds coupling capacitance to one branch of the frozen tree.
+# They go before the database is written (clear_clock_bands).
+proc block_clock_bands {block path} {
+    set tech [[ord::get_db] getTech]
+    set stream [open $path]
+    set bands {}
+    while {[gets $stream line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        if {[llength $line] != 5} {
+            close $stream
+            error "block_clock_bands: unparsed line in $path: $line"
+        }
+        lassign $line name x0 y0 x1 y1
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+            close $stream
+            error "block_clock_bands: no layer $name in the technology"
+        }
+        lappend bands [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+    }
+    close $stream
+    if {[llength $bands] == 0} {
+        error "block_clock_bands: no obstruction in $path"
+    }
+    return $bands
+}
+
+proc clear_clock_bands {bands} {
+    foreach obstruction $bands {
+        odb::dbObstruction_destroy $obstruction
+    }
+}

@@ -83,13 +83,20 @@ $$(ECO_$(1)_RESULTS)/leaf_arrivals_%.txt: $$(ECO_$(1)_BASE)/results/6_final.odb 
 	  CORNERS=$$* ARRIVAL_ODB=$$< ARRIVAL_SDC=$$(ECO_$(1)_BASE)/results/6_final.sdc ARRIVAL_FILE=$$@ > /dev/null \
 	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_leaf_arrivals_$$*.log; exit 1; }
 
+# Free tracks beside the starting database's long clock wires, which the
+# stage's routes keep new wires off
+$$(ECO_$(1)_FLOW)/clock_bands.txt: $$(ECO_$(1)_BASE)/results/6_final.odb $$(call kept,scripts/clock_bands.py)
+	mkdir -p $$(ECO_$(1)_FLOW)
+	$(PYTHON) scripts/clock_bands.py --def $$(ECO_$(1)_BASE)/results/6_final.def --lef $(LAYOUT_LEFS) --output $$@
+
 $$(ECO_$(1)_RESULTS)/6_1_fill.odb: $$(ECO_$(1)_RESULTS)/6_0_target.v $$(ECO_$(1)_RESULTS)/leaf_arrivals_slow.txt \
-  $$(ECO_$(1)_RESULTS)/leaf_arrivals_fast.txt $$(call kept,eco/layout/eco.tcl eco/layout/hold_wires.tcl \
+  $$(ECO_$(1)_RESULTS)/leaf_arrivals_fast.txt $$(ECO_$(1)_FLOW)/clock_bands.txt \
+  $$(call kept,eco/layout/eco.tcl eco/layout/hold_wires.tcl \
   flow/kit_resistance.tcl flow/clock_tree.tcl flow/spare_check.tcl $(ECO_NETLIST_TCL) $(ECO_REPAIR_TCL) $(METAL_ROUTE_TCL))
 	$$(ECO_$(1)_ORFS) run RUN_SCRIPT=$(abspath eco/layout/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE_ODB=$$(ECO_$(1)_BASE)/results/6_final.odb ECO_BASE_SDC=$$(ECO_$(1)_BASE)/results/6_final.sdc \
 	  ECO_LEAF_ARRIVALS="$$(ECO_$(1)_RESULTS)/leaf_arrivals_slow.txt $$(ECO_$(1)_RESULTS)/leaf_arrivals_fast.txt" \
-	  ECO_TARGET_NETLIST=$$< ECO_REPORT=$$(ECO_$(1)_REPORTS)/6_0_eco.rpt \
+	  ECO_TARGET_NETLIST=$$< ECO_REPORT=$$(ECO_$(1)_REPORTS)/6_0_eco.rpt ECO_CLOCK_BANDS=$$(ECO_$(1)_FLOW)/clock_bands.txt \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_FANOUT_BUFFERS=$(ECO_FANOUT_BUFFERS_$(1)) > /dev/null \
 	  || { tail -30 $$(ECO_$(1)_FLOW)/logs/6_0_eco.log; exit 1; }
@@ -184,11 +191,17 @@ $(METAL_FLOW)/anchors.tcl: $(ECO_b_RESULTS)/6_final.odb $(call kept,eco/layout/m
 	$(PYTHON) eco/layout/metal_anchors.py --netlist $(ECO_b_RESULTS)/6_final.v --liberty $(STDCELL_SLOW_LIB) \
 	  --output $@
 
+$(METAL_FLOW)/clock_bands.txt: $(ECO_b_RESULTS)/6_final.odb $(call kept,scripts/clock_bands.py)
+	mkdir -p $(METAL_FLOW)
+	$(PYTHON) scripts/clock_bands.py --def $(ECO_b_RESULTS)/6_final.def --lef $(LAYOUT_LEFS) --output $@
+
 $(METAL_RESULTS)/6_1_fill.odb: $(ECO_b_RESULTS)/6_final.odb $(METAL_FLOW)/outline.mk $(METAL_FLOW)/anchors.tcl \
+  $(METAL_FLOW)/clock_bands.txt \
   $(call kept,$(METAL_PATCH) eco/layout/metal.tcl eco/layout/hold_wires.tcl flow/kit_resistance.tcl flow/spare_check.tcl $(METAL_ROUTE_TCL))
 	$(METAL_ORFS) run RUN_SCRIPT=$(abspath eco/layout/metal.tcl) RUN_LOG_NAME_STEM=6_0_metal \
 	  METAL_BASE_ODB=$(ECO_b_RESULTS)/6_final.odb METAL_BASE_SDC=$(ECO_b_RESULTS)/6_final.sdc \
 	  METAL_PATCH=$(abspath $(METAL_PATCH)) METAL_ANCHORS=$(METAL_FLOW)/anchors.tcl METAL_REPORT=$(METAL_REPORTS)/6_0_metal.rpt \
+	  ECO_CLOCK_BANDS=$(METAL_FLOW)/clock_bands.txt \
 	  METAL_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null \
 	  || { tail -30 $(METAL_FLOW)/logs/6_0_metal.log; exit 1; }
 	cp $(ECO_b_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc

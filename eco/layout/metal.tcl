@@ -439,7 +439,11 @@ dict for {place cells} $metal_cells {
 }
 
 # Patch
-# The global router follows the edits, for the changed nets alone.
+# The global router follows the edits, for the changed nets alone. New
+# wires keep off the free tracks beside the clock tree's long wires until
+# the last route (hold_wires.tcl, scripts/clock_bands.py).
+set clock_bands [block_clock_bands $block $::env(ECO_CLOCK_BANDS)]
+puts "metal: [llength $clock_bands] obstructions beside the clock wires"
 global_route -start_incremental
 set touched [dict create]
 set patch_places [dict create]
@@ -901,6 +905,7 @@ if {[llength $moved_clocks] > 0} {
 }
 puts "metal: all [dict size $clock_wires] clock nets keep their wires"
 
+clear_clock_bands $clock_bands
 source [file join [file dirname $::env(DESIGN_CONFIG)] spare_check.tcl]
 close $report
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
