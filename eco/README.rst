@@ -275,10 +275,24 @@ is shut in, or a sixth time, the stage routes once with nothing held, and
 ``6_0_eco.rpt`` says so.
 Where a route or the timing repair moved a held net all the same, the net
 gets its saved wire back once its new neighbours are moved clear. The stage
-fails if a held net's wire still differs at its end, and make then compares
-every clock net of the stage's DEF with the starting DEF
+compares every shape of each held net's wire with the wire it started with,
+fails if one differs at its end, and then gives each held net a copy of its
+starting wire, so that every segment also keeps its non-default rule. Make
+then compares every clock net of the stage's DEF with the starting DEF
 (``scripts/clock_wires.py``, ``clock_wires.txt`` in the stage's reports),
 passing only nets whose pins changed.
+
+New wires also keep three tracks from the clock tree's long wires. Before
+a stage, make lists the free parts of the tracks within 1.5 um of every
+clock wire segment over 10 um on Metal3, Metal4 and Metal5 of the starting
+DEF: those that no wire, via or pin takes or stands too near to, and none
+within 2 um of a macro (``scripts/clock_bands.py``, ``clock_bands.txt`` in
+the stage's flow folder). The stage puts a routing obstruction on each from
+its first global route to its last route and takes them away before it
+writes the database, so the wires already there keep their places. The
+tree's non-default rule alone keeps new wires one track away, and a long
+new wire two or three tracks from a clock wire adds its coupling
+capacitance to that branch alone, which widens the register skew.
 
 The reason is run 24's ECO (b). It made the registers on
 ``eco_leaf_accumulators_48`` 2.5 ps later, which took ``core_clk`` skew from
@@ -346,8 +360,9 @@ whose new loads lie over 400 um from its driver gets spare buffers about
 400 um apart: the floor field crosses 2.9 mm from the register block to the
 sequencer. Only the changed nets are routed. Every clock net, and every
 other net within 30 um of them, is held as special wires (clock wires
-widened by their rule's extra spacing, as in the all-layer stages), and the
-stage fails if one of those wires changes. The patch adds no clock pin, so
+widened by their rule's extra spacing, as in the all-layer stages), new
+wires keep off the free tracks beside the clock wires as in those stages,
+and the stage fails if a shape of a held wire changes. The patch adds no clock pin, so
 the stage also fails if any clock net's wire differs from ``eco_b``'s at its
 end, and make compares every clock net of the two DEFs
 (``scripts/clock_wires.py``). Where the held wires shut in a spare's pin, the
