@@ -48,18 +48,20 @@ and are not kept in the repository.
        169)``, exit 1; ``31 moved``, exit 1
    * - Clock wires at the end of the metal-only stage
        (``eco/layout/metal.tcl``)
-     - A scratch copy of the stage of commit 4a60a0c whose routes hold no
+     - A scratch copy of the stage of commit e642d21 whose routes hold no
        clock net beyond those within 30 um of the changed nets, on trial
-       x35's ``eco_b`` (the base of run 35 with that commit's ECO stage)
-     - ``metal: 23 clock nets have other wires than at the start:
-       _000711_ _000785_ core_clk_north_1168_2_clock ...``, exit 2
+       x38's ``eco_b`` (run 36's base with that commit's ECO stage); the
+       check compares every shape of each wire
+     - ``metal: 302 clock nets have other wires than at the start:
+       _000705_ _000706_ _000723_ ...``, exit 2
    * - Clock wires at the end of an all-layer ECO stage
        (``eco/layout/eco.tcl``)
-     - A scratch copy of the stage of commit 4a60a0c whose routes hold
+     - A scratch copy of the stage of commit e642d21 whose routes hold
        nothing and which puts no wire back after the repair, laying ECO
-       (b) on trial x35's base
-     - ``eco: 11 clock nets that keep their pins have other wires than the
-       starting database: eco_leaf_accumulators_clock_33 ...``, exit 2
+       (b) on run 36's base (trial x38); the check compares every shape
+       of each wire
+     - ``eco: 454 clock nets that keep their pins have other wires than the
+       starting database: _000705_ _000709_ _000711_ ...``, exit 2
    * - Routed netlist against the placed one, with the clock gates' copies
        (``make final-equiv``, second proof; ``tools/equiv_copies.yaml.in``)
      - The routed netlist of a trial of release 1.2's flow with the gate
