@@ -9,7 +9,7 @@ the layout, its records and scripts (run 20) added rows L1 to L6. A review of
 the plan's spare cells and metal-only changes against release 1.2 added rows
 M1 to M5, whose status is that of run 30, and a review of the plan's power
 recovery for release 1.4 added rows P1 to P5, whose status is that of run
-31 except P3's, P4's and L5's, which are run 36's. Bench runs are
+31 except P3's, P4's and L5's, which are run 37's. Bench runs are
 named by their ``+test=`` argument. The last column says whether that test
 or run exists and passes on the design at the RTL freeze (commit 29cced1),
 with the bench's runs and the whole sign-off run 14.
@@ -219,7 +219,7 @@ with the bench's runs and the whole sign-off run 14.
        window around the capture edge is stated
      - ``make scan-en-window``, which ``make signoff`` runs on every
        delivered revision; the integration notes
-     - passes on run 36: ``scan_en`` falls at least 3.24 ns before capture and no earlier than 1.97 ns after the last shift edge, and rises from 1.96 ns after capture, at least 3.45 ns before the first unload edge, the worst of the four revisions
+     - passes on run 37: ``scan_en`` falls at least 3.24 ns before capture and no earlier than 1.95 ns after the last shift edge, and rises from 1.93 ns after capture, at least 3.45 ns before the first unload edge, the worst of the four revisions
    * - L6
      - The ECO regions' slack and free places were never measured on the
        layout that the ECOs start from
@@ -317,7 +317,7 @@ with the bench's runs and the whole sign-off run 14.
        and the covariance accumulators keep their clocks and reserved leaves
      - The all-layer ECO stages' frozen clock-tree check and the metal-only
        equivalence proof on the rebuilt revisions
-     - on run 36 the metal-only proof passes, and the frozen clock-tree check passes on ``balkhash_ce_eco`` and ``balkhash_ce_eco_a``: no leaf is copied, after the register block's leaves kept room for ten (commit 8c8d8f9) and the ECO stage put far registers beside other leaves or on a row spot near one (commits 2f5e7c9 and a4556d6); both give SIGNOFF PASS, with the new loads of full base nets behind buffers of their own (commit 8639a61), and every clock net that keeps its pins keeps its wires (commits f5f174c and 4a60a0c)
+     - on run 37 the metal-only proof passes, and the frozen clock-tree check passes on ``balkhash_ce_eco`` and ``balkhash_ce_eco_a``: no leaf is copied, after the register block's leaves kept room for ten (commit 8c8d8f9) and the ECO stage put far registers beside other leaves or on a row spot near one (commits 2f5e7c9 and a4556d6); both give SIGNOFF PASS, with the new loads of full base nets behind buffers of their own (commit 8639a61), and every clock net that keeps its pins keeps its wires (commits f5f174c, 4a60a0c and aaa3aab)
    * - P4
      - The plan loosened the mean insertion target: release 1.3's 2.874 ns
        was marked an open aim, and a first draft's bound would have let
@@ -327,7 +327,7 @@ with the bench's runs and the whole sign-off run 14.
        2.22 ns; release 1.3's figure is listed in ``signoff/pending`` as a
        miss until it is met
      - The clock report on the base, which fails at 2.850 ns or more (commit e96dc94)
-     - met on run 36: 2.806 ns at slow (2.953 ns on run 35, 2.793 ns on run 31); the aim stays open
+     - met on run 37: 2.806 ns at slow, the base of run 36 (2.953 ns on run 35, 2.793 ns on run 31); the aim stays open
    * - P5
      - The idle rule cannot hold on the metal-only revision, whose patch
        ties the compare region's spare gate enable high

@@ -347,6 +347,17 @@ over by run 17, and only its skew was kept.
      - 1,810,938
      - 99
      - ``25_release_1_7_run36.rst``
+   * - 37
+     - GDS, sign-off (release 1.8: run 36's base, ECO wires kept off the
+       free tracks beside the clock wires; one call)
+     - +0.520
+     - 0
+     - +0.089
+     - 1
+     - 0
+     - 1,810,938
+     - 99
+     - ``26_release_1_8_run37.rst``
 
 The flow's hold figures include a 0.25 ns pad on ``axi_clk`` checks that
 sign-off does not ask for (``01_first_route.rst``), so a small negative value
@@ -396,3 +407,6 @@ Other records
   traced to the tap splits and spare gates and mended, the clock wires
   kept by every ECO stage, the release bars, and the traces of the ECO
   skew that remains to ECO wires beside clock wires.
+  ``26_release_1_8_run37.rst`` has release 1.8: the stages' clock wire
+  checks made complete, trials x37 and x38, ECO wires kept off the free
+  tracks beside the clock wires, and the release bars.
