@@ -39,10 +39,20 @@ build/eco_ab_metal/signoff/balkhash_ce --record``) beside one release-bar
 run, and passed. The other sign-off runs and every own check ran in make
 signoff as planned.
 
-The release bars then ran in the same folder (``make
-release-bars-<configuration>``, 7 threads each), at most two sign-off runs
-at a time counting the recorded ones, from 05:16 UTC, 41 to 46 minutes per
-configuration beside one other run. The base's and ``eco_b``'s fail on the mutants alone, with every other bar passed, the record check among them (18 of 18 figures); the other three were still running when this record was written.
+The release bars ran in the same folder (``make
+release-bars-<configuration>``, 7 threads each) from 05:16 UTC, while make
+signoff's last sign-off ran, at most two sign-off runs at a time counting
+the recorded ones, about 45 minutes per configuration beside one other run,
+until 07:57 UTC; the second recorded sign-off of ``eco_ab_metal`` went
+before that configuration's bars. Every configuration fails on the
+mutants alone, with every other bar passed, the record check among them
+(18 of 18 figures)::
+
+    SIGNOFF FAIL balkhash_ce (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL balkhash_ce_eco_b (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL balkhash_ce_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL balkhash_ce_eco_a (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL balkhash_ce_eco_ab_metal (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
 
 Sign-off::
 
@@ -144,13 +154,13 @@ Verdicts
      - **FAIL**, mutants alone (25 of 30 caught); 30 passed
    * - ``balkhash_ce_eco`` (both against the base)
      - SIGNOFF PASS, 30 passed
-     - not finished when this record was written
+     - **FAIL**, mutants alone (25 of 30 caught); 30 passed
    * - ``balkhash_ce_eco_a`` (ECO (a) against ECO (b))
      - SIGNOFF PASS, 30 passed
-     - not finished when this record was written
+     - **FAIL**, mutants alone (25 of 30 caught); 30 passed
    * - ``balkhash_ce_eco_ab_metal``
      - SIGNOFF PASS, 30 passed (second run, above)
-     - not finished when this record was written
+     - **FAIL**, mutants alone (25 of 30 caught); 30 passed
 
 The release bars count the design's own bench alone, which catches 25 of
 the 30 drawn mutants (83.3%, 85% needed), as on runs 31 to 36.
@@ -313,3 +323,8 @@ What failed or went unchecked
   ECO (a)'s nets four tracks away still add 1.2 fF to
   ``clknet_0__000733_``.
 * The unit benches in ``tests/unit`` were not run on the patched sources.
+
+The base's pictures in ``doc/images`` stand: ``make layout-picture
+spare-picture`` on run 37 gives PNG files whose pixels have the same
+ImageMagick signature as the committed ones (only the files' metadata
+differs).
