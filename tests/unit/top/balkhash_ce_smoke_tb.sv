@@ -221,6 +221,17 @@ module balkhash_ce_smoke_tb;
         end
     end
 
+    // In the full scenario the sink stalls most cycles, so the result FIFO fills while a producer
+    // still issues, and a credit that stays high for one claim too many shows as a lost or repeated
+    // beat. The run counts the cycles with all 16 FIFO places taken and fails if there are none,
+    // so that it keeps reaching that state.
+    int full_cycles = 0;
+    always @(posedge core_clk) begin
+        if (sink_on && dut.u_egress.u_fifo.count == 5'd16) begin
+            full_cycles <= full_cycles + 1;
+        end
+    end
+
     // Result sink. A packet may end early only where a core reset cut it.
     always @(posedge core_clk) begin
         if (sink_on && m_res_tvalid && m_res_tready) begin
@@ -347,7 +358,7 @@ module balkhash_ce_smoke_tb;
         end
 
         // Slot 0 waits for its midambles, and the later slots were stored meanwhile
-        if (scenario == "plain") begin
+        if (scenario == "plain" || scenario == "full") begin
             expect_register(12'h010, 32'(header_cycle.size()), "SLOT_COUNT");
             worst_period = 0;
             for (int i = 1; i < header_cycle.size(); i++) begin
@@ -358,9 +369,18 @@ module balkhash_ce_smoke_tb;
                 end
             end
             $display("FIGURE slot_cycles %0d", worst_period);
-            if (worst_period > slot_limit) begin
+            // The slot period is judged with a sink that takes most beats
+            if (scenario == "plain" && worst_period > slot_limit) begin
                 errors++;
                 $display("ERROR slot period %0d over %0d", worst_period, slot_limit);
+            end
+        end
+
+        if (scenario == "full") begin
+            $display("FIGURE full_cycles %0d", full_cycles);
+            if (full_cycles == 0) begin
+                errors++;
+                $display("ERROR the result FIFO never filled");
             end
         end
 

@@ -71,7 +71,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--scenario", default="plain",
-                        choices=["plain", "framing", "axi_reset", "core_reset"])
+                        choices=["plain", "full", "framing", "axi_reset", "core_reset"])
     parser.add_argument("--slots", type=int, default=3)
     parser.add_argument("--ksel", type=int, default=3)
     parser.add_argument("--alpha", type=int, default=0x20)
@@ -88,7 +88,7 @@ def main():
     second_alpha = (alpha * 3) & 0xFF
     case = Case(rng, symbols, arguments.lanes)
 
-    if arguments.scenario == "plain":
+    if arguments.scenario in ("plain", "full"):
         for slot in range(arguments.slots):
             samples = case.slot("full" if slot == arguments.slots - 1 else "paths")
             case.expect(samples, ksel, alpha, slot, 0)

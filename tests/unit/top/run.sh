@@ -42,7 +42,7 @@ while read -r name scenario slots ksel alpha seed stall; do
     status=$?
     if [ $status -eq 0 ] && grep -qx 'BENCH PASS' "$dir/run.log" \
             && ! grep -q 'BENCH FAIL\|ERROR\|%Error' "$dir/run.log"; then
-        echo "PASS $name $(grep 'FIGURE slot_cycles' "$dir/run.log")"
+        echo "PASS $name $(grep 'FIGURE slot_cycles\|FIGURE full_cycles' "$dir/run.log" | tr '\n' ' ')"
         passed=$((passed + 1))
     else
         echo "FAIL $name, see $dir/run.log"
@@ -57,6 +57,7 @@ k8_stalls plain 2 2 64 4 10
 framing framing 3 2 32 5 0
 axi_reset axi_reset 3 1 48 6 0
 core_reset core_reset 3 3 32 7 20
+fifo_full full 2 2 64 9 80
 CASES
 
 echo "$passed passed, $failed failed"
