@@ -208,3 +208,55 @@ survivors. With the committed bench, ``signoff run signoff/balkhash_ce.toml
 One more such survivor in another draw would still fail the check. The bound
 checks have not been run on the netlists, and the miters judge each unit with
 free inputs, not inside the block.
+
+Faults outside the draw
+-----------------------
+
+A one-line fault in the egress credit was found outside sign-off's draw, and
+no CI run caught it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What it does at the ports
+     - Test
+   * - ``rtl/egress.sv:167``, ``claimed_next < 6'(DEPTH - 1)`` made
+       ``<=``
+     - The credit stays high with 15 places claimed. A producer that
+       issues in consecutive cycles then claims a 17th place, because its
+       issue is counted a cycle late, and pushes into a full FIFO. The push
+       overwrites the oldest stored beat, so one beat is lost and a later
+       one leaves twice. This happens only when the receiver holds
+       ``m_res_tready`` low long enough for the 16 places to fill. The
+       design's own bench stalls each beat for one cycle at most, and the
+       smoke runs stall 30% of cycles at most. With the fault in a copy of
+       the sources, all eleven runs of the bench (``signoff run
+       signoff/balkhash_ce.toml --only design,bench``) and the seven
+       earlier smoke runs pass
+     - The smoke run ``fifo_full`` (scenario ``full``, 2 slots,
+       ``KSEL`` 2, alpha 64, seed 9) stalls the receiver in 80% of cycles
+       and compares every result beat with the reference model. It also
+       counts the cycles in which all 16 places are taken, and fails if
+       there are none
+
+With ``tests/unit/top/run.sh`` on a copy of the sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - ``fifo_full``
+   * - RTL
+     - ``BENCH PASS``, 39 cycles with 16 places taken, slot period 15,059
+       cycles; the seven other runs pass
+   * - The fault
+     - ``egress: push into a full FIFO``, the egress's own assertion, at
+       124,341 ns; exit 1
+   * - The fault, with that assertion taken out of the copy
+     - 10 of the 1,162 beats differ at the ports, the first at beat 533
+       (``got ... user 3 ... expected ... user 2``), ``BENCH FAIL``; exit 1
+
+The run is part of ``make ci``. Sign-off's mutant check does not use the smoke runs, because
+they need the case files that ``tests/unit/top/make_case.py`` writes, so its
+score is unchanged.

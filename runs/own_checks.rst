@@ -154,3 +154,8 @@ and are not kept in the repository.
        load or more for full, so that no net and no copy had room
      - ``metal: no copy of _037967_ has room for one more load``, and
        ``make eco-layout-metal`` stops with exit 2
+   * - Result FIFO fill of the smoke run ``fifo_full``
+       (``tests/unit/top/run.sh``, scenario ``full``)
+     - The same case with the receiver's stall at 0% in place of 80%
+     - ``ERROR the result FIFO never filled``, ``BENCH FAIL``, and the
+       script ends ``7 passed, 1 failed``, exit 1
