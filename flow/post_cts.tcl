@@ -399,15 +399,12 @@ foreach name $::spare_enable_flops {
 # (flow/tap_balance.tcl). The lead covers the placement estimate's error on
 # the long spare trees: aimed 50 ps ahead, the compare stage's spare flops
 # came after every other register once routed, and set 178 ps of skew at
-# the slow corner. A gate joins only the trees of its own tap (the tap and
-# its copies): its flops then share the tap's path with the registers that
-# they talk to, and the pessimism that the corners' derates set on that
-# shared path is taken back on their paths. On a neighbouring tap's tree
-# they would share the trunk alone, and a hold path from a spare flop to a
-# register of its own region would lose the derates' share of the tap's
-# path. A guess that comes late counts four times. The delay from
-# the gate's clock pin to its latest flop is read once on the nearest
-# candidate; the best guesses are then tried in turn.
+# the slow corner. A tap whose own
+# registers are all near its root can be too early for any spare tree, so a
+# gate may join a neighbouring tap's tree, and a guess that comes late
+# counts four times. The delay from the gate's clock pin to its latest flop
+# is read once on the nearest candidate; the best guesses are then tried in
+# turn.
 proc spare_gate_latest {gate} {
     set latest -1e12
     foreach record [walk_clock_tree [[$gate findITerm GCLK] getNet]] {
@@ -436,7 +433,7 @@ foreach inst [$block getInsts] {
         foreach arrival [register_arrivals $net] {
             set latest [expr {max($latest, $arrival)}]
         }
-        lappend spare_tap_nets [list ${clock}_clk $net [expr {$latest - $spare_lead}] [$inst getName]]
+        lappend spare_tap_nets [list ${clock}_clk $net [expr {$latest - $spare_lead}]]
     }
 }
 
@@ -445,15 +442,12 @@ foreach entry $::spare_gate_taps {
     set gate [$block findInst $gate_name]
     set clock_pin [$gate findITerm CLK]
     regexp {^spare_cg_((core|axi)_clk)_} $gate_name -> clock
-    if {![regexp {^(.*_tap_[0-9]+)_clock$} $tap_name -> home]} {
-        error "post_cts: $gate_name was on $tap_name, not on a tap's net"
-    }
     lassign [iterm_location $clock_pin] x y
 
     set nearby {}
     foreach tap $spare_tap_nets {
-        lassign $tap tap_clock tap_net target tap_inst
-        if {$tap_clock ne $clock || ![regexp "^${home}(_\\d+)?\$" $tap_inst]} {
+        lassign $tap tap_clock tap_net target
+        if {$tap_clock ne $clock} {
             continue
         }
         foreach candidate [tap_candidates $tap_net] {
@@ -469,7 +463,7 @@ foreach entry $::spare_gate_taps {
         }
     }
     if {[llength $nearby] == 0} {
-        error "post_cts: no tree net of $home within $spare_reach um of $gate_name has room for it"
+        error "post_cts: no tree net within $spare_reach um of $gate_name has room for it"
     }
     lassign [lindex [lsort -real -index 0 $nearby] 0] distance tree_net
     $clock_pin connect $tree_net
