@@ -213,6 +213,7 @@ signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory eco-layout-b eco-layout-ab eco-layout-metal $(ECO_DIR)/b/design.json $(ECO_DIR)/ab/design.json \
 	  || status=1; \
+	$(MAKE) --no-print-directory eco-metal-spare-use || status=1; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
