@@ -249,10 +249,11 @@ with the bench's runs and the whole sign-off run 14.
        both ECOs mapped onto the spare types (specification, section "Spare
        cells")
      - The metal-only stage's report of spares used and left within 150 um
-       of each of ECO (a)'s register groups (``6_0_metal.rpt``)
-     - passes for the patch's logic and flops; the spare buffers that
-       repeat the floor field's 2.9 mm run took 9 of the 10 buffers by the
-       sequencer
+       of each of ECO (a)'s register groups (``6_0_metal.rpt``), judged by
+       ``make eco-metal-spare-use`` at half of each type
+     - fails on release 1.8 (run 37): 6 of the 8 delay cells at the
+       register block, 4 of them for hold; every other type at every place
+       within half (``runs/27_spare_gates_run38.rst``)
    * - M3
      - Rebuilding the changed registers' cones on spares takes 16 logic
        levels of about 100 um each, some 2.1 ns at slow

@@ -370,8 +370,10 @@ spare hands its connections to the next free one of its kind. Patch ends
 under 0.1 ns of hold at fast take spare delay cells, and antenna faults
 would take spare diodes. ``6_0_metal.rpt`` lists the spares used, their
 distance from where the patch wanted them, the slack of every patch end and
-the spares used and left within 150 um of each register group. The stage
-then traces and flushes the chains and proves the routed netlist equal to
+the spares used and left within 150 um of each register group; ``make
+eco-metal-spare-use`` (``scripts/spare_use.py``, run by make signoff) fails
+when the patch takes more than half of any type there (specification,
+section "Spare cells"). The stage then traces and flushes the chains and proves the routed netlist equal to
 the netlist that ECO (a)'s all-layer stage proves against the RTL.
 
 A chip takes ``eco_ab`` when new base masks are made, and ``eco_ab_metal``

@@ -358,6 +358,17 @@ over by run 17, and only its skew was kept.
      - 1,810,938
      - 99
      - ``26_release_1_8_run37.rst``
+   * - 38
+     - GDS, sign-off (not released: each spare clock gate on its own tap's
+       trees; one call)
+     - +0.603
+     - 0
+     - +0.100
+     - 2
+     - 0
+     - 1,808,251
+     - 135
+     - ``27_spare_gates_run38.rst``
 
 The flow's hold figures include a 0.25 ns pad on ``axi_clk`` checks that
 sign-off does not ask for (``01_first_route.rst``), so a small negative value
@@ -410,3 +421,8 @@ Other records
   ``26_release_1_8_run37.rst`` has release 1.8: the stages' clock wire
   checks made complete, trials x37 and x38, ECO wires kept off the free
   tracks beside the clock wires, and the release bars.
+  ``27_spare_gates_run38.rst`` has run 38: the metal-only patch's hold
+  delay cells at the register block traced to a spare clock gate on a
+  neighbouring tap's tree, each gate kept on its own tap's trees
+  (``trials/spare_gates_home_tap.diff``), and what that did to the skew and
+  to ``eco_ab``'s setup slack.

@@ -159,3 +159,14 @@ and are not kept in the repository.
      - The same case with the receiver's stall at 0% in place of 80%
      - ``ERROR the result FIFO never filled``, ``BENCH FAIL``, and the
        script ends ``7 passed, 1 failed``, exit 1
+   * - Spare use of the metal-only patch (``scripts/spare_use.py``, ``make
+       eco-metal-spare-use``)
+     - Run 37's ``eco_ab_metal`` (release 1.8), its stage report rebuilt by
+       make at commit e0d1388 (``eco_b``'s DEF is run 37's byte for byte,
+       MD5 ``ae589cec70b6``), where the patch takes 6 of the 8 delay cells
+       near the register block; and scratch reports with an unparsed
+       ``near`` line and with no report at all
+     - ``registers sg13g2_dlygate4sd3_1 8 6 4 OVER HALF`` and ``spare use:
+       FAIL, 1 spare type(s) over half within 150 um of a place``, make
+       exits 2; the scratch reports exit 2 (``unparsed line``, ``cannot
+       read``). On run 38's ``eco_ab_metal`` (3 of 8) it passes
