@@ -1,5 +1,5 @@
-Run 38: spare clock gates on their own taps (not released)
-==========================================================
+Runs 38 and 39: spare clock gates on their own taps (not released)
+==================================================================
 
 Release 1.8's metal-only patch takes 6 of the 8 spare delay cells within
 150 um of the register block's place, over the half that the
@@ -137,6 +137,40 @@ on ``eco_ab``, +2.102 ns on ``eco_ab_metal``), the idle checks, the
 equivalence proofs, the scan trace and flush, the reset checks, the
 stack trial and the ``scan_en`` window.
 
+Run 39: the axi_clk gates alone
+-------------------------------
+
+Trial run 39 kept only the ``axi_clk`` spare gates on their own taps and
+left the ``core_clk`` gates free to join a neighbouring tap's tree, as on
+run 37 (``trials/spare_gates_axi_home_tap.diff``, the change of commit
+748b244, which is not on main; it applies to commit e0d1388). It was one
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record RELEASE_RUN=39`` on a
+clean checkout of that commit beside the locked limits, from 02:06 UTC,
+stopped at 02:33 UTC during the first two sign-off runs. Every
+``core_clk`` gate went where it went on run 37 (the CTS log's lines are
+the same, and the mean register arrival at CTS is 2.823 ns on both).
+
+* The metal-only patch took no delay cell for hold: 2 of the 8 near the
+  register block (its late enables), 379 spares in all, and the spare use
+  check passes at every place.
+* The stages' own timing on the router's extraction: ``eco_b`` +0.654 ns,
+  ``eco_ab`` +0.633 ns, ``eco_ab_metal`` +0.639 ns of setup, hold +0.109
+  ns or more.
+* But the routed trim of the base stopped at 158 ps of ``core_clk``
+  spread on the router's extraction (rounds 2 and 3 ended after 19 and 16
+  steps), and on sign-off's parasitics (``scripts/clock_extremes.tcl``)
+  the base's registers run from 2.717 to 2.869 ns at slow, 152 ps, over
+  the 150 ps limit (1.215 to 1.354 ns at fast, 139 ps). The latest are
+  ``u_threshold.g_sum_set[0].g_sum_window[7]`` on
+  ``clknet_leaf_1__000733_``, the earliest ``u_correlator`` lane taps.
+  The run was stopped there.
+
+With the same ``core_clk`` gates as run 37, the base's routed trim ends
+57 ps wider than on run 37, so the trim's end point moves with small
+changes elsewhere in the layout: on runs 37, 38 and 39 it stopped at 101,
+143 and 158 ps when no single resize of a buffer on the paths of the 40
+earliest and 40 latest registers made the spread smaller.
+
 What failed or went unchecked
 -----------------------------
 
@@ -144,4 +178,7 @@ What failed or went unchecked
   wider than the base, and ``eco_ab`` keeps 0.046 ns of setup slack, so
   run 38 loses figures that release 1.8 meets; it was not released.
 * The spare gates' enable flops may still sit on another tap's leaf.
-* No other mend was laid in this session.
+* Run 39 meets the spare rule with no hold delay cell, but its base
+  misses the 150 ps skew limit; it was stopped before sign-off ended.
+* The routed trim's end point is not under control; that is the next
+  thing to mend before either change can be laid again.

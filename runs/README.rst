@@ -425,4 +425,6 @@ Other records
   delay cells at the register block traced to a spare clock gate on a
   neighbouring tap's tree, each gate kept on its own tap's trees
   (``trials/spare_gates_home_tap.diff``), and what that did to the skew and
-  to ``eco_ab``'s setup slack.
+  to ``eco_ab``'s setup slack; and trial run 39, the ``axi_clk`` gates
+  alone (``trials/spare_gates_axi_home_tap.diff``), stopped when its
+  base's skew came out at 152 ps.
