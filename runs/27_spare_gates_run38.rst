@@ -165,6 +165,17 @@ the same, and the mean register arrival at CTS is 2.823 ns on both).
   ``clknet_leaf_1__000733_``, the earliest ``u_correlator`` lane taps.
   The run was stopped there.
 
+On run 39's base at slow (sign-off's parasitics, with the source
+latency), the latest register's clock path runs through
+``core_clk_south_tap_2619`` (``sg13g2_buf_8``), two pad cells that the
+trim has already taken to ``sg13g2_buf_16``, the window's clock gate,
+``clkbuf_0__000733_`` (``sg13g2_buf_8``) and a ``sg13g2_buf_4`` leaf with
+five registers; the earliest register's path through
+``core_clk_south_tap_878`` has a ``sg13g2_buf_2`` already at the smallest
+size that the trim tries. The trim does not size the taps, and a resize
+of one leaf moves only that leaf's registers while others stay at the
+top.
+
 With the same ``core_clk`` gates as run 37, the base's routed trim ends
 57 ps wider than on run 37, so the trim's end point moves with small
 changes elsewhere in the layout: on runs 37, 38 and 39 it stopped at 101,
